@@ -1,0 +1,761 @@
+==========================
+Skimmia-SPI4RX design plan
+==========================
+
+Skimmia-SPI4RX is a four-port SPI-4.2 receiver in IHP SG13G2. Each port takes 16
+data lanes (RDAT) and one control lane (RCTL) from an LVDS front end that samples
+every lane on eight clock phases and delivers 32 samples per lane per 155.52 MHz
+receive cycle. The port recovers one bit stream per lane, aligns the lanes, decodes
+four SPI-4.2 words per cycle and writes the payload into its own 4 KB two-port
+buffer. The top reads the four buffers on the system clock and issues 64-byte
+segments on a 512-bit valid/ready bus. An AXI4-Lite slave sets the configuration
+and reads the lock and error status.
+
+The receive logic is the partition ``spi4rx_port``, placed four times (``u_port0``
+at the west to ``u_port3``) under the top ``spi4rx``. Sizes shared by both levels
+are constants of the package ``spi4rx_pkg`` and are never overridden on an
+instance.
+
+The signals and registers are specified in the interface document. This plan
+gives the rules behind them and derives the sizes, latencies and margins.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in func
+     - period in shift
+     - relation
+   * - ``sys_clk``
+     - 6.43 ns (155.52 MHz)
+     - 40 ns
+     - reference for the read side and the top
+   * - ``axi_clk``
+     - 12.86 ns (77.76 MHz)
+     - 40 ns
+     - half of ``sys_clk``, rising edges aligned, timed as one domain with it
+   * - ``rx0_clk`` to ``rx3_clk`` (``rx_clk`` in the partition)
+     - 6.43 ns
+     - 40 ns
+     - asynchronous to each other and to ``sys_clk``
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``scan_mode``
+     - use
+   * - func
+     - 0
+     - 0
+     - normal operation, the main mode
+   * - shift
+     - 1
+     - 1
+     - scan shift, every clock at 40 ns
+
+Word format
+===========
+
+We use SPI-4.2 as defined by the OIF System Packet Interface Level 4 Phase 2
+implementation agreement, with the field rules below. A word is 16 data bits,
+with bit i on lane i, plus the control bit on lane 16. A word with the control bit
+set is a control word, otherwise it is a data word.
+
+.. list-table:: Control word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [15]
+     - type
+     - 1 payload control word, 0 idle or training control word
+   * - [14:13]
+     - EOPS
+     - status of the burst before this word: 00 no EOP, 01 EOP abort, 10 EOP
+       with 2 bytes valid in the last data word, 11 EOP with 1 byte valid
+   * - [12]
+     - SOP
+     - a packet starts with the burst after this word (type 1 only)
+   * - [11:4]
+     - ADR
+     - channel of the burst after this word (type 1 only)
+   * - [3:0]
+     - DIP-4
+     - check code, see below
+
+The idle control word is ``0x000F``. Training uses the control word ``0x0FFF`` and
+the data word ``0xF000``. A training pattern is 10 training control words followed
+by 10 training data words. A training sequence is a run of at least 11 idle
+control words followed by one or more patterns. The idle run is a rule of this
+design, because alignment keys on it.
+
+Data words are payload only when the last control word was a payload control word.
+In a data word, bits [15:8] are the first byte and bits [7:0] the second. A burst
+that does not end a packet is a multiple of 16 bytes (8 words), so each 128-bit
+line holds bytes of exactly one burst, a packet starts at a line start, and only a
+packet's last line can be partial (1 to 16 bytes). A burst that breaks this rule is
+outside the protocol and its result is not specified.
+
+DIP-4
+-----
+
+A 16-bit accumulator ``acc`` is 0 after every control word. Each payload data word
+``w`` since the previous control word is taken in order, then the control word
+itself with its DIP-4 field set to 1111, each as ``acc = rotl1(acc) ^ w`` with
+``rotl1(acc) = {acc[14:0], acc[15]}``. The code is
+``DIP4[i] = acc[i] ^ acc[i+4] ^ acc[i+8] ^ acc[i+12]`` for i = 0 to 3. A control
+word whose field differs has a DIP-4 error. An idle control word is checked and
+covers itself only. Training words are not checked and restart the accumulator.
+
+Worked values: the idle word gives 1111 (``0x000F``). A payload control word with
+SOP for channel 5 after idle words is ``0x9053``. After the data words ``0x0102``
+and ``0x0304``, the control word that ends the packet (EOPS 10) and opens
+channel 6 with SOP is ``0xD066``.
+
+Lane bit recovery
+=================
+
+``rx_sample[32*L + 8*k + p]`` is lane L, bit time k (0 first), phase p (0
+earliest). Lanes 0 to 15 are RDAT[0] to RDAT[15], and lane 16 is RCTL. Sample
+(k, p) is taken (8k + p)/8 bit times after the start of the cycle, so a data bit
+covers 8 phases.
+
+``phase_track`` holds the lane's sample point c (0 to 7, reset 4) and returns bit k
+as sample (k, c). The point moves by at most one phase per cycle, either on a
+request from edge voting or toward the forced phase. Crossing the wrap changes the
+number of bits of that cycle, so that no bit is lost or repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step in this cycle
+     - bits delivered, first bit in ``bits[0]``
+     - ``nbits``
+   * - none, or any step that does not cross the wrap
+     - (0, c), (1, c), (2, c), (3, c)
+     - 4
+   * - forward, 7 to 0
+     - (1, 0), (2, 0), (3, 0)
+     - 3
+   * - backward, 0 to 7
+     - previous cycle's sample 31, then (0, 7), (1, 7), (2, 7), (3, 7)
+     - 5
+
+A forward wrap happens when the data arrive later, so sample (0, 0) sees the bit
+that the previous cycle already delivered at (3, 7). A backward wrap is the
+mirror case, and the bit that would be missed is the previous cycle's sample 31.
+
+Edge voting
+-----------
+
+An engine counts transitions per phase over a window of 256 receive cycles. A
+transition at (k, p) is a sample that differs from the sample before it in time,
+where the sample before (0, 0) is the previous cycle's sample 31. Bin p counts the
+transitions at phase p (8 bins of 11 bits, saturating). At the end of each window
+the engine takes the following steps, then clears all bins:
+
+#. e is the bin with the highest count (the lowest index among equals).
+#. c is the lane's current point and o = (c + 4) mod 8 is the bin where the edge
+   should be.
+#. If ``count[e] > count[o] + (count[o] >> 3) + 1``, the engine requests one step
+   toward t = (e + 4) mod 8: forward (+1) when (t - c) mod 8 is 1 to 4, backward
+   (-1) when it is 5 to 7. Otherwise it requests nothing.
+
+The margin of one eighth plus one is the hysteresis. An edge spread evenly over two
+bins never moves the point back and forth. The compare and the step request sit in
+``vote_decide`` alone, so that a later rule (for example no update from a window
+with fewer than 32 transitions) changes that module only.
+
+A lane is phase-locked after a window that requested no step. A window that
+requests a step, a reset and a forced phase clear the lock.
+
+With ``ENGINES`` below 17, engine j serves lanes j, j + ENGINES and so on, one lane
+per window. Its sample select is a register that changes once per window, and a
+window counts only samples of the lane it belongs to. Each lane is then evaluated
+every 256 x ceil(17 / ENGINES) cycles (512 cycles at 9 engines, 1,280 at 4).
+
+Training alignment and deskew
+=============================
+
+Each lane writes its 3 to 5 bits per cycle into its own bit queue in
+``lane_deskew``, and all queues are read 4 bits per cycle. ``lane_align`` sets each
+queue's read position from the training markers, so that the bits of one word
+leave all 17 queues in the same cycle and slot.
+
+A lane marker is the first transition after a run of at least 11 equal bits. It
+counts only when the new level then lasts for at least 10 bits, which every lane
+shows in a training sequence and which ordinary traffic after an idle run almost
+never shows on all lanes. The idle run sets up the markers as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - level in idle words
+     - marker
+   * - 4 to 11
+     - 0
+     - at the first training control word (rises to 1)
+   * - 0 to 3
+     - 1
+     - at the first training data word, 10 words later (falls to 0)
+   * - 12 to 15
+     - 0
+     - at the first training data word (rises to 1)
+   * - 16 (RCTL)
+     - 1
+     - at the first training data word (falls to 0)
+
+We take the markers of lanes 4 to 11 ten bits later, so that all 17 markers name
+the first training data word. The markers of one sequence are collected within 26
+bits of the first one (16 bits of skew plus the 10-bit offset). If the 17 adjusted
+marker positions then lie within 16 bits of each other, ``lane_align`` sets the
+read positions so that the markers leave together, and the port is aligned. A set
+that is incomplete or spread wider is ignored. Every later training sequence
+aligns again, which changes nothing when the lanes have not moved.
+
+The pattern alone cannot do this. Its transitions come every 10 bit times, so
+matching a lane to the nearest transition of another lane is ambiguous beyond
+5 bit times, and 16 bits of skew need the single marker after the idle run.
+
+Queue depth
+-----------
+
+We count a queue's level as the bits it holds after the cycle's read. Alignment
+places the lane that arrives last at a level of 4 to 7 bits, which leaves 4 bits
+for that lane to wander later. A lane that arrives s bits earlier sits s bits
+higher, at most 23 bits for s = 16. Each lane may then wander 4 bits either way
+through phase wraps (each wrap moves its level by one bit), so levels stay within
+0 to 27. A cycle writes up to 5 bits before the read, so the queue holds 32 bits.
+
+A queue that holds fewer than 4 bits at a read, or would hold more than 32 bits
+after a write, gives a slip error. The port loses alignment, goes offline, and
+aligns again at the next training sequence. Alignment is reported registered at
+edge 7 together with the queue output.
+
+Word decode
+-----------
+
+``word_decode`` sits at the partition centre. Word k of a cycle (slot k, slot 0
+first) is ``{lane 15 bit k, ..., lane 0 bit k}`` with the control bit from lane 16
+bit k. Per slot it decodes the word kind (payload data, control, idle, training),
+the control fields and the DIP-4 check, and registers the result for
+``burst_pack``. Nothing is decoded while the port is not aligned.
+
+Receive latency
+===============
+
+The bound is counted in receive edges from the capture of a line's first sample
+word (edge 0) to the SRAM write of the line's last pair, with the earliest lane at
+its deepest aligned level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - capture at the pins (``lane_capture``)
+   * - 1
+     - phase select, gearbox and queue write
+   * - 2 to 6
+     - queue wait, 5 cycles for a bit with 20 to 23 bits ahead of it
+   * - 7
+     - registered queue output
+   * - 8
+     - word assembly and control decode at the partition centre, no wire
+       register
+   * - 9
+     - pair register in the SRAM channel
+   * - 10
+     - SRAM write (the A port samples the pair)
+
+A bit written at edge 1 with A bits ahead of it leaves the queue at edge
+2 + floor(A / 4), which is edge 7 for A up to 23. A line's 8 words span at most
+three cycles (a line can start in any slot), so its last word is captured at most
+2 edges after its first and its last pair is written by edge 12. This is the bound
+of 12 receive cycles of the requirements. A lane that wanders more than 4 bits
+early past the deepest aligned level adds one edge, and the status headroom below
+allows for it.
+
+Buffer writes
+=============
+
+Each port buffer has four macros of 256 x 32 bits. A line is 128 bits at one
+address in all four macros, as four 32-bit pairs. Pair p holds words 2p and
+2p + 1 (word 2p in bits [31:16]) and goes to macro (s + p) mod 4, where s is the
+line's start macro. The address is the region base plus the line index in the
+region, modulo 256. A partial last pair is written whole, and its second half is
+undefined.
+
+Pairs are written as soon as they are complete, so no word waits for the rest of
+its line. s is chosen when the line's first pair is written, as the lowest macro
+that no other pair uses in that cycle, and it is kept in the line's tag. This
+matters because two lines can close in one cycle. In a cycle D C D C the first
+data word ends burst A, the control word opens channel B, the second data word is
+B's whole burst and the last control word ends it. A single 128-bit write port
+would have to write two lines in that cycle. With pair writes a cycle touches at
+most three pairs, and pairs of one line go to consecutive macros, so a free macro
+always exists.
+
+Lines, tags and segments
+========================
+
+``burst_pack`` compares the ADR of each payload control word with the channels of
+the enabled regions, and the lowest-numbered match serves the burst. The region is
+latched for the burst. A burst whose channel no region serves is dropped and
+counted.
+
+A line closes when the word after its last byte position is decoded, which is
+either the next data word of its burst or the control word that ends the burst.
+The line's tag is then final, so a packet whose last burst ends on a line boundary
+gets eop and its byte count in that last line (16, or 15 for EOPS 11), and a
+64-byte packet is one segment.
+
+.. list-table:: Line tag
+   :header-rows: 1
+
+   * - field
+     - bits
+     - value
+   * - length
+     - 2
+     - lines in the segment minus 1, valid in the segment's first line
+   * - sop
+     - 1
+     - first line of a packet
+   * - eop
+     - 1
+     - last line of a packet
+   * - err
+     - 1
+     - packet error, in the last line only
+   * - bytes
+     - 5
+     - valid bytes: 16 for a full line, 1 to 16 for an EOP line, 0 for a
+       terminating line
+   * - start macro
+     - 2
+     - s of the line
+
+A region's lines form segments of up to 4 lines. A segment closes at its fourth
+line or at the packet's last line. When it closes, its length goes into the tag of
+its first line and the region's committed count ``commit_count[r]`` (9 bits,
+modulo 512) advances by the length. An open segment can wait for the next burst
+of its packet. The read side reads committed lines only.
+
+A terminating line carries eop, the packet's sticky error and 0 bytes. It is
+written when a packet ends and no line of the packet is left open to carry the
+end, which happens on overflow and when the final burst has no data words after a
+committed segment. When the final burst has no data words and the packet's last
+line is still in an open segment, that line gets eop and err instead.
+
+Packet errors
+-------------
+
+Each region has a sticky error bit for its open packet, set by the rules below and
+written into the packet's last line.
+
+* A DIP-4 error sets the sticky error of every region with an open packet. This
+  includes the packet that the erroneous control word ends and the packet that it
+  opens, whatever its channel field names.
+* EOPS 01 (abort) ends the packet with err.
+* SOP for a region whose packet is open continues that packet with its sticky
+  error set. No new sop is marked.
+* Payload for a region with no open packet (no SOP seen) is dropped and counted.
+
+Overflow
+--------
+
+The fill of a region is the lines started minus the lines consumed by the read
+side (from the synchronized read count). A line of a packet starts only while the
+fill is below size - 1, and the last line is kept for a terminating line. When a
+line cannot start, the rest of the packet is dropped, its sticky error is set and
+a terminating line is written at the packet's end. A packet whose SOP line cannot
+start is dropped whole and counted, and its later bursts are dropped silently.
+
+While the port is offline nothing is written, and every region's state and counts
+clear to 0.
+
+Pointer crossings
+=================
+
+Two counts per region cross between the clocks: ``commit_count`` (receive to read
+side) and the read count ``rd_count`` (read side to receive side). Each side
+publishes a 9-bit Gray counter that steps by at most one count per source cycle and
+chases the internal value, because a segment commit moves the internal value by up
+to 4 and a Gray jump of several bits can be sampled as a value never held. The
+destination samples through two-flop synchronizers and converts back to binary.
+The read side knows a segment's length from the tag of its first line before it
+reads, so it never starts a segment that is still filling.
+
+A side clears its published counter two of its own cycles after its online level
+falls. The other side has then seen the level fall before any pointer bit changes.
+
+Read side and top
+=================
+
+``port_read`` serves the segment read port one line per cycle from committed
+segments, and may queue one request ahead. ``read_sched`` in the top picks the
+port's regions round robin among those with ``sts_seg_ready`` set, while its staging
+credit lasts. ``seg_merge`` has four 128-bit slices. Slice j stages line j of the
+segments, and ports with a complete staged segment take the output round robin.
+
+Throughput
+----------
+
+Four backlogged ports deliver four lines per ``sys_clk`` cycle, which is one 4-line
+segment per cycle. A port then needs one segment every 4 cycles. A staged segment
+holds its credit from its request to its output grant. We estimate that loop at
+T = 9 cycles: request at edge 0, SRAM read and read register by edge 2, port output
+register edge 3, boundary register edge 4, first line in the slice at edge 5, the
+fourth line at edge 8, and the grant at edge 9. The credits per port must be
+C >= T / 4, so C = 3 segments per port. Two segments give only 2/9 of a segment
+per cycle per port.
+
+One port alone on 65-byte packets receives 33 data words and one control word per
+packet, 8.5 receive cycles. Each packet makes a 4-line and a 1-line segment, so the
+port reads 5 lines and issues 2 segments per 8.5 cycles. Three credits allow
+3 segments per 9 cycles, which keeps up. Slice 0 holds one more line per port for
+the 1-line segments.
+
+Open packets and terminators
+----------------------------
+
+The top records, per port and region, whether a packet is open (its sop segment
+was delivered and its eop segment was not) and its channel. When a port's
+``sts_online`` falls, the top discards that port's staged segments, returns their
+credit, and then issues one terminator segment for each open packet (``seg_eop``
+1, ``seg_err`` 1, ``seg_sop`` 0, ``seg_bytes`` 0, data 0) before it reads that port
+again. A segment already presented on ``seg_valid`` is completed first.
+
+Online handshake
+================
+
+A port is online only when its receive side and its read side are both ready.
+Each side drives one level through a ``sync_bit`` to the other: ``rx_ready_req``
+(R) from the receive side and ``sys_ready_ack`` (A) from the read side. Both sides
+clear their pointers while offline, and a side drops its level before it touches a
+pointer.
+
+The rules are:
+
+* A level, once changed, holds for at least 4 cycles of its own clock, so the
+  other side's two-flop synchronizer always sees it. The two clocks have the same
+  nominal period.
+* The read side drops A on ``sys_rst_n``, when ENABLE is 0, when ``rx_clk`` is seen
+  stopped, and when R falls while the read side is online. It raises A only while
+  it sees R low, with ENABLE set and ``rx_clk`` running.
+* The receive side drops R on its reset, on a slip error, and when A falls while R
+  is high. It raises R only when it sees A high and has seen A low since R fell. A
+  receive reset counts as having seen A low.
+* The read side is online while A is high and it sees R high. The receive side is
+  online while R is high and it sees A high. A level that is low while the own
+  level is rising (the read side waiting for R) is not a loss.
+
+So each side raises its level again only after the other has shown it low. The
+read side waits for R low, which the receive side holds until it sees A high. The
+receive side waits for A low, which the read side holds for at least 4 cycles.
+Neither wait depends on how long a reset lasts.
+
+.. list-table:: Read-side reset alone
+   :header-rows: 1
+
+   * - step
+     - read side
+     - receive side
+   * - 1
+     - reset: A falls, pointers clear, ENABLE clears
+     - online
+   * - 2
+     - in reset or waiting for ENABLE
+     - sees A low: R falls, pointers clear, configuration captured
+   * - 3
+     - out of reset, sees R low, ENABLE written: A rises
+     - waits for A high
+   * - 4
+     - sees R high: online
+     - sees A high: R rises, online
+
+.. list-table:: Receive reset alone
+   :header-rows: 1
+
+   * - step
+     - read side
+     - receive side
+   * - 1
+     - online
+     - reset: R falls, pointers clear
+   * - 2
+     - sees R low: A falls for at least 4 cycles, pointers clear, the top issues
+       terminators
+     - in reset, or out of reset and waiting for A
+   * - 3
+     - sees R low: A rises
+     - counts its reset as A seen low
+   * - 4
+     - sees R high: online
+     - sees A high: R rises, online, and alignment waits for the next training
+       sequence
+
+.. list-table:: Receive clock stopped
+   :header-rows: 1
+
+   * - step
+     - read side
+     - receive side
+   * - 1
+     - no toggle from ``rx_clk`` for 16 cycles: A falls, lock status clears,
+       terminators
+     - frozen with R high
+   * - 2
+     - waits for R low
+     - clock restarts (reset held at least 8 ``rx_clk`` cycles, or not reset)
+   * - 3
+     - sees R low and the clock running: A rises
+     - reset, or sees A low: R low
+   * - 4
+     - sees R high: online
+     - sees A high: R rises, online
+
+A slip error is the receive reset case without the reset. The receive side must
+then see A low before it raises R again, which the read side's 4-cycle hold
+guarantees.
+
+Configuration and forced phases
+===============================
+
+The region carve, channel map, region enables and thresholds live in
+``port_regs`` on ``sys_clk``. They cross as quasi-static buses through
+``sync_bus``, and the receive side loads its copy in every cycle while R is low and
+keeps it while R is high. Writes of these registers are refused while ENABLE is 1,
+and A rises only after ENABLE is set, so the bus has been stable for at least two
+``sys_clk`` cycles when the receive side sees A high.
+
+A forced phase (17 x {FORCE, FORCED_PHASE}) crosses by request and acknowledge. A
+write toggles the request with the data held, the receive side samples the data
+and toggles the acknowledge. A write while a request is in flight re-requests after
+the acknowledge with the latest value. While FORCE is set, the lane's point steps
+once per cycle toward FORCED_PHASE by the shorter way (forward on a tie), edge
+voting requests are ignored and the lane's lock is clear.
+
+Resets
+======
+
+Each domain has its own ``reset_sync``. It asserts at the first edge that samples
+the pin low and releases two edges after the pin rises. The clock gates OR the
+domain reset into their enable, so gated flops see the reset on the same edge as
+the others. In ``scan_mode`` the pin drives the reset directly.
+
+The minimum length counts one cycle because the pin is asynchronous and may miss
+an edge, two edges through ``reset_sync``, and one edge at the flops (the clock-gate
+latch is open in the low phase before it). That is 4 cycles. The handshake adds
+nothing, since each side waits for the other's level and not for time. We specify
+8 cycles of the domain's own clock for every reset. A receive reset of 8 cycles
+also outlasts the round trip of R low to A low (about 6 edges), so the receive side
+leaves reset with A already low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect when asserted alone
+   * - ``sys_rst_n``
+     - 8 ``sys_clk`` cycles
+     - registers return to their reset values (ENABLE 0), every port goes
+       offline, staging, open-packet records and ``seg_valid`` clear. AXI
+       readies stay low, and an AXI transaction already accepted ends with SLVERR.
+       Packets open on ``seg_`` are left without eop, so the consumer of ``seg_``
+       must be reset with it.
+   * - ``axi_rst_n``
+     - 8 ``axi_clk`` cycles
+     - ``axi_front`` returns to idle with all readies low. A register access that
+       the port has already seen completes in the port.
+   * - ``rxN_rst_n``
+     - 8 ``rxN_clk`` cycles while ``rxN_clk`` runs
+     - port N loses lock and alignment, its receive state clears, it goes offline
+       and the top issues terminators. The registers keep their values, and the
+       port returns online by the handshake and aligns at the next training
+       sequence.
+
+A receive reset has no effect while ``rx_clk`` is stopped.
+
+Status channel
+==============
+
+``status_gen`` reports each region on ``rx_stat`` as one 2-bit calendar entry.
+The free lines of a region are size - 1 - fill, taken as 0 when negative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - entry
+   * - free >= STARVE_THR
+     - 00 STARVING
+   * - HUNGRY_THR <= free < STARVE_THR
+     - 01 HUNGRY
+   * - free < HUNGRY_THR, or region disabled
+     - 10 SATISFIED
+
+A frame is 18 slots: framing 11, the entries of regions 0 to 15, then DIP-2. The
+DIP-2 accumulator starts at 00, and each entry e in order makes
+``acc = {acc[0], acc[1]} ^ e``. The DIP-2 slot carries ``acc``. Four slots go out
+per receive cycle, slot 0 in ``rx_stat[1:0]`` first, and frames follow each other
+without a gap. While the port is offline or not aligned every slot is 11. The
+first cycle that is online and aligned starts a frame with framing in
+``rx_stat[1:0]``. The reset value of ``rx_stat`` is all ones.
+
+Status headroom
+---------------
+
+A region must have room for every line that the transmitter sends before it acts
+on a status. We count the loop in receive cycles: a word takes up to 12 edges to be
+counted in the fill, plus one edge of early wander, then one edge to the status
+register and up to 4 cycles until the frame's DIP-2 slot, 18 cycles in all. At the
+full port rate of 8 bytes per cycle on one channel that is 144 bytes, so the
+headroom is H = 9 lines. The transmitter's own delay from status to data is outside
+the block and adds one line per 2 cycles.
+
+A region reported STARVING or HUNGRY must then hold H lines plus the burst that
+the transmitter may send on that status (MaxBurst1 or MaxBurst2, in 16-byte
+blocks). We set MaxBurst1 = 4 (one segment) and MaxBurst2 = 2, which gives
+STARVE_THR = 13 and HUNGRY_THR = 11 as reset values. Both fit a default region of
+16 lines, whose 15 usable lines report STARVING up to a fill of 2. The values 8 and
+4 would leave only 4 and 0 lines of headroom beyond the burst. Software raises the
+thresholds, or enlarges the regions, for a slower transmitter.
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - derivation
+   * - port buffer
+     - 4 KB
+     - 4 macros x 256 words x 32 bits, 256 lines of 16 bytes
+   * - regions
+     - 16 per port, 16 lines (256 bytes) each by default
+     - BASE = 16r and SIZE_M1 = 15 by default. The smallest size is 8 lines, so
+       that one segment can fill while another is read
+   * - tag store
+     - 256 x 12 bits = 3,072 flops per port
+     - one tag per line, fields as in the tag table
+   * - deskew queue
+     - 32 bits per lane
+     - 4 + 16 + 4 bits of level, plus 5 bits written before the read
+   * - vote bins
+     - 8 x 11 bits per engine
+     - at most 4 transitions per bin per cycle, 1,024 per window
+   * - staging
+     - 3 segments per port
+     - credit loop of 9 cycles at one segment per 4 cycles
+
+We estimate the flops of one port from the units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+   * - ``lane_capture`` (544 samples, 17 previous samples)
+     - 561
+   * - ``edge_vote`` x 17 (bins, decision, select)
+     - 1,700
+   * - ``phase_track`` and ``lane_deskew`` x 17 (queue, pointers, markers)
+     - 1,150
+   * - ``lane_align`` and ``word_decode``
+     - 210
+   * - ``burst_pack`` (pair registers, 16 region states)
+     - 950
+   * - tag store
+     - 3,072
+   * - ``port_link`` (Gray counters and synchronizers 860, configuration 1,250,
+       status and phase crossings 150)
+     - 2,260
+   * - ``port_regs``, ``port_read`` and read registers, ``status_gen``
+     - 1,280
+   * - total
+     - about 11,200
+
+At 63.5 um2 per scan flop the flops alone take about 711,000 um2, above the
+596,000 um2 that 62% utilization allows in the partition. The tag store and the
+configuration crossing are the largest groups. A configuration copy loaded without
+its own two-flop stage (the bus is stable whenever it is used) saves about 830
+flops, and the tag store's form is chosen from the first area count.
+
+Floorplan
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - contents
+   * - die
+     - about 4,250 x 1,640 um (6.97 mm2, 2.6:1)
+     -
+   * - port-buffer strip
+     - 25 um along the south edge
+     - the top's buffers for the south pins
+   * - partitions
+     - about 1,030 x 1,375 um each, in a row on the south edge, 20 um channels,
+       port 0 at the west
+     - receive path, buffer, registers
+   * - top band
+     - about 240 um along the north edge
+     - ``axi_front`` at the west end, ``read_sched`` above each partition, the four
+       merge slices under the north pins
+
+Four partitions and three channels take 4,180 um of the 4,250 um width.
+
+Inside a partition the four SRAMs (702.83 x 136.97 um, pins on one long edge,
+obstruction on Metal1 to Metal4) are stacked in two pairs below a pin band of
+30 um at the north edge. The lower macro of each pair is mirrored (MX), so both pin
+edges face one 60 um channel that holds the pair registers and the read registers.
+The stack is 30 + 4 x 136.97 + 2 x 60 = 698 um tall. Strips of about 160 um on each
+side of the stack carry the read bus and ``reg_`` north. The south part holds 17
+lane slices of about 60 um in pin order 0 to 7, 16, 8 to 15 from west to east, so
+the control lane and ``rx_clk`` sit at the centre, and the slices converge on
+``word_decode`` and ``burst_pack``.
+
+Partitions route signals on Metal1 to Metal5 and build their grid on Metal5 and
+TopMetal1, with Metal5 straps over the SRAMs (whose power pins are on Metal4). The
+top routes signals up to TopMetal1, and TopMetal2 carries power only. The static
+IR-drop limit of 3% is shared as 2.0% in the partition and 1.0% in the top, since
+the drops add.
+
+Test and scan
+=============
+
+The design has full scan with 32 chains: 6 in each partition (5 on ``rx_clk``, 1 on
+``sys_clk``) and 8 in the top. No chain mixes clocks, so no lockup latch is needed.
+In shift every clock runs at 40 ns with ``scan_en`` and ``scan_mode`` high. In func
+both are low and ``scan_out`` is gated by ``scan_en``, so it reads 0. The RTL leaves
+``scan_in`` unread and ties ``scan_out`` to 0, and the chains are stitched in the
+layout flow. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper,
+with the test enable on ``scan_en``.
+
+Reference model
+===============
+
+The Python package ``spi4rx_model`` under ``model/`` is an executable form of this
+plan: bit recovery with phase wraps, the voting decision, markers and alignment,
+word decode, DIP-4 and DIP-2, the region carve, lines, tags, segments, packet
+errors and overflow, the online handshake, and the segment order rules. It also
+generates transmit streams and 8-phase samples with skew, drift and jitter for
+testbenches. It needs Python 3.11 and its standard library, and its tests run with
+pytest::
+
+    python3 -m pytest model/tests -q

@@ -1,0 +1,136 @@
+from spi4rx_model import pack, tx, words as w
+
+
+def segments_of(stream, regions=None):
+    port = pack.receive(stream, regions)
+    return port, port.read_all()
+
+
+def test_packets_come_back_whole():
+    packets = [tx.Packet(1, bytes(range(100))), tx.Packet(2, bytes(range(7, 40)))]
+    port, segments = segments_of(tx.word_stream(packets))
+    for packet in packets:
+        mine = [s for s in segments if s.channel == packet.channel]
+        assert b"".join(s.data() for s in mine) == packet.payload
+        assert mine[0].sop and mine[-1].eop and not mine[-1].err
+        assert all(not s.eop for s in mine[:-1])
+    assert port.events == []
+
+
+def test_64_byte_packet_is_one_segment():
+    _, segments = segments_of(tx.word_stream([tx.Packet(4, bytes(64))]))
+    assert len(segments) == 1
+    segment = segments[0]
+    assert (segment.sop, segment.eop, segment.bytes, len(segment.lines)) == (True, True, 64, 4)
+    assert segment.lines[0].length == 3
+
+
+def test_65_byte_packets_make_four_and_one_line_segments():
+    _, segments = segments_of(tx.word_stream([tx.Packet(4, bytes(65))]))
+    assert [len(s.lines) for s in segments] == [4, 1]
+    assert [s.bytes for s in segments] == [64, 1]
+
+
+def test_one_byte_valid_on_a_line_boundary():
+    _, segments = segments_of(tx.word_stream([tx.Packet(4, bytes(range(47)))]))
+    assert segments[-1].lines[-1].bytes == 15
+    assert segments[-1].bytes == 47
+
+
+def test_two_lines_close_in_one_cycle():
+    # D C D C: the last word of channel 1, then a one-word packet on channel 2
+    packets = [tx.Packet(1, bytes(range(16))), tx.Packet(2, b"\x55\x66")]
+    stream = tx.word_stream(packets, interleave=False)
+    kinds = "".join("C" if ctl else "D" for ctl, _ in stream)
+    assert "DCDC" in kinds
+    _, segments = segments_of(stream)
+    assert [(s.channel, s.bytes) for s in segments] == [(1, 16), (2, 2)]
+
+
+def test_dip4_error_marks_every_open_packet():
+    packets = [tx.Packet(1, bytes(200)), tx.Packet(2, bytes(200)), tx.Packet(3, bytes(40))]
+    stream = tx.word_stream(packets, max_burst=32)
+    controls = [i for i, (ctl, _) in enumerate(stream) if ctl]
+    bad = tx.corrupt(stream, controls[3], 0x0010)          # wrong channel, bad DIP-4
+    port, segments = segments_of(bad)
+    assert "dip4_err" in port.events
+    ends = [s for s in segments if s.eop]
+    assert ends and all(s.err for s in ends)
+
+
+def test_dip4_error_on_the_closing_word_marks_that_packet():
+    stream = tx.word_stream([tx.Packet(1, bytes(20))])
+    bad = tx.corrupt(stream, len(stream) - 1, 0x0100)
+    _, segments = segments_of(bad)
+    assert segments[-1].eop and segments[-1].err
+
+
+def test_abort_ends_with_err():
+    _, segments = segments_of(tx.word_stream([tx.Packet(1, bytes(30), abort=True)]))
+    assert segments[-1].eop and segments[-1].err
+
+
+def test_sop_on_open_region_continues_with_error():
+    stream = [(True, w.control_word(1, sop=True, channel=1))]
+    stream += [(False, 0x1111)] * 8
+    stream += [(True, w.control_word(1, sop=True, channel=1, payload_words=[0x1111] * 8))]
+    stream += [(False, 0x2222)] * 2
+    stream += [(True, w.control_word(0, w.EOPS_TWO, payload_words=[0x2222] * 2))]
+    port, segments = segments_of(stream)
+    assert len(segments) == 1
+    lines = segments[0].lines
+    assert lines[0].sop and not lines[1].sop
+    assert segments[0].eop and segments[0].err and segments[0].bytes == 20
+
+
+def test_payload_without_sop_and_unknown_channel_are_dropped():
+    stream = [(True, w.control_word(1, channel=1))] + [(False, 7)] * 8
+    stream += [(True, w.control_word(1, sop=True, channel=99, payload_words=[7] * 8))]
+    stream += [(False, 9)] * 8
+    stream += [(True, w.control_word(0, w.EOPS_TWO, payload_words=[9] * 8))]
+    port, segments = segments_of(stream)
+    assert segments == []
+    assert port.events == ["drop", "drop"]
+
+
+def test_overflow_keeps_a_line_for_the_terminator():
+    regions = pack.default_regions()
+    regions[1] = pack.Region(base=16, size_m1=7, channel=1)
+    stream = tx.word_stream([tx.Packet(1, bytes(range(200))), tx.Packet(1, bytes(40))])
+    port = pack.receive(stream, regions)
+    state = port.state[1]
+    assert state.fill == 8
+    segments = port.read_all()
+    lines = [line for s in segments for line in s.lines]
+    assert len(lines) == 8
+    assert lines[-1].eop and lines[-1].err and lines[-1].bytes == 0
+    assert all(not line.eop for line in lines[:-1])
+    assert port.events.count("overflow") == 2
+
+
+def test_overflow_without_terminator_space_is_an_error():
+    regions = pack.default_regions()
+    regions[1] = pack.Region(base=16, size_m1=7, channel=1)
+    port = pack.Port(regions)
+    port.state[1].started = 8          # a bad start: every line taken
+    port.state[1].state = "open"
+    port.burst = 1
+    port.state[1].line = pack.Line(1, 0)
+    port.state[1].state = "discard"
+    port.end_burst(w.EOPS_TWO)
+    assert "terminator_lost" in port.events
+
+
+def test_final_burst_without_data_after_a_committed_segment():
+    stream = [(True, w.control_word(1, sop=True, channel=1))] + [(False, 3)] * 32
+    stream += [(True, w.control_word(1, channel=1, payload_words=[3] * 32))]
+    stream += [(True, w.control_word(0, w.EOPS_TWO))]
+    _, segments = segments_of(stream)
+    assert [len(s.lines) for s in segments] == [4, 1]
+    assert segments[-1].lines[0].bytes == 0 and segments[-1].eop
+
+
+def test_offline_clears_everything():
+    port = pack.receive(tx.word_stream([tx.Packet(1, bytes(64))]))
+    port.offline()
+    assert port.read_all() == [] and all(s.fill == 0 for s in port.state)
