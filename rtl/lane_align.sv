@@ -1,0 +1,93 @@
+// Alignment of the deskew queues from the training markers of all lanes.
+module lane_align
+  import spi4rx_pkg::*;
+(
+  input  logic                  rx_clk,
+  input  logic                  rx_rst,
+  input  logic [LANES-1:0]      armed,
+  input  logic [LANES-1:0][5:0] age,
+  input  logic [LANES-1:0]      queue_error,
+  output logic                  align_load,
+  output logic [3:0]            align_delta,
+  output logic                  aligned,
+  output logic                  slip,
+  output logic                  training_seen
+);
+
+  // A lane arms when the run after its marker reaches 10 bits, with 10 to 14
+  // bits written since the marker. The latest lane is the one with the least.
+  localparam int FRESH_MIN = 10;
+  localparam int FRESH_MAX = 14;
+  localparam int SPREAD = 26;
+
+  logic [FRESH_MAX:FRESH_MIN+1] all_older;
+  logic [3:0]                   newest_age;
+  logic [5:0]                   age_limit;
+  logic                         fresh;
+  logic                         spread_ok;
+  logic                         start;
+  logic                         settle;
+
+  // NEWEST MARKER
+  // All lanes at least k bits past their markers, for each k the latest lane
+  // can show. The count of set bits is the least age.
+  always_comb begin
+    for (int k = FRESH_MIN + 1; k <= FRESH_MAX; k++) begin
+      all_older[k] = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (age[lane] < 6'(k)) begin
+          all_older[k] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    newest_age = 4'(FRESH_MIN);
+    for (int k = FRESH_MIN + 1; k <= FRESH_MAX; k++) begin
+      newest_age = newest_age + {3'd0, all_older[k]};
+    end
+  end
+
+  // SPREAD CHECK
+  assign age_limit = {2'b00, newest_age} + 6'(SPREAD);
+
+  always_comb begin
+    fresh = 1'b0;
+    spread_ok = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (age[lane] <= 6'(FRESH_MAX)) begin
+        fresh = 1'b1;
+      end
+      if (age[lane] > age_limit) begin
+        spread_ok = 1'b0;
+      end
+    end
+  end
+
+  assign start = &armed && fresh && spread_ok && !align_load;
+
+  // LOAD AND STATE
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst) begin
+      align_load <= 1'b0;
+      align_delta <= 4'd0;
+      settle <= 1'b0;
+      aligned <= 1'b0;
+      slip <= 1'b0;
+      training_seen <= 1'b0;
+    end else begin
+      align_load <= start;
+      align_delta <= newest_age;
+      settle <= align_load;
+      slip <= (settle || aligned) && |queue_error;
+      training_seen <= settle && !(|queue_error);
+      if ((settle || aligned) && |queue_error) begin
+        aligned <= 1'b0;
+      end else if (settle) begin
+        aligned <= 1'b1;
+      end
+    end
+  end
+
+endmodule
