@@ -1,0 +1,544 @@
+// Unit testbench of the port link: handshake, pointer crossings, resets and a stopped receive clock.
+module port_link_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import spi4rx_pkg::*;
+
+  localparam real RX_HALF = 3.215;
+  localparam real SYS_HALF = 3.1;
+
+  // CLOCKS
+  logic rx_clk = 1'b0;
+  logic sys_clk = 1'b0;
+  bit   rx_clk_run = 1'b1;
+
+  always begin
+    #(RX_HALF);
+    rx_clk = rx_clk_run ? ~rx_clk : 1'b0;
+  end
+
+  always begin
+    #(SYS_HALF);
+    sys_clk = ~sys_clk;
+  end
+
+  // DUT
+  logic                          rx_rst;
+  logic                          rx_slip;
+  logic                          rx_aligned;
+  logic [LANES-1:0]              rx_lane_lock;
+  logic [LANES-1:0][2:0]         rx_lane_point;
+  logic                          rx_dip4_err;
+  logic                          rx_abort;
+  logic                          rx_overflow;
+  logic                          rx_drop;
+  logic [REGIONS-1:0][PTR_W-1:0] rx_commit_count;
+  logic                          rx_online;
+  logic [REGIONS-1:0][PTR_W-1:0] rx_rd_count;
+  logic [REGIONS-1:0][7:0]       rx_region_base;
+  logic [REGIONS-1:0][7:0]       rx_region_size_m1;
+  logic [REGIONS-1:0][7:0]       rx_region_channel;
+  logic [REGIONS-1:0]            rx_region_enable;
+  logic [7:0]                    rx_starve_thr;
+  logic [7:0]                    rx_hungry_thr;
+  logic [LANES-1:0]              rx_force_en;
+  logic [LANES-1:0][2:0]         rx_force_phase;
+
+  logic                          sys_rst;
+  logic                          sys_enable;
+  logic [REGIONS-1:0][7:0]       sys_region_base;
+  logic [REGIONS-1:0][7:0]       sys_region_size_m1;
+  logic [REGIONS-1:0][7:0]       sys_region_channel;
+  logic [REGIONS-1:0]            sys_region_enable;
+  logic [7:0]                    sys_starve_thr;
+  logic [7:0]                    sys_hungry_thr;
+  logic [LANES-1:0]              sys_force_en;
+  logic [LANES-1:0][2:0]         sys_force_phase;
+  logic                          sys_phase_write;
+  logic [REGIONS-1:0][PTR_W-1:0] sys_rd_count;
+  logic                          sys_online;
+  logic                          sys_online_next;
+  logic [REGIONS-1:0][PTR_W-1:0] sys_commit_count;
+  logic                          sys_rx_running;
+  logic                          sys_aligned;
+  logic [LANES-1:0]              sys_lane_lock;
+  logic [LANES-1:0][2:0]         sys_lane_point;
+  logic                          sys_phase_pending;
+  logic [4:0]                    sys_error_event;
+
+  port_link dut (.*);
+
+  // ==========================================================================
+  // HELPERS
+  // ==========================================================================
+  int errors = 0;
+  int resets_done = 0;
+  int handshakes = 0;
+
+  function automatic logic [PTR_W-1:0] gray_to_bin(input logic [PTR_W-1:0] gray);
+    logic [PTR_W-1:0] value;
+    value[PTR_W-1] = gray[PTR_W-1];
+    for (int i = PTR_W - 2; i >= 0; i--) begin
+      value[i] = value[i+1] ^ gray[i];
+    end
+    return value;
+  endfunction
+
+  function automatic int ahead(input logic [PTR_W-1:0] later, input logic [PTR_W-1:0] earlier);
+    return int'(PTR_W'(later - earlier));
+  endfunction
+
+  // ==========================================================================
+  // RECEIVE TRAFFIC
+  // ==========================================================================
+  // Committed counts jump by whole segments of 1 to 4 lines, as the writer's do
+  bit points_on = 1'b1;
+
+  always @(posedge rx_clk) begin
+    if (rx_rst || !rx_online) begin
+      rx_commit_count <= '0;
+    end else if ($urandom % 3 == 0) begin
+      int region;
+      region = $urandom % REGIONS;
+      if (ahead(rx_commit_count[region], rx_rd_count[region]) < 12) begin
+        rx_commit_count[region] <= rx_commit_count[region] + PTR_W'(1 + $urandom % 4);
+      end
+    end
+  end
+
+  // Lane points move by one step at a time, as the trackers do
+  always @(posedge rx_clk) begin
+    if (rx_rst) begin
+      rx_lane_point <= {LANES{3'd4}};
+    end else if (points_on && ($urandom % 4 == 0)) begin
+      int lane;
+      lane = $urandom % LANES;
+      rx_lane_point[lane] <= ($urandom % 2) ? rx_lane_point[lane] + 3'd1 : rx_lane_point[lane] - 3'd1;
+    end
+  end
+
+  // ==========================================================================
+  // SYSTEM READER
+  // ==========================================================================
+  always @(posedge sys_clk) begin
+    if (!sys_online_next) begin
+      sys_rd_count <= '0;
+    end else if ($urandom % 2 == 0) begin
+      int region;
+      region = $urandom % REGIONS;
+      if (sys_rd_count[region] != sys_commit_count[region]) begin
+        sys_rd_count[region] <= sys_rd_count[region] + 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // CHECKS
+  // ==========================================================================
+  // A published Gray bus changes at most one bit per source edge, except when
+  // it clears while the far side is offline with its synchronizers held.
+  logic [REGIONS-1:0][PTR_W-1:0] rx_gray_last;
+  logic [REGIONS-1:0][PTR_W-1:0] sys_gray_last;
+  int                            gray_changes = 0;
+
+  always @(negedge rx_clk) begin
+    for (int region = 0; region < REGIONS; region++) begin
+      logic [PTR_W-1:0] diff;
+      diff = dut.rx_commit_gray[region] ^ rx_gray_last[region];
+      if (diff != '0) begin
+        gray_changes++;
+      end
+      if ($countones(diff) > 1) begin
+        assert (dut.rx_commit_gray[region] == '0 && !sys_online)
+        else begin
+          $error("commit Gray of region %0d changed %b -> %b with the system side online",
+                 region, rx_gray_last[region], dut.rx_commit_gray[region]);
+          errors++;
+        end
+      end
+    end
+    rx_gray_last = dut.rx_commit_gray;
+  end
+
+  always @(negedge sys_clk) begin
+    for (int region = 0; region < REGIONS; region++) begin
+      logic [PTR_W-1:0] diff;
+      diff = dut.sys_rd_gray[region] ^ sys_gray_last[region];
+      if ($countones(diff) > 1) begin
+        assert (dut.sys_rd_gray[region] == '0 && !rx_online)
+        else begin
+          $error("read Gray of region %0d changed %b -> %b with the receive side online",
+                 region, sys_gray_last[region], dut.sys_rd_gray[region]);
+          errors++;
+        end
+      end
+    end
+    sys_gray_last = dut.sys_rd_gray;
+  end
+
+  // Destination counts trail the published ones by a few steps and never run back
+  logic                          sys_online_last = 1'b0;
+  logic [REGIONS-1:0][PTR_W-1:0] sys_commit_last;
+  logic                          rx_online_last = 1'b0;
+  logic [REGIONS-1:0][PTR_W-1:0] rx_rd_last;
+
+  always @(posedge sys_clk) begin
+    if (sys_online && sys_online_last) begin
+      for (int region = 0; region < REGIONS; region++) begin
+        int lag;
+        int step;
+        lag = ahead(gray_to_bin(dut.rx_commit_gray[region]), sys_commit_count[region]);
+        step = ahead(sys_commit_count[region], sys_commit_last[region]);
+        assert (lag <= 6 && step <= 6)
+        else begin
+          $error("region %0d commit count %0d, previous %0d, published %0d", region,
+                 sys_commit_count[region], sys_commit_last[region], gray_to_bin(dut.rx_commit_gray[region]));
+          errors++;
+        end
+      end
+    end
+    sys_online_last <= sys_online;
+    sys_commit_last <= sys_commit_count;
+  end
+
+  always @(posedge rx_clk) begin
+    if (rx_online && rx_online_last) begin
+      for (int region = 0; region < REGIONS; region++) begin
+        int lag;
+        int step;
+        int fill;
+        lag = ahead(gray_to_bin(dut.sys_rd_gray[region]), rx_rd_count[region]);
+        step = ahead(rx_rd_count[region], rx_rd_last[region]);
+        fill = ahead(rx_commit_count[region], rx_rd_count[region]);
+        assert (lag <= 6 && step <= 6 && fill <= 20)
+        else begin
+          $error("region %0d read count %0d, previous %0d, published %0d, committed %0d", region,
+                 rx_rd_count[region], rx_rd_last[region], gray_to_bin(dut.sys_rd_gray[region]),
+                 rx_commit_count[region]);
+          errors++;
+        end
+      end
+    end
+    rx_online_last <= rx_online;
+    rx_rd_last <= rx_rd_count;
+  end
+
+  // The configuration is the one written before the port was enabled
+  always @(posedge rx_clk) begin
+    if (rx_online && sys_online && !rx_rst) begin
+      assert (rx_region_base == sys_region_base && rx_region_size_m1 == sys_region_size_m1
+              && rx_region_channel == sys_region_channel && rx_region_enable == sys_region_enable
+              && rx_starve_thr == sys_starve_thr && rx_hungry_thr == sys_hungry_thr)
+      else begin
+        $error("receive side runs with a configuration other than the written one");
+        errors++;
+      end
+    end
+  end
+
+  // Events sent close together may fold into one, but none appears unsent
+  int events_sent [5] = '{default: 0};
+  int events_got [5] = '{default: 0};
+
+  always @(posedge sys_clk) begin
+    for (int event_index = 0; event_index < 5; event_index++) begin
+      if (sys_error_event[event_index]) begin
+        events_got[event_index]++;
+        assert (events_got[event_index] <= events_sent[event_index])
+        else begin
+          $error("error event %0d seen more often than sent", event_index);
+          errors++;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // SEQUENCES
+  // ==========================================================================
+  task automatic wait_online(input int limit);
+    int cycles;
+    cycles = 0;
+    while (!(rx_online && sys_online)) begin
+      @(posedge sys_clk);
+      cycles++;
+      if (cycles > limit) begin
+        $error("port did not come online within %0d cycles", limit);
+        errors++;
+        return;
+      end
+    end
+    handshakes++;
+  endtask
+
+  task automatic wait_offline(input int limit);
+    int cycles;
+    cycles = 0;
+    while (rx_online || sys_online) begin
+      @(posedge sys_clk);
+      cycles++;
+      if (cycles > limit) begin
+        $error("port did not go offline within %0d cycles", limit);
+        errors++;
+        return;
+      end
+    end
+  endtask
+
+  task automatic pulse_rx_reset(input int cycles);
+    @(negedge rx_clk);
+    rx_rst = 1'b1;
+    repeat (cycles) @(negedge rx_clk);
+    rx_rst = 1'b0;
+    resets_done++;
+  endtask
+
+  // The registers return to their reset values at the first edge in reset
+  task automatic pulse_sys_reset(input int cycles);
+    @(negedge sys_clk);
+    sys_rst = 1'b1;
+    @(posedge sys_clk);
+    load_defaults();
+    repeat (cycles) @(negedge sys_clk);
+    sys_rst = 1'b0;
+    resets_done++;
+  endtask
+
+  // The registers come back to their reset values after a system reset
+  task automatic load_defaults();
+    for (int region = 0; region < REGIONS; region++) begin
+      sys_region_base[region] = 8'(16 * region);
+      sys_region_size_m1[region] = 8'd15;
+      sys_region_channel[region] = 8'(region);
+    end
+    sys_region_enable = '1;
+    sys_starve_thr = 8'd8;
+    sys_hungry_thr = 8'd4;
+    sys_force_en = '0;
+    sys_force_phase = '0;
+  endtask
+
+  // A reset at a chosen distance after a pointer step on either bus
+  task automatic reset_after_step(input bit sys_reset, input bit read_bus, input int offset);
+    wait_online(200);
+    repeat (8) @(posedge sys_clk);
+    if (read_bus) begin
+      @(dut.sys_rd_gray);
+    end else begin
+      @(dut.rx_commit_gray);
+    end
+    if (sys_reset) begin
+      repeat (offset) @(posedge sys_clk);
+      pulse_sys_reset(2 + offset % 3);
+      sys_enable = 1'b1;
+    end else begin
+      repeat (offset) @(posedge rx_clk);
+      pulse_rx_reset(2 + offset % 3);
+    end
+    wait_offline(20);
+    repeat (20) @(posedge sys_clk);
+  endtask
+
+  task automatic write_phases(input logic [LANES-1:0] force_en, input logic [LANES-1:0][2:0] force_phase);
+    @(negedge sys_clk);
+    sys_force_en = force_en;
+    sys_force_phase = force_phase;
+    sys_phase_write = 1'b1;
+    @(negedge sys_clk);
+    sys_phase_write = 1'b0;
+  endtask
+
+  task automatic check_phases(input string label);
+    int cycles;
+    cycles = 0;
+    @(posedge sys_clk);
+    while (sys_phase_pending && cycles < 60) begin
+      @(posedge sys_clk);
+      cycles++;
+    end
+    repeat (2) @(posedge rx_clk);
+    assert (!sys_phase_pending && rx_force_en == sys_force_en && rx_force_phase == sys_force_phase)
+    else begin
+      $error("%s: forced phases did not arrive", label);
+      errors++;
+    end
+  endtask
+
+  task automatic send_event(input int event_index);
+    @(negedge rx_clk);
+    events_sent[event_index]++;
+    case (event_index)
+      0: rx_dip4_err = 1'b1;
+      1: rx_slip = 1'b1;
+      2: rx_overflow = 1'b1;
+      3: rx_abort = 1'b1;
+      default: rx_drop = 1'b1;
+    endcase
+    @(negedge rx_clk);
+    {rx_drop, rx_abort, rx_overflow, rx_slip, rx_dip4_err} = '0;
+  endtask
+
+  // Watchdog
+  initial begin
+    #2ms;
+    $error("watchdog expired");
+    $fatal(1, "BENCH FAIL");
+  end
+
+  initial begin
+    rx_rst = 1'b1;
+    sys_rst = 1'b1;
+    rx_slip = 1'b0;
+    rx_aligned = 1'b1;
+    rx_lane_lock = '1;
+    {rx_drop, rx_abort, rx_overflow, rx_dip4_err} = '0;
+    sys_enable = 1'b0;
+    sys_phase_write = 1'b0;
+    load_defaults();
+    repeat (4) @(negedge sys_clk);
+    rx_rst = 1'b0;
+    sys_rst = 1'b0;
+
+    // Disabled: neither side goes online
+    repeat (40) @(posedge sys_clk);
+    assert (!rx_online && !sys_online && sys_rx_running)
+    else begin
+      $error("port online while disabled");
+      errors++;
+    end
+
+    // Carve written while disabled, then enable
+    for (int region = 0; region < REGIONS; region++) begin
+      sys_region_base[region] = 8'(16 * (15 - region));
+      sys_region_channel[region] = 8'(8'h40 + region);
+    end
+    sys_starve_thr = 8'd10;
+    @(negedge sys_clk);
+    sys_enable = 1'b1;
+    wait_online(40);
+    repeat (200) @(posedge sys_clk);
+    assert (sys_lane_lock == '1 && sys_aligned)
+    else begin
+      $error("lock status did not cross");
+      errors++;
+    end
+    assert (gray_changes > 50)
+    else begin
+      $error("too few pointer steps in traffic (%0d)", gray_changes);
+      errors++;
+    end
+
+    // Points cross as Gray code
+    points_on = 1'b0;
+    repeat (10) @(posedge sys_clk);
+    assert (sys_lane_point == rx_lane_point)
+    else begin
+      $error("lane points did not cross");
+      errors++;
+    end
+    points_on = 1'b1;
+
+    // Disable and enable again
+    @(negedge sys_clk);
+    sys_enable = 1'b0;
+    wait_offline(20);
+    sys_region_size_m1[3] = 8'd31;
+    repeat (10) @(negedge sys_clk);
+    sys_enable = 1'b1;
+    wait_online(40);
+
+    // Each reset alone at every offset from a pointer step on both buses
+    for (int offset = 0; offset < 8; offset++) begin
+      reset_after_step(1'b0, 1'b0, offset);
+      reset_after_step(1'b0, 1'b1, offset);
+      reset_after_step(1'b1, 1'b0, offset);
+      reset_after_step(1'b1, 1'b1, offset);
+    end
+    wait_online(200);
+
+    // Both resets together
+    fork
+      pulse_rx_reset(3);
+      pulse_sys_reset(3);
+    join
+    sys_enable = 1'b1;
+    wait_online(200);
+
+    // Forced phases, with a second write while the first is in flight
+    write_phases(17'h1_0001, {17{3'd5}});
+    check_phases("single write");
+    write_phases(17'h0_00F0, {17{3'd2}});
+    write_phases(17'h1_F00F, {17{3'd6}});
+    check_phases("write in flight");
+    pulse_rx_reset(3);
+    wait_online(200);
+    check_phases("after a receive reset");
+    write_phases(17'h0_0300, {17{3'd1}});
+    check_phases("write before a second reset");
+    pulse_rx_reset(3);
+    wait_online(200);
+    check_phases("after a second receive reset");
+
+    // Error events, each class alone and two in a row
+    for (int event_index = 0; event_index < 5; event_index++) begin
+      if (event_index != 1) begin
+        send_event(event_index);
+        send_event(event_index);
+        repeat (30) @(posedge sys_clk);
+        assert (events_got[event_index] >= 1)
+        else begin
+          $error("error event %0d was not delivered", event_index);
+          errors++;
+        end
+      end
+    end
+
+    // A slip takes the port offline and it comes back by itself
+    send_event(1);
+    wait_offline(20);
+    wait_online(100);
+    assert (events_got[1] >= 1)
+    else begin
+      $error("slip event was not delivered");
+      errors++;
+    end
+
+    // Stopped receive clock: offline, lock cleared, back after the clock returns
+    repeat (50) @(posedge sys_clk);
+    rx_clk_run = 1'b0;
+    repeat (22) @(posedge sys_clk);
+    assert (!sys_rx_running && !sys_online && sys_lane_lock == '0 && !sys_aligned)
+    else begin
+      $error("stopped receive clock not seen");
+      errors++;
+    end
+    repeat (60) @(posedge sys_clk);
+    assert (!sys_online)
+    else begin
+      $error("system side online with the receive clock stopped");
+      errors++;
+    end
+    rx_clk_run = 1'b1;
+    wait_online(200);
+    repeat (100) @(posedge sys_clk);
+
+    // Stopped again, with a receive reset as the clock returns
+    rx_clk_run = 1'b0;
+    repeat (40) @(posedge sys_clk);
+    rx_clk_run = 1'b1;
+    pulse_rx_reset(3);
+    wait_online(200);
+    repeat (200) @(posedge sys_clk);
+
+    $display("handshakes %0d, resets %0d, events %p of %p, Gray steps %0d", handshakes, resets_done,
+             events_got, events_sent, gray_changes);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
