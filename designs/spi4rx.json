@@ -1,0 +1,138 @@
+{
+ "top": "spi4rx",
+ "files": [
+  "rtl/spi4rx_pkg.sv",
+  "rtl/clock_gate.sv",
+  "rtl/sync_bit.sv",
+  "rtl/sync_bus.sv",
+  "rtl/reset_sync.sv",
+  "rtl/lane_capture.sv",
+  "rtl/vote_decide.sv",
+  "rtl/edge_vote.sv",
+  "rtl/phase_track.sv",
+  "rtl/lane_deskew.sv",
+  "rtl/lane_align.sv",
+  "rtl/lane_front.sv",
+  "rtl/word_decode.sv",
+  "rtl/burst_pack.sv",
+  "rtl/status_gen.sv",
+  "rtl/sram_pair_store.sv",
+  "rtl/tag_store.sv",
+  "rtl/port_buffer.sv",
+  "rtl/port_link.sv",
+  "rtl/port_regs.sv",
+  "rtl/port_read.sv",
+  "rtl/spi4rx_port.sv",
+  "rtl/axi_front.sv",
+  "rtl/read_sched.sv",
+  "rtl/seg_merge.sv",
+  "rtl/spi4rx.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "sys_clk",
+   "period_ns": 6.43,
+   "target_ns": 6.43
+  },
+  {
+   "port": "axi_clk",
+   "period_ns": 12.86,
+   "target_ns": 12.86
+  },
+  {
+   "port": "rx0_clk",
+   "period_ns": 6.43,
+   "target_ns": 6.43
+  },
+  {
+   "port": "rx1_clk",
+   "period_ns": 6.43,
+   "target_ns": 6.43
+  },
+  {
+   "port": "rx2_clk",
+   "period_ns": 6.43,
+   "target_ns": 6.43
+  },
+  {
+   "port": "rx3_clk",
+   "period_ns": 6.43,
+   "target_ns": 6.43
+  }
+ ],
+ "reset": {
+  "port": "sys_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "axi_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "rx0_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "rx1_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "rx2_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "rx3_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "spi4rx_tb",
+  "files": [
+   "tb/spi4rx_tb_pkg.sv",
+   "tb/spi4rx_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=resets",
+   "+test=reset_min",
+   "+test=errors",
+   "+test=latency",
+   "+test=config",
+   "+test=rxclk_stop",
+   "+test=offline",
+   "+test=status"
+  ]
+ },
+ "spec": "doc/plan.rst",
+ "model": "model/spi4rx_model/__init__.py",
+ "macros": [
+  "RM_IHPSG13_2P_256x32_c2_bm_bist",
+  "spi4rx_port"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "flow/spi4rx/setup.tcl",
+  "sdc": [
+   "constraints/spi4rx.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "die_area_um2",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

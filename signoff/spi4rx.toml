@@ -1,0 +1,31 @@
+include = "signoff/spi4rx.limits.toml"
+design = "designs/spi4rx.json"
+related_clocks = [["sys_clk", "axi_clk"]]
+
+[files]
+synth = "build/spi4rx/synth.v"
+def = "build/spi4rx/final.def"
+gds = "build/spi4rx/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "spi4rx_port"
+lef = "build/spi4rx_port/views/spi4rx_port.lef"
+gds = "build/spi4rx_port/final.gds"
+lib = { slow = "build/spi4rx_port/views/spi4rx_port_slow.lib", typical = "build/spi4rx_port/views/spi4rx_port_typ.lib", fast = "build/spi4rx_port/views/spi4rx_port_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spi4rx.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spi4rx.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
