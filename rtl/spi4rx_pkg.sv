@@ -4,7 +4,7 @@ package spi4rx_pkg;
   // LANES
   localparam int LANES = 17;              // RDAT[15:0] and RCTL
   localparam int SAMPLES = 32;            // per lane and receive cycle
-  localparam int ENGINES = 17;            // edge-voting engines per port
+  localparam int ENGINES = 4;             // edge-voting engines per port, from trial syntheses
 
   // BUFFER
   localparam int REGIONS = 16;
