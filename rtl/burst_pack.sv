@@ -45,329 +45,432 @@ module burst_pack
   output logic                          ev_drop
 );
 
+  localparam int REGION_W = $clog2(REGIONS);
+
+  typedef logic [REGION_W-1:0] region_t;
+
+  typedef struct packed {
+    logic open;                           // packet open
+    logic first;                          // SOP seen, first line not started yet
+    logic err;                            // sticky packet error
+    logic drop;                           // rest of the packet is dropped after an overflow
+  } flags_t;
+
+  typedef struct packed {
+    logic [2:0] lines;                    // lines of the open segment, 0 to 4
+    logic [1:0] allocated;                // lines started for the region in this cycle
+  } line_t;
+
+  typedef struct packed {
+    logic [2:0]      room;                // room for one, two or three more lines
+    logic [3:0][7:0] addr;                // the next line to start and the three after it
+    logic [7:0]      segment;             // first line of the open segment
+  } place_t;
+
+  // REGION STATE
+  flags_t [REGIONS-1:0]          flags_q;
+  logic [REGIONS-1:0][PTR_W-1:0] wr_q;    // lines started
+  logic [REGIONS-1:0][2:0]       lines_q;
+  logic [REGIONS-1:0][7:0]       next_q;
+  logic [REGIONS-1:0][2:0]       room_q;
+
   // SLOT FIELDS
-  logic [3:0]              slot_pctl;
-  logic [3:0][1:0]         slot_eops;
-  logic [3:0]              slot_sop;
-  logic [3:0][REGIONS-1:0] slot_match;
+  logic [3:0]          slot_pctl;
+  logic [3:0][1:0]     slot_eops;
+  logic [3:0]          slot_sop;
+  logic [3:0]          slot_dip;
+  logic [3:0]          slot_hit;          // an enabled region serves the channel
+  logic [3:0]          slot_open;         // payload control word for a served channel
+  region_t [3:0]       slot_region;       // lowest-numbered region serving the channel
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      logic [REGIONS-1:0] hit;
-      logic               taken;
       slot_pctl[slot] = dec_ctl[slot] && dec_word[slot][15];
       slot_eops[slot] = dec_word[slot][14:13];
       slot_sop[slot] = dec_word[slot][12];
-      for (int region = 0; region < REGIONS; region++) begin
-        hit[region] = region_enable[region] && region_channel[region] == dec_word[slot][11:4];
+      slot_dip[slot] = dec_ctl[slot] && dec_dip_err[slot];
+      slot_hit[slot] = 1'b0;
+      slot_region[slot] = '0;
+      for (int region = REGIONS - 1; region >= 0; region--) begin
+        if (region_enable[region] && region_channel[region] == dec_word[slot][11:4]) begin
+          slot_hit[slot] = 1'b1;
+          slot_region[slot] = region_t'(region);
+        end
       end
-      taken = 1'b0;
-      for (int region = 0; region < REGIONS; region++) begin
-        slot_match[slot][region] = hit[region] && !taken;
-        taken = taken || hit[region];
-      end
+      slot_open[slot] = slot_pctl[slot] && slot_hit[slot];
     end
   end
 
   // BURST TRACKING
-  logic [REGIONS-1:0]      burst_region_q;        // region of the burst in progress, zero when none
-  logic                    burst_on_q;            // last control word was a payload control word
-  logic                    burst_had_data_q;
-  logic [2:0]              burst_pos_q;           // position in the line of the next data word
+  logic                burst_valid_q;     // a region owns the burst in progress
+  region_t             burst_region_q;
+  logic                burst_on_q;        // last control word was a payload control word
+  logic                burst_had_data_q;
+  logic [2:0]          burst_pos_q;       // position in the line of the next data word
 
-  logic [3:0][REGIONS-1:0] end_region;
-  logic [3:0][REGIONS-1:0] open_region;
-  logic [3:0][REGIONS-1:0] data_region;
-  logic [3:0]              end_had_data;
-  logic [3:0][2:0]         slot_pos;
-  logic [3:0]              unmatched;
-  logic [REGIONS-1:0]      burst_region_next;
-  logic                    burst_on_next;
-  logic                    burst_had_data_next;
-  logic [2:0]              burst_pos_next;
+  logic [3:0]          end_had_data;
+  logic [3:0][2:0]     slot_pos;
+  logic [3:0]          unmatched;
+  logic                burst_valid_next;
+  region_t             burst_region_next;
+  logic                burst_on_next;
+  logic                burst_had_data_next;
+  logic [2:0]          burst_pos_next;
 
   always_comb begin
-    logic [REGIONS-1:0] region_now;
-    logic               on;
-    logic               had_data;
-    logic [2:0]         pos;
-    region_now = burst_region_q;
+    logic       on;
+    logic       had_data;
+    logic [2:0] pos;
+    burst_valid_next = burst_valid_q;
+    burst_region_next = burst_region_q;
     on = burst_on_q;
     had_data = burst_had_data_q;
     pos = burst_pos_q;
     for (int slot = 0; slot < 4; slot++) begin
-      end_region[slot] = '0;
-      open_region[slot] = '0;
-      data_region[slot] = '0;
       end_had_data[slot] = 1'b0;
       unmatched[slot] = 1'b0;
       slot_pos[slot] = pos;
       if (dec_ctl[slot]) begin
-        end_region[slot] = region_now;
         end_had_data[slot] = on && had_data;
-        open_region[slot] = slot_pctl[slot] ? slot_match[slot] : '0;
-        unmatched[slot] = slot_pctl[slot] && slot_match[slot] == '0;
-        region_now = open_region[slot];
+        unmatched[slot] = slot_pctl[slot] && !slot_hit[slot];
+        burst_valid_next = slot_open[slot];
+        burst_region_next = slot_region[slot];
         on = slot_pctl[slot];
         had_data = 1'b0;
         pos = 3'd0;
       end else if (dec_data[slot]) begin
-        data_region[slot] = region_now;
         had_data = 1'b1;
         pos = pos + 3'd1;
       end
     end
-    burst_region_next = region_now;
     burst_on_next = on;
     burst_had_data_next = had_data;
     burst_pos_next = pos;
   end
 
-  // REGION STATE
-  logic [REGIONS-1:0][3:0]       start_ok;
-  logic [REGIONS-1:0][3:0]       start_sop;
-  logic [REGIONS-1:0][3:0]       alloc_first;        // allocated line opens a segment
-  logic [REGIONS-1:0][3:0][7:0]  alloc_addr;
-  logic [REGIONS-1:0][3:0]       end_err;
-  logic [REGIONS-1:0][3:0]       term;
-  logic [REGIONS-1:0][3:0]       close;
-  logic [REGIONS-1:0][7:0]       seg_first_addr;
-  logic [REGIONS-1:0][3:0][1:0]  close_len_m1;
-  logic [REGIONS-1:0]            region_overflow;
-  logic [REGIONS-1:0]            region_drop;
+  // LINE FRAMES
+  // A cycle does line work for at most three regions: frame 0 is the burst in progress,
+  // frames 1 and 2 are bursts opened in this cycle that have data words before the next
+  // control word. Only C D C D gives frame 2, and it opens at slot 2.
+  logic [2:0]          line_slot;         // control word opens a burst with data in this cycle
+  logic [2:0]          frame_valid;
+  region_t [2:0]       frame_region;
+  line_t [2:0]         frame_load;        // registered line state of the frame's region
+  place_t [2:0]        frame_place;
 
-  for (genvar region = 0; region < REGIONS; region++) begin : g_region
-    logic             open_q;              // packet open
-    logic             first_q;             // SOP seen, first line not started yet
-    logic             err_q;               // sticky packet error
-    logic             drop_q;              // rest of the packet is dropped after an overflow
-    logic [PTR_W-1:0] wr_q;                // lines started
-    logic [PTR_W-1:0] commit_q;
-    logic [2:0]       open_lines_q;        // lines of the open segment, 0 to 4
-    logic [7:0]       next_addr_q;         // address of the next line to start
-    logic [7:0]       seg_addr_q;          // first line of the open segment
-
-    logic             open_next;
-    logic             first_next;
-    logic             err_next;
-    logic             drop_next;
-    logic [1:0]       allocated;           // lines started in this cycle
-    logic             committed;
-    logic [1:0]       commit_point;        // lines started in this cycle before the last close
-    logic [2:0]       open_lines_next;
-    logic             seg_new;             // open segment begins in this cycle
-    logic [1:0]       seg_index;
-    logic [3:0][7:0]  line_addr;           // next_addr_q and the three lines after it
-    logic [2:0]       room_q;              // room for one, two or three more lines
-    logic [2:0]       room_next;
-    logic [PTR_W-1:0] fill;
-    logic [9:0]       spare;               // free lines before the reserved one, may be negative
-
-    // The room flags are registered, so a line start sees the read count one cycle
-    // late. That only delays a start and keeps the fill arithmetic off the slot chain.
-    assign fill = wr_q - rd_count_sync[region];
-    assign spare = {2'b00, region_size_m1[region]} - {1'b0, fill};
-
-    always_comb begin
-      for (int count = 0; count < 3; count++) begin
-        room_next[count] = $signed(spare) > $signed(10'(count) + 10'(allocated));
+  always_comb begin
+    for (int slot = 0; slot < 3; slot++) begin
+      logic follow;
+      follow = 1'b0;
+      for (int later = 3; later > slot; later--) begin
+        follow = !dec_ctl[later] && (dec_data[later] || follow);
       end
+      line_slot[slot] = dec_ctl[slot] && follow;
     end
 
-    always_comb begin
-      logic [7:0] addr;
-      addr = next_addr_q;
-      for (int step = 0; step < 4; step++) begin
-        line_addr[step] = addr;
-        addr = addr == 8'(region_base[region] + region_size_m1[region]) ? region_base[region] : addr + 8'd1;
-      end
+    frame_valid[0] = burst_valid_q;
+    frame_region[0] = burst_region_q;
+    if (line_slot[0]) begin
+      frame_valid[1] = slot_open[0];
+      frame_region[1] = slot_region[0];
+    end else if (line_slot[1]) begin
+      frame_valid[1] = slot_open[1];
+      frame_region[1] = slot_region[1];
+    end else begin
+      frame_valid[1] = line_slot[2] && slot_open[2];
+      frame_region[1] = slot_region[2];
     end
+    frame_valid[2] = line_slot[0] && line_slot[2] && slot_open[2];
+    frame_region[2] = slot_region[2];
 
-    always_comb begin
-      logic [3:0] room;
-
-      room = {1'b0, room_q};
-      open_next = open_q;
-      first_next = first_q;
-      err_next = err_q;
-      drop_next = drop_q;
-      allocated = 2'd0;
-      committed = 1'b0;
-      commit_point = 2'd0;
-      open_lines_next = open_lines_q;
-      seg_new = 1'b0;
-      seg_index = 2'd0;
-      region_overflow[region] = 1'b0;
-      region_drop[region] = 1'b0;
-
-      for (int slot = 0; slot < 4; slot++) begin
-        start_ok[region][slot] = 1'b0;
-        start_sop[region][slot] = first_next;
-        alloc_first[region][slot] = open_lines_next == 3'd0;
-        alloc_addr[region][slot] = line_addr[allocated];
-        end_err[region][slot] = 1'b0;
-        term[region][slot] = 1'b0;
-        close[region][slot] = 1'b0;
-        close_len_m1[region][slot] = 2'd3;
-
-        if (dec_ctl[slot]) begin
-          // end of this region's burst
-          if (end_region[slot][region] && end_had_data[slot] && open_next) begin
-            if (slot_eops[slot] != 2'b00) begin
-              end_err[region][slot] = err_next || dec_dip_err[slot] || slot_eops[slot] == 2'b01;
-              if (drop_next) begin
-                term[region][slot] = 1'b1;
-                if (open_lines_next == 3'd0) begin
-                  seg_new = 1'b1;
-                  seg_index = allocated;
-                end
-                allocated = allocated + 2'd1;
-                open_lines_next = open_lines_next + 3'd1;
-              end
-              close[region][slot] = open_lines_next > 3'd1;
-              close_len_m1[region][slot] = 2'(open_lines_next - 3'd1);
-              committed = 1'b1;
-              commit_point = allocated;
-              open_lines_next = 3'd0;
-              open_next = 1'b0;
-              first_next = 1'b0;
-              err_next = 1'b0;
-              drop_next = 1'b0;
-            end else if (open_lines_next == 3'd4) begin
-              close[region][slot] = 1'b1;
-              committed = 1'b1;
-              commit_point = allocated;
-              open_lines_next = 3'd0;
-            end
-          end
-
-          if (dec_dip_err[slot]) begin
-            err_next = err_next || open_next;
-          end
-
-          // start of a burst for this region
-          if (open_region[slot][region]) begin
-            if (slot_sop[slot]) begin
-              if (open_next) begin
-                err_next = 1'b1;
-              end else begin
-                open_next = 1'b1;
-                first_next = 1'b1;
-                err_next = dec_dip_err[slot];
-                drop_next = 1'b0;
-              end
-            end else if (!open_next) begin
-              region_drop[region] = 1'b1;
-            end
-          end
-        end else if (dec_data[slot] && data_region[slot][region] && slot_pos[slot] == 3'd0) begin
-          // line start
-          if (open_next && !drop_next) begin
-            // A full segment closes only now, once the word after its fourth line shows
-            // that the packet goes on, so an EOP right after it marks that line instead.
-            if (open_lines_next == 3'd4) begin
-              close[region][slot] = 1'b1;
-              committed = 1'b1;
-              commit_point = allocated;
-              open_lines_next = 3'd0;
-            end
-            alloc_first[region][slot] = open_lines_next == 3'd0;
-            if (room[allocated]) begin
-              start_ok[region][slot] = 1'b1;
-              if (open_lines_next == 3'd0) begin
-                seg_new = 1'b1;
-                seg_index = allocated;
-              end
-              first_next = 1'b0;
-              allocated = allocated + 2'd1;
-              open_lines_next = open_lines_next + 3'd1;
-            end else if (first_next) begin
-              open_next = 1'b0;
-              first_next = 1'b0;
-              region_drop[region] = 1'b1;
-            end else begin
-              drop_next = 1'b1;
-              err_next = 1'b1;
-              region_overflow[region] = 1'b1;
-            end
-          end
-        end
+    // Frame k starts at most k + 1 lines of its region in a cycle.
+    for (int frame = 0; frame < 3; frame++) begin
+      region_t    region;
+      logic [7:0] base;
+      logic [7:0] size_m1;
+      logic [7:0] last;
+      logic [7:0] next;
+      logic [2:0] lines;
+      region = frame_region[frame];
+      base = region_base[region];
+      size_m1 = region_size_m1[region];
+      last = 8'(base + size_m1);
+      next = next_q[region];
+      lines = lines_q[region];
+      frame_load[frame].lines = lines;
+      frame_load[frame].allocated = 2'd0;
+      frame_place[frame].room = room_q[region];
+      frame_place[frame].addr[0] = next;
+      for (int step = 1; step < 4; step++) begin
+        logic [7:0] addr;
+        addr = frame_place[frame].addr[step - 1];
+        frame_place[frame].addr[step] = step > frame + 1 ? addr : addr == last ? base : addr + 8'd1;
       end
+      // The open segment began at least one line back, modulo the region.
+      frame_place[frame].segment = 8'(next - 8'(lines)) + (8'(next - base) < 8'(lines) ? 8'(size_m1 + 8'd1) : 8'd0);
     end
-
-    always_ff @(posedge rx_clk) begin
-      if (rx_rst || !rx_online) begin
-        open_q <= 1'b0;
-        first_q <= 1'b0;
-        err_q <= 1'b0;
-        drop_q <= 1'b0;
-        wr_q <= '0;
-        commit_q <= '0;
-        open_lines_q <= 3'd0;
-        for (int count = 0; count < 3; count++) begin
-          room_q[count] <= region_size_m1[region] > 8'(count);
-        end
-        next_addr_q <= region_base[region];
-        seg_addr_q <= region_base[region];
-      end else begin
-        open_q <= open_next;
-        first_q <= first_next;
-        err_q <= err_next;
-        drop_q <= drop_next;
-        wr_q <= wr_q + PTR_W'(allocated);
-        if (committed) begin
-          commit_q <= wr_q + PTR_W'(commit_point);
-        end
-        open_lines_q <= open_lines_next;
-        room_q <= room_next;
-        next_addr_q <= line_addr[allocated];
-        if (seg_new) begin
-          seg_addr_q <= line_addr[seg_index];
-        end
-      end
-    end
-
-    // A segment of two or more lines began in an earlier cycle, since a burst starts
-    // at most one line per cycle, so its close takes the registered address.
-    assign seg_first_addr[region] = seg_addr_q;
-    assign wr_count[region] = wr_q;
-    assign commit_count[region] = commit_q;
-    assign packet_open[region] = open_q;
   end
 
-  // SLOT COLUMNS
-  logic [3:0]      slot_start_ok;
-  logic [3:0]      slot_start_sop;
-  logic [3:0]      slot_alloc_first;
-  logic [3:0][7:0] slot_alloc_addr;
-  logic [3:0]      slot_end_err;
-  logic [3:0]      slot_term;
-  logic [3:0]      slot_close;
-  logic [3:0][1:0] slot_close_len_m1;
+  // SLOT PROCESSING
+  // The flags of every region a control word names pass from slot to slot in frames
+  // parked at each control word, so a later slot sees earlier changes of the same region.
+  logic [3:0]          start_ok;
+  logic [3:0]          start_sop;
+  logic [3:0]          alloc_first;       // allocated line opens a segment
+  logic [3:0][7:0]     alloc_addr;
+  logic [3:0]          end_err;
+  logic [3:0]          term;
+  logic [3:0]          close;
+  logic [3:0][1:0]     close_len_m1;
+  logic [3:0][7:0]     close_addr;
+  logic [3:0]          overflow;
+  logic [3:0]          drop;
 
-  // Each slot belongs to at most one region, so the columns are plain ORs.
+  flags_t [3:0]        park_flags;        // flags of the frame closed by each control word
+  logic [3:0]          park_valid;
+  region_t [3:0]       park_region;
+  flags_t              last_flags;
+  logic                last_valid;
+  region_t             last_region;
+  line_t [2:0]         frame_final;
+
   always_comb begin
+    flags_t     flags;
+    line_t      line;
+    place_t     place;
+    logic [1:0] frame;                    // line frame in progress, 3 for none
+    logic [3:0] room;
+    logic       seen;
+    logic       dip_seen;
+    logic       valid;
+    region_t    region;
+
+    flags = flags_q[burst_region_q];
+    valid = burst_valid_q;
+    region = burst_region_q;
+    line = frame_load[0];
+    place = frame_place[0];
+    frame = 2'd0;
+    seen = 1'b0;
+    dip_seen = 1'b0;
+    park_flags = '0;
+    park_valid = '0;
+    park_region = '0;
+    frame_final = frame_load;
+
     for (int slot = 0; slot < 4; slot++) begin
-      logic [REGIONS-1:0] owner;
-      owner = data_region[slot] | end_region[slot];
-      slot_start_ok[slot] = 1'b0;
-      slot_start_sop[slot] = 1'b0;
-      slot_alloc_first[slot] = 1'b0;
-      slot_alloc_addr[slot] = '0;
-      slot_end_err[slot] = 1'b0;
-      slot_term[slot] = 1'b0;
-      slot_close[slot] = 1'b0;
-      slot_close_len_m1[slot] = '0;
-      for (int region = 0; region < REGIONS; region++) begin
-        slot_start_ok[slot] |= start_ok[region][slot];
-        slot_start_sop[slot] |= start_ok[region][slot] && start_sop[region][slot];
-        slot_alloc_first[slot] |= owner[region] && alloc_first[region][slot];
-        slot_alloc_addr[slot] |= owner[region] ? alloc_addr[region][slot] : 8'd0;
-        slot_end_err[slot] |= end_err[region][slot];
-        slot_term[slot] |= term[region][slot];
-        slot_close[slot] |= close[region][slot];
-        slot_close_len_m1[slot] |= close[region][slot] ? close_len_m1[region][slot] : 2'd0;
+      start_ok[slot] = 1'b0;
+      start_sop[slot] = flags.first;
+      alloc_first[slot] = line.lines == 3'd0;
+      alloc_addr[slot] = place.addr[line.allocated];
+      end_err[slot] = 1'b0;
+      term[slot] = 1'b0;
+      close[slot] = 1'b0;
+      close_len_m1[slot] = 2'd3;
+      close_addr[slot] = place.segment;
+      overflow[slot] = 1'b0;
+      drop[slot] = 1'b0;
+
+      if (dec_ctl[slot]) begin
+        // end of the burst
+        if (valid && end_had_data[slot] && flags.open) begin
+          if (slot_eops[slot] != 2'b00) begin
+            end_err[slot] = flags.err || dec_dip_err[slot] || slot_eops[slot] == 2'b01;
+            if (flags.drop) begin
+              term[slot] = 1'b1;
+              line.allocated = line.allocated + 2'd1;
+              line.lines = line.lines + 3'd1;
+            end
+            close[slot] = line.lines > 3'd1;
+            close_len_m1[slot] = 2'(line.lines - 3'd1);
+            line.lines = 3'd0;
+            flags = '0;
+          end else if (line.lines == 3'd4) begin
+            close[slot] = 1'b1;
+            line.lines = 3'd0;
+          end
+        end
+
+        // park the frame
+        if (!seen) begin
+          frame_final[0] = line;
+        end else if (frame == 2'd1) begin
+          frame_final[1] = line;
+        end
+        seen = 1'b1;
+        park_flags[slot] = flags;
+        park_valid[slot] = valid;
+        park_region[slot] = region;
+
+        // a DIP-4 error marks every open packet
+        dip_seen = dip_seen || slot_dip[slot];
+        if (slot_dip[slot]) begin
+          for (int park = 0; park <= slot; park++) begin
+            park_flags[park].err = park_flags[park].err || park_flags[park].open;
+          end
+        end
+
+        // open the next frame, from its latest parked copy if any
+        valid = slot_open[slot];
+        region = slot_region[slot];
+        flags = flags_q[region];
+        flags.err = flags.err || (flags.open && dip_seen);
+        for (int park = 0; park <= slot; park++) begin
+          if (park_valid[park] && park_region[park] == region) begin
+            flags = park_flags[park];
+          end
+        end
+        frame = 2'd3;
+        if (slot < 3 && line_slot[slot]) begin
+          if (slot == 2 && line_slot[0]) begin
+            frame = 2'd2;
+            line = frame_load[2];
+            if (frame_valid[0] && frame_region[0] == frame_region[2]) begin
+              line = frame_final[0];
+            end
+            if (frame_valid[1] && frame_region[1] == frame_region[2]) begin
+              line = frame_final[1];
+            end
+            place = frame_place[2];
+          end else begin
+            frame = 2'd1;
+            line = frame_load[1];
+            if (frame_valid[0] && frame_region[0] == frame_region[1]) begin
+              line = frame_final[0];
+            end
+            place = frame_place[1];
+          end
+        end
+
+        // start of a burst
+        if (valid) begin
+          if (slot_sop[slot]) begin
+            if (flags.open) begin
+              flags.err = 1'b1;
+            end else begin
+              flags.open = 1'b1;
+              flags.first = 1'b1;
+              flags.err = dec_dip_err[slot];
+              flags.drop = 1'b0;
+            end
+          end else if (!flags.open) begin
+            drop[slot] = 1'b1;
+          end
+        end
+      end else if (dec_data[slot] && valid && slot_pos[slot] == 3'd0) begin
+        // line start
+        if (flags.open && !flags.drop) begin
+          // A full segment closes only now, once the word after its fourth line shows
+          // that the packet goes on, so an EOP right after it marks that line instead.
+          if (line.lines == 3'd4) begin
+            close[slot] = 1'b1;
+            line.lines = 3'd0;
+          end
+          alloc_first[slot] = line.lines == 3'd0;
+          room = {1'b0, place.room};
+          if (room[line.allocated]) begin
+            start_ok[slot] = 1'b1;
+            flags.first = 1'b0;
+            line.allocated = line.allocated + 2'd1;
+            line.lines = line.lines + 3'd1;
+          end else if (flags.first) begin
+            flags.open = 1'b0;
+            flags.first = 1'b0;
+            drop[slot] = 1'b1;
+          end else begin
+            flags.drop = 1'b1;
+            flags.err = 1'b1;
+            overflow[slot] = 1'b1;
+          end
+        end
       end
+    end
+
+    if (frame != 2'd3) begin
+      frame_final[frame] = line;
+    end
+    last_flags = flags;
+    last_valid = valid;
+    last_region = region;
+  end
+
+  // REGION UPDATE
+  logic [REGIONS-1:0][2:0] room_next;
+  flags_t [REGIONS-1:0]    flags_next;
+  line_t [REGIONS-1:0]     line_next;
+  logic [REGIONS-1:0][7:0] addr_next;
+  logic                    any_dip;
+
+  assign any_dip = |slot_dip;
+
+  always_comb begin
+    for (int region = 0; region < REGIONS; region++) begin
+      logic [PTR_W-1:0] fill;
+      logic [9:0]       spare;            // free lines before the reserved one, may be negative
+      logic [5:0]       ahead;
+
+      flags_next[region] = flags_q[region];
+      flags_next[region].err = flags_q[region].err || (flags_q[region].open && any_dip);
+      for (int park = 0; park < 4; park++) begin
+        if (park_valid[park] && park_region[park] == region_t'(region)) begin
+          flags_next[region] = park_flags[park];
+        end
+      end
+      if (last_valid && last_region == region_t'(region)) begin
+        flags_next[region] = last_flags;
+      end
+
+      line_next[region].lines = lines_q[region];
+      line_next[region].allocated = 2'd0;
+      addr_next[region] = next_q[region];
+      for (int frame = 0; frame < 3; frame++) begin
+        if (frame_valid[frame] && frame_region[frame] == region_t'(region)) begin
+          line_next[region] = frame_final[frame];
+          addr_next[region] = frame_place[frame].addr[frame_final[frame].allocated];
+        end
+      end
+
+      // The room flags are registered, so a line start sees the read count one cycle
+      // late. That only delays a start and keeps the fill arithmetic off the slot chain.
+      fill = wr_q[region] - rd_count_sync[region];
+      spare = {2'b00, region_size_m1[region]} - {1'b0, fill};
+      for (int count = 0; count < 6; count++) begin
+        ahead[count] = $signed(spare) > $signed(10'(count));
+      end
+      for (int count = 0; count < 3; count++) begin
+        room_next[region][count] = ahead[count + line_next[region].allocated];
+      end
+    end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst || !rx_online) begin
+      for (int region = 0; region < REGIONS; region++) begin
+        flags_q[region] <= '0;
+        wr_q[region] <= '0;
+        lines_q[region] <= 3'd0;
+        next_q[region] <= region_base[region];
+        for (int count = 0; count < 3; count++) begin
+          room_q[region][count] <= region_size_m1[region] > 8'(count);
+        end
+      end
+    end else begin
+      for (int region = 0; region < REGIONS; region++) begin
+        flags_q[region] <= flags_next[region];
+        wr_q[region] <= wr_q[region] + PTR_W'(line_next[region].allocated);
+        lines_q[region] <= line_next[region].lines;
+        next_q[region] <= addr_next[region];
+        room_q[region] <= room_next[region];
+      end
+    end
+  end
+
+  // Lines of the open segment are written but not committed.
+  always_comb begin
+    for (int region = 0; region < REGIONS; region++) begin
+      wr_count[region] = wr_q[region];
+      commit_count[region] = wr_q[region] - PTR_W'(lines_q[region]);
+      packet_open[region] = flags_q[region].open;
     end
   end
 
@@ -376,22 +479,13 @@ module burst_pack
   logic [1:0][7:0] seg_port_addr;
 
   always_comb begin
-    logic [3:0] later;
-    logic       seen;
+    logic seen;
     seen = 1'b0;
-    for (int slot = 0; slot < 4; slot++) begin
-      later[slot] = seen;
-      seen = seen || slot_close[slot];
-    end
     seg_port_addr = '0;
-    for (int region = 0; region < REGIONS; region++) begin
-      logic [1:0] hit;
-      hit = '0;
-      for (int slot = 0; slot < 4; slot++) begin
-        hit[later[slot]] |= close[region][slot];
-      end
-      for (int port = 0; port < 2; port++) begin
-        seg_port_addr[port] |= hit[port] ? seg_first_addr[region] : 8'd0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (close[slot]) begin
+        seg_port_addr[seen] |= close_addr[slot];
+        seen = 1'b1;
       end
     end
   end
@@ -477,20 +571,20 @@ module burst_pack
           // The last pair is written whole when the burst ends inside it.
           pair = slot_pos[slot][0];
           emit = slot_pos[slot] != 3'd0 || slot > 0 || eop;
-          tag = {sop, eop, eop && slot_end_err[slot], bytes, start};
-        end else if (slot_term[slot]) begin
+          tag = {sop, eop, eop && end_err[slot], bytes, start};
+        end else if (term[slot]) begin
           emit = 1'b1;
-          emit_addr = slot_alloc_addr[slot];
-          emit_first = slot_alloc_first[slot];
-          tag = {1'b0, 1'b1, slot_end_err[slot], 5'd0, 2'd0};
+          emit_addr = alloc_addr[slot];
+          emit_first = alloc_first[slot];
+          tag = {1'b0, 1'b1, end_err[slot], 5'd0, 2'd0};
         end
         ok = 1'b0;
       end else if (dec_data[slot]) begin
         if (slot_pos[slot] == 3'd0) begin
-          ok = slot_start_ok[slot];
-          addr = slot_alloc_addr[slot];
-          sop = slot_start_sop[slot];
-          first = slot_alloc_first[slot];
+          ok = start_ok[slot];
+          addr = alloc_addr[slot];
+          sop = start_ok[slot] && start_sop[slot];
+          first = alloc_first[slot];
           start = macro;
           emit_addr = addr;
           emit_first = first;
@@ -517,10 +611,10 @@ module burst_pack
         entry_port = 1'b1;
       end
 
-      if (slot_close[slot]) begin
+      if (close[slot]) begin
         seg_en[seg_port] = 1'b1;
         seg_addr[seg_port] = seg_port_addr[seg_port];
-        seg_len_m1[seg_port] = slot_close_len_m1[slot];
+        seg_len_m1[seg_port] = close_len_m1[slot];
         seg_port = 1'b1;
       end
     end
@@ -536,6 +630,7 @@ module burst_pack
   // REGISTERS
   always_ff @(posedge rx_clk) begin
     if (rx_rst || !rx_online) begin
+      burst_valid_q <= 1'b0;
       burst_region_q <= '0;
       burst_on_q <= 1'b0;
       burst_had_data_q <= 1'b0;
@@ -550,6 +645,7 @@ module burst_pack
       ev_overflow <= 1'b0;
       ev_drop <= 1'b0;
     end else begin
+      burst_valid_q <= burst_valid_next;
       burst_region_q <= burst_region_next;
       burst_on_q <= burst_on_next;
       burst_had_data_q <= burst_had_data_next;
@@ -561,8 +657,8 @@ module burst_pack
       seg_wr_en <= seg_en;
       ev_dip4_err <= |dec_dip_err;
       ev_abort <= abort_seen;
-      ev_overflow <= |region_overflow;
-      ev_drop <= |region_drop || |unmatched;
+      ev_overflow <= |overflow;
+      ev_drop <= |drop || |unmatched;
     end
   end
 
