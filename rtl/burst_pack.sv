@@ -563,7 +563,8 @@ module burst_pack
       emit_addr = addr;
       emit_first = first;
       eop = slot_eops[slot] != 2'b00;
-      bytes = slot_pos[slot] == 3'd0 ? 5'd16 : {1'b0, slot_pos[slot], 1'b0} - 5'(slot_eops[slot] == 2'b11);
+      // A burst that ended on a line boundary still loses a byte to EOPS 11.
+      bytes = (slot_pos[slot] == 3'd0 ? 5'd16 : {1'b0, slot_pos[slot], 1'b0}) - 5'(slot_eops[slot] == 2'b11);
 
       if (dec_ctl[slot]) begin
         abort_seen = abort_seen || (end_had_data[slot] && slot_eops[slot] == 2'b01);

@@ -415,6 +415,8 @@ module rx_back_tb;
               model_pair(r, 16'h0000, 1'b0, write_edge);
             end
             pending[r][last].bytes = 2 * m_pos - (eops == 2'b11 ? 1 : 0);
+          end else if (m_line_ok && eops == 2'b11) begin
+            pending[r][last].bytes = 15;
           end
           if (eops != 2'b00) begin
             logic err;
