@@ -1,0 +1,14 @@
+# THREADS
+THREADS ?= 8
+
+# PROGRAMS
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# synthesis: $(call synth_run,log)
+synth_run = THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1
+
+# layout session: $(call pnr_run,script,log)
+pnr_run = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
