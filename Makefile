@@ -1,0 +1,116 @@
+include tools/tools.mk
+
+.SECONDEXPANSION:
+.SECONDARY:
+
+LEVELS := spi4rx_port spi4rx
+BUILD := build
+PACKAGE := rtl/spi4rx_pkg.sv
+RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
+CORNERS := slow typ fast
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+
+# LEVELS
+rtl_spi4rx_port ?= $(RTL)
+rtl_spi4rx ?= $(RTL)
+blocks_spi4rx_port :=
+blocks_spi4rx := spi4rx_port
+views = $(foreach block,$(blocks_$(1)),$(BUILD)/$(block)/$(block).lef $(foreach corner,$(CORNERS),$(BUILD)/$(block)/$(block).$(corner).lib))
+
+export FLOW_HOME PDK_ROOT
+export FLOW_BLOCK_VIEWS := $(BUILD)
+
+.PHONY: all synth floorplan place clock views early check views-spi4rx_port FORCE
+.PHONY: $(foreach stage,synth floorplan place clock early check,$(addprefix $(stage)-,$(LEVELS)))
+all: place
+
+synth: $(addprefix synth-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+clock: $(addprefix clock-,$(LEVELS))
+early: $(addprefix early-,$(LEVELS))
+check: $(addprefix check-,$(LEVELS))
+views: views-spi4rx_port
+
+$(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
+$(addprefix floorplan-,$(LEVELS)): floorplan-%: $(BUILD)/%/floorplan.def
+$(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/place.def
+$(addprefix clock-,$(LEVELS)): clock-%: $(BUILD)/%/clock.def
+views-spi4rx_port: $(BUILD)/spi4rx_port/spi4rx_port.lef
+$(addprefix check-,$(LEVELS)): check-%: $(BUILD)/%/place.def $$(call views,$$*)
+	python3 scripts/check_floorplan.py --level $* --def $< --flow flow/$*/setup.tcl \
+	    $(foreach block,$(blocks_$*),--lef $(BUILD)/$(block)/$(block).lef)
+
+$(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/place.def
+	signoff run signoff/$*.toml --early $<
+
+# STAMPS
+# A stage's stamp holds the hash of its inputs and is rewritten only when that hash
+# changes, so a stage reruns on a change of content and never on a touched file.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(1)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# SYNTHESIS
+synth_inputs = $(rtl_$(1)) constraints/$(1).func.sdc constraints/$(1).common.sdc tools/synth.tcl tools/tools.mk
+
+$(BUILD)/%/synth.stamp: FORCE
+	$(call stamp,$(call synth_inputs,$*))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
+	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_SDC=constraints/$*.func.sdc SYNTH_FILES="$(rtl_$*)" \
+	SYNTH_BLACKBOX="$(blocks_$*)" $(call synth_run,$(@D)/synth.log)
+
+# FLOORPLAN
+layout_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BLOCKS="$(blocks_$(1))"
+flow_inputs = flow/common.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).common.sdc tools/tools.mk
+
+$(BUILD)/%/floorplan.stamp: FORCE $(BUILD)/%/synth.v $$(call views,$$*)
+	$(call stamp,$(BUILD)/$*/synth.v $(call views,$*) flow/$*/floorplan.tcl $(call flow_inputs,$*))
+
+$(BUILD)/%/floorplan.def: $(BUILD)/%/floorplan.stamp
+	$(call layout_env,$*) $(call pnr_run,flow/$*/floorplan.tcl,$(@D)/floorplan.log)
+
+# PLACEMENT
+$(BUILD)/%/place.stamp: FORCE $(BUILD)/%/floorplan.def
+	$(call stamp,$(BUILD)/$*/floorplan.def flow/$*/place.tcl $(call flow_inputs,$*))
+
+$(BUILD)/%/place.def: $(BUILD)/%/place.stamp
+	$(call layout_env,$*) $(call pnr_run,flow/$*/place.tcl,$(@D)/place.log)
+
+# CLOCK TREE
+$(BUILD)/%/clock.stamp: FORCE $(BUILD)/%/place.def
+	$(call stamp,$(BUILD)/$*/place.def flow/$*/clock.tcl $(call flow_inputs,$*))
+
+$(BUILD)/%/clock.def: $(BUILD)/%/clock.stamp
+	$(call layout_env,$*) $(call pnr_run,flow/$*/clock.tcl,$(@D)/clock.log)
+
+# BLOCK VIEWS
+# The partition's abstract and one timing view per corner, each corner in a session of
+# its own.
+PORT := $(BUILD)/spi4rx_port
+
+$(PORT)/views.stamp: FORCE $(PORT)/place.def
+	$(call stamp,$(PORT)/place.def flow/spi4rx_port/views.tcl $(call flow_inputs,spi4rx_port))
+
+$(PORT)/spi4rx_port.lef: $(PORT)/views.stamp
+	$(foreach corner,$(CORNERS),$(call layout_env,spi4rx_port) FLOW_CORNER=$(corner) \
+	    $(call pnr_run,flow/spi4rx_port/views.tcl,$(PORT)/views.$(corner).log) &&) true
+
+$(foreach corner,$(CORNERS),$(PORT)/spi4rx_port.$(corner).lib): $(PORT)/spi4rx_port.lef ;
+
+# FLOORPLAN CHECK CASES
+# The bad case has a pair whose lower SRAM is not mirrored, rx_clk on the north edge and
+# signals routed to TopMetal1, and the check must name each of them.
+BAD_FLOORPLAN := tests/cases/floorplan_bad
+.PHONY: test-check-floorplan
+test-check-floorplan:
+	@mkdir -p $(BUILD)/tests
+	! python3 scripts/check_floorplan.py --level spi4rx_port --def $(BAD_FLOORPLAN)/place.def \
+	    --flow $(BAD_FLOORPLAN)/setup.tcl > $(BUILD)/tests/floorplan_bad.txt
+	grep -q "^FAIL  pair u_sram2 (N) over u_sram3 (N)" $(BUILD)/tests/floorplan_bad.txt
+	grep -q "^FAIL  every pin on its edge (rx_clk on the north edge" $(BUILD)/tests/floorplan_bad.txt
+	grep -q "^FAIL  flow routes signals up to TopMetal1" $(BUILD)/tests/floorplan_bad.txt

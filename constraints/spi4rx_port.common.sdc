@@ -1,0 +1,33 @@
+# CLOCKS
+create_clock -name rx_clk -period $rx_period [get_ports rx_clk]
+create_clock -name sys_clk -period $sys_period [get_ports sys_clk]
+set_clock_uncertainty -setup 0.19 [get_clocks {rx_clk sys_clk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {rx_clk sys_clk}]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# CLOCK CROSSINGS
+# rx_clk and sys_clk are asynchronous. Every crossing is a two-flop synchronizer or
+# data held stable behind one, so only the wire is bounded, to one destination period,
+# and hold is not checked.
+set_max_delay $sys_period -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks sys_clk]
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks sys_clk]
+set_max_delay $rx_period -ignore_clock_latency -from [get_clocks sys_clk] -to [get_clocks rx_clk]
+set_false_path -hold -from [get_clocks sys_clk] -to [get_clocks rx_clk]
+
+# RESETS
+# The reset pins are asynchronous and feed only the first stage of their domain's
+# reset synchronizer, so the wire is bounded to one period of that domain and hold
+# is not checked.
+set_max_delay $rx_period -ignore_clock_latency -from [get_ports rx_rst_n]
+set_false_path -hold -from [get_ports rx_rst_n]
+set_max_delay $sys_period -ignore_clock_latency -from [get_ports sys_rst_n]
+set_false_path -hold -from [get_ports sys_rst_n]

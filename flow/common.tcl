@@ -1,0 +1,288 @@
+set level $::env(FLOW_LEVEL)
+set build $::env(FLOW_BUILD)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_cell RM_IHPSG13_2P_256x32_c2_bm_bist
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
+set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+
+# LIBRARIES
+proc read_libraries {} {
+    global kit platform sram_cell corner corner_name sram_corner_name
+    # Sign-off reads the layout with the platform's LEF, whose via rules differ from the
+    # kit's, so the layout is built on it too.
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    read_lef $kit/sg13g2_sram/lef/$sram_cell.lef
+    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name.lib
+    read_liberty $kit/sg13g2_sram/lib/${sram_cell}_$sram_corner_name.lib
+    foreach block $::env(FLOW_BLOCKS) {
+        read_lef $::env(FLOW_BLOCK_VIEWS)/$block/$block.lef
+        read_liberty $::env(FLOW_BLOCK_VIEWS)/$block/$block.$corner.lib
+    }
+}
+
+# CONSTRAINTS
+# The flow times the functional mode with scan_en left free, so that shift paths get
+# their hold repair too; sign-off holds scan_en by case analysis in each mode.
+proc read_constraints {} {
+    global level platform
+    read_sdc constraints/$level.func.sdc
+    unset_case_analysis [get_ports scan_en]
+    source $platform/setRC.tcl
+}
+
+proc dont_use_cells {} {
+    set_dont_use {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdf* sg13g2_dfrbp_2}
+}
+
+# STAGES
+proc load_stage {stage} {
+    global build
+    read_libraries
+    read_db $build/$stage.odb
+    read_constraints
+    dont_use_cells
+}
+
+proc save_stage {stage} {
+    global build
+    write_db $build/$stage.odb
+    write_def $build/$stage.def
+}
+
+# MACROS
+proc macro_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend found [$inst getName] }
+    }
+    lsort -dictionary $found
+}
+
+# PINS
+# Places the named ports at an even pitch along one edge, from one end to the other.
+proc place_pin_row {ports edge layer from to} {
+    global die_width die_height
+    set count [llength $ports]
+    if {$count == 0} return
+    set pitch [expr {($to - $from) / double($count)}]
+    set index 0
+    foreach port $ports {
+        set along [expr {$from + ($index + 0.5) * $pitch}]
+        set x [expr {round($along / 0.48) * 0.48}]
+        set y [expr {round($along / 0.42) * 0.42}]
+        switch $edge {
+            south { set location [list $x 0.0] }
+            north { set location [list $x $die_height] }
+            west  { set location [list 0.0 $y] }
+            east  { set location [list $die_width $y] }
+        }
+        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+        incr index
+    }
+}
+
+# Expands a bus into its bits, lowest first.
+proc bus_bits {name width} {
+    set bits {}
+    for {set bit 0} {$bit < $width} {incr bit} { lappend bits "$name\[$bit\]" }
+    return $bits
+}
+
+# SCAN
+# Every flop is swapped for its scan twin in place. The scan input first takes the
+# flop's own output, so the placer sees no false pull, and the chains are stitched
+# after global placement.
+proc swap_scan_flops {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set twins {
+        sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+        sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+        sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+        sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    }
+    set enable [[$block findBTerm scan_en] getNet]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set plain [[$inst getMaster] getName]
+        if {![dict exists $twins $plain]} continue
+        set name [$inst getName]
+        set scan [odb::dbInst_create $block [$db findMaster [dict get $twins $plain]] "${name}__scan"]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set pin [[$iterm getMTerm] getName]
+            $iterm disconnect
+            [$scan findITerm $pin] connect $net
+        }
+        odb::dbInst_destroy $inst
+        $scan rename $name
+        [$scan findITerm SCE] connect $enable
+        set output [[$scan findITerm Q] getNet]
+        [$scan findITerm SCD] connect $output
+        incr swapped
+    }
+    utl::report "Swapped $swapped flops for scan flops"
+}
+
+# Names of the flops of one clock, with their places.
+proc scan_flops {clock} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        lappend found [list [$inst getName] $x $y]
+    }
+    return $found
+}
+
+# Orders flops in a U: down the west half in serpentine bands, then up the east half,
+# so that both ends of the chain lie at the north edge.
+proc chain_order {flops band} {
+    if {![llength $flops]} { return {} }
+    set xs [lsort -integer [lmap flop $flops { lindex $flop 1 }]]
+    set middle [lindex $xs [expr {[llength $xs] / 2}]]
+    set west {}
+    set east {}
+    foreach flop $flops {
+        if {[lindex $flop 1] < $middle} { lappend west $flop } else { lappend east $flop }
+    }
+    set band [expr {$band * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set order {}
+    foreach {half descending} [list $west 1 $east 0] {
+        set rows [dict create]
+        foreach flop $half { dict lappend rows [expr {int([lindex $flop 2] / $band)}] $flop }
+        set keys [lsort -integer [dict keys $rows]]
+        if {$descending} { set keys [lreverse $keys] }
+        set flip 0
+        foreach key $keys {
+            set row [lsort -integer -index 1 [dict get $rows $key]]
+            if {$flip} { set row [lreverse $row] }
+            foreach flop $row { lappend order [lindex $flop 0] }
+            set flip [expr {!$flip}]
+        }
+    }
+    return $order
+}
+
+# A synchronizer's first stage is always followed by its own second stage, so that its
+# output feeds that flop alone and no chain ends on it.
+proc synchronizer_followers {flops} {
+    set names [dict create]
+    foreach flop $flops { dict set names [lindex $flop 0] 1 }
+    set followers [dict create]
+    foreach flop $flops {
+        set name [lindex $flop 0]
+        if {![string match *stage2_q* $name]} continue
+        set first [string map {stage2_q stage1_q} $name]
+        if {[dict exists $names $first]} { dict set followers $first $name }
+    }
+    return $followers
+}
+
+proc insert_followers {order followers} {
+    set result {}
+    foreach name $order {
+        lappend result $name
+        if {[dict exists $followers $name]} { lappend result [dict get $followers $name] }
+    }
+    if {[string match *stage1_q* [lindex $result end]]} {
+        set result [linsert [lrange $result 0 end-1] end-1 [lindex $result end]]
+    }
+    return $result
+}
+
+# Frees a net that a tie cell drives, so that it can take another driver.
+proc drop_tie_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        $iterm disconnect
+        if {[string match sg13g2_tie* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
+    }
+}
+
+# Removes a tie cell that is left with nothing to drive.
+proc drop_idle_tie {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} return
+    set ties {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} return
+        set tie [$iterm getInst]
+        if {![string match sg13g2_tie* [[$tie getMaster] getName]]} return
+        lappend ties $tie
+    }
+    foreach tie $ties { odb::dbInst_destroy $tie }
+    odb::dbNet_destroy $net
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "${name}_net"]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Links the flops in order from scan_in[index] to scan_out[index]. The last flop
+# reaches the port through an AND with scan_en, so scan_out stays low in functional mode.
+proc stitch_chain {order index} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set source [port_net "scan_in\[$index\]"]
+    foreach name $order {
+        set inst [$block findInst $name]
+        set iterm [$inst findITerm SCD]
+        $iterm disconnect
+        $iterm connect $source
+        set source [[$inst findITerm Q] getNet]
+    }
+    set sink [port_net "scan_out\[$index\]"]
+    drop_tie_driver $sink
+    set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] "scan_out_gate_$index"]
+    [$gate findITerm A] connect $source
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    [$gate findITerm X] connect $sink
+    $gate setDoNotTouch 1
+    set last [$block findInst [lindex $order end]]
+    $gate setLocation {*}[$last getLocation]
+    $gate setPlacementStatus PLACED
+    utl::report "Chain $index: [llength $order] flops"
+}
+
+# Splits a clock's flops into a number of chains by x, each a column of the core.
+proc stitch_clock {clock chains first band} {
+    set flops [scan_flops $clock]
+    set followers [synchronizer_followers $flops]
+    set leaders {}
+    foreach flop $flops {
+        if {[lindex $flop 0] ni [dict values $followers]} { lappend leaders $flop }
+    }
+    set leaders [lsort -integer -index 1 $leaders]
+    set total [llength $leaders]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set from [expr {$chain * $total / $chains}]
+        set to [expr {($chain + 1) * $total / $chains - 1}]
+        set order [insert_followers [chain_order [lrange $leaders $from $to] $band] $followers]
+        stitch_chain $order [expr {$first + $chain}]
+    }
+}
+
+# REPORTS
+proc report_stage {stage} {
+    global build
+    set report $build/$stage.rpt
+    tee -file $report { report_design_area }
+    tee -append -file $report { report_worst_slack -max }
+    tee -append -file $report { report_tns }
+    tee -append -file $report { report_checks -path_delay max -group_path_count 5 -format end }
+    tee -append -file $report { report_checks -path_delay max -fields {slew cap fanout} }
+}

@@ -1,0 +1,2 @@
+source flow/common.tcl
+source flow/$level/setup.tcl
