@@ -50,30 +50,27 @@ module read_sched #(
   assign next_index = rd_first ? 2'd0 : line_index + 2'd1;
   assign bytes_base = rd_first ? 7'd0 : line_seg_bytes;
 
+  // Line fields are qualified by line_valid and carry no reset.
   always_ff @(posedge sys_clk) begin
     line_data <= rd_data;
+    line_last <= rd_last;
+    line_eop <= rd_eop;
+    line_err <= rd_err;
+    line_channel <= rd_channel;
+    if (rd_valid) begin
+      line_index <= next_index;
+      line_seg_bytes <= bytes_base + {2'd0, rd_bytes};
+      line_sop <= rd_first ? rd_sop : line_sop;
+    end
+  end
+
+  always_ff @(posedge sys_clk) begin
     if (sys_rst) begin
       online <= 1'b0;
       line_valid <= 1'b0;
-      line_index <= 2'd0;
-      line_last <= 1'b0;
-      line_seg_bytes <= 7'd0;
-      line_sop <= 1'b0;
-      line_eop <= 1'b0;
-      line_err <= 1'b0;
-      line_channel <= 8'd0;
     end else begin
       online <= sts_online;
       line_valid <= rd_valid;
-      if (rd_valid) begin
-        line_index <= next_index;
-        line_last <= rd_last;
-        line_seg_bytes <= bytes_base + {2'd0, rd_bytes};
-        line_sop <= rd_first ? rd_sop : line_sop;
-        line_eop <= rd_eop;
-        line_err <= rd_err;
-        line_channel <= rd_channel;
-      end
     end
   end
 
@@ -137,23 +134,32 @@ module read_sched #(
                      && (credit_tail[2] != '0) && (credit_tail[3] != '0);
 
   // REGION ROUND ROBIN
-  // Regions are searched upward from the one after the last request.
-  logic [3:0]  last_region;
-  logic [31:0] ready_twice;
-  logic [31:0] ready_shifted;
+  // Regions are searched upward from the one after the last request. The
+  // regions above it are kept as a mask, so that the search is two parallel
+  // lowest-bit picks instead of a rotate.
+  logic [15:0] upper_mask;
+  logic [15:0] upper_ready;
+  logic [15:0] pick_bit;
   logic        found;
   logic [3:0]  pick;
 
-  assign ready_twice = {sts_seg_ready, sts_seg_ready};
-  assign ready_shifted = ready_twice >> (last_region + 4'd1);
+  function automatic logic [15:0] lowest_bit(logic [15:0] bits);
+    logic [15:0] pick;
+    for (int index = 0; index < 16; index++) begin
+      pick[index] = bits[index] & ~(|(bits & ((16'd1 << index) - 16'd1)));
+    end
+    return pick;
+  endfunction
+
+  assign upper_ready = sts_seg_ready & upper_mask;
+  assign pick_bit = (upper_ready != '0) ? lowest_bit(upper_ready) : lowest_bit(sts_seg_ready);
+  assign found = sts_seg_ready != '0;
 
   always_comb begin
-    found = 1'b0;
     pick = 4'd0;
-    for (int step = 15; step >= 0; step--) begin
-      if (ready_shifted[step]) begin
-        found = 1'b1;
-        pick = last_region + 4'd1 + 4'(step);
+    for (int region = 0; region < 16; region++) begin
+      if (pick_bit[region]) begin
+        pick |= 4'(region);
       end
     end
   end
@@ -165,14 +171,14 @@ module read_sched #(
     if (sys_rst) begin
       rd_req <= 1'b0;
       rd_region <= 4'd0;
-      last_region <= 4'd15;
+      upper_mask <= '0;
     end else begin
       rd_req <= ~rd_req & rd_ready & sts_online & online & ~hold & credit_ok & found;
       if (!rd_req) begin
         rd_region <= pick;
       end
       if (accepted) begin
-        last_region <= rd_region;
+        upper_mask <= ~16'd1 << rd_region;
       end
     end
   end

@@ -2,11 +2,12 @@
 module seg_merge
   import spi4rx_pkg::*;
 #(
-  parameter int HEAD_SLOTS = 4,          // staged segments per port in slice 0
+  parameter int HEAD_SLOTS = 3,          // staged segments per port in slice 0
   parameter int TAIL_SLOTS = 3           // staged segments per port in slices 1 to 3
 ) (
   input  logic                         sys_clk,
   input  logic                         sys_rst,
+  input  logic                         scan_en,
 
   // LINES FROM THE SCHEDULERS
   input  logic [PORTS-1:0]             online,
@@ -36,9 +37,6 @@ module seg_merge
   input  logic                         seg_ready
 );
 
-  localparam int HEAD_W = $clog2(HEAD_SLOTS);
-  localparam int TAIL_W = $clog2(TAIL_SLOTS);
-
   typedef struct packed {
     logic [1:0] lines_m1;
     logic [6:0] bytes;
@@ -50,144 +48,322 @@ module seg_merge
   } tag_t;
 
   typedef struct packed {
-    logic [511:0] data;
-    logic [1:0]   port;
-    logic [7:0]   channel;
-    logic         sop;
-    logic         eop;
-    logic [6:0]   bytes;
-    logic         err;
-  } segment_t;
+    logic [1:0] lines_m1;
+    logic       sop;
+    logic       eop;
+    logic [3:0] region;
+  } info_t;
+
+  typedef struct packed {
+    logic [1:0] port;
+    logic [7:0] channel;
+    logic       sop;
+    logic       eop;
+    logic [6:0] bytes;
+    logic       err;
+  } header_t;
+
+  function automatic logic [HEAD_SLOTS-1:0] next_head(logic [HEAD_SLOTS-1:0] slot);
+    return {slot[HEAD_SLOTS-2:0], slot[HEAD_SLOTS-1]};
+  endfunction
+
+  function automatic logic [TAIL_SLOTS-1:0] next_tail(logic [TAIL_SLOTS-1:0] slot);
+    return {slot[TAIL_SLOTS-2:0], slot[TAIL_SLOTS-1]};
+  endfunction
+
+  // Each bit looks at all lower bits at once, which keeps the pick shallow.
+  function automatic logic [REGIONS-1:0] lowest_bit(logic [REGIONS-1:0] bits);
+    logic [REGIONS-1:0] pick;
+    for (int index = 0; index < REGIONS; index++) begin
+      pick[index] = bits[index] & ~(|(bits & ((REGIONS'(1) << index) - 1'b1)));
+    end
+    return pick;
+  endfunction
+
+  // Ports are searched upward from the one after the last grant.
+  function automatic logic [PORTS-1:0] round_robin(logic [PORTS-1:0] cand, logic [PORTS-1:0] last);
+    logic [PORTS-1:0] grant;
+    grant = '0;
+    for (int from = 0; from < PORTS; from++) begin
+      logic [PORTS-1:0] pick;
+      logic             found;
+      pick = '0;
+      found = 1'b0;
+      for (int step = 1; step <= PORTS; step++) begin
+        if (cand[(from + step) % PORTS] && !found) begin
+          pick[(from + step) % PORTS] = 1'b1;
+          found = 1'b1;
+        end
+      end
+      if (last[from]) begin
+        grant |= pick;
+      end
+    end
+    return grant;
+  endfunction
 
   // STAGING STATE
+  // Ring pointers are one-hot, so that selects come straight from flops.
+  logic [PORTS-1:0][HEAD_SLOTS-1:0]        fill_slot;     // segment under fill
+  logic [PORTS-1:0][HEAD_SLOTS-1:0]        head_slot;     // oldest staged segment
+  logic [PORTS-1:0][HEAD_SLOTS-1:0]        tag_done;
+  logic [3:1][PORTS-1:0][TAIL_SLOTS-1:0]   tail_wr;
+  logic [3:1][PORTS-1:0][TAIL_SLOTS-1:0]   tail_rd;
+  tag_t [PORTS-1:0][HEAD_SLOTS-1:0]        tag;
   logic [PORTS-1:0][HEAD_SLOTS-1:0][127:0] head_line;     // slice 0
   logic [3:1][PORTS-1:0][TAIL_SLOTS-1:0][127:0] tail_line; // slices 1 to 3
-  logic [PORTS-1:0][HEAD_SLOTS-1:0]        tag_done;
-  tag_t [PORTS-1:0][HEAD_SLOTS-1:0]        tag;
-  logic [PORTS-1:0][HEAD_W-1:0]            fill_slot;     // segment under fill
-  logic [PORTS-1:0][HEAD_W-1:0]            head_slot;     // oldest staged segment
-  logic [3:1][PORTS-1:0][TAIL_W-1:0]       tail_wr;
-  logic [3:1][PORTS-1:0][TAIL_W-1:0]       tail_rd;
 
   // OPEN PACKETS
   logic [PORTS-1:0][REGIONS-1:0]           open;
   logic [PORTS-1:0][REGIONS-1:0][7:0]      open_channel;
 
-  // CANDIDATES
-  // Slots are selected by comparison so that no read can pass the end of a
-  // ring whose depth is not a power of two.
-  logic [PORTS-1:0]                        cand_segment;
-  logic [PORTS-1:0]                        cand_close;
-  logic [PORTS-1:0][3:0]                   close_region;
+  // GRANT
+  // The grant and the slot selects for a cycle are worked out in the cycle
+  // before, from the state that the staging will hold. The grant is void, and
+  // the cycle issues nothing, if its port has left online in between or if a
+  // terminator was planned for a port whose last open packet has just closed.
+  logic [PORTS-1:0]                        last_port;
+  logic [PORTS-1:0]                        grant;
+  logic                                    grant_close;   // the granted port issues a terminator
+  logic [HEAD_SLOTS-1:0][PORTS-1:0]        head_select;
+  logic [3:1][TAIL_SLOTS-1:0][PORTS-1:0]   tail_select;
+  logic                                    in_ready;
+  logic                                    take;
+  logic                                    skid_valid;
+  logic [PORTS-1:0]                        skid_port;     // 0 for a terminator
+
+  // HEAD OF EACH PORT
+  // The fields that steer the pointers and the open-packet state are also kept
+  // in a register per port, loaded with the head that the next cycle will see.
   tag_t [PORTS-1:0]                        head_tag;
-  logic [PORTS-1:0]                        head_done;
-  logic [3:0][PORTS-1:0][127:0]            head_data;    // per slice
+  info_t [PORTS-1:0]                       head_info;
+  logic [PORTS-1:0][REGIONS-1:0]           close_region;  // lowest open region, one-hot
+  logic [PORTS-1:0][7:0]                   close_channel;
+  logic [PORTS-1:0]                        any_open;
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       head_tag[port] = '0;
-      head_done[port] = 1'b0;
-      head_data[0][port] = '0;
       for (int slot = 0; slot < HEAD_SLOTS; slot++) begin
-        if (head_slot[port] == HEAD_W'(slot)) begin
-          head_tag[port] = tag[port][slot];
-          head_done[port] = tag_done[port][slot];
-          head_data[0][port] = head_line[port][slot];
+        if (head_slot[port][slot]) begin
+          head_tag[port] |= tag[port][slot];
         end
       end
+      close_region[port] = lowest_bit(open[port]);
+      close_channel[port] = '0;
+      for (int region = 0; region < REGIONS; region++) begin
+        if (close_region[port][region]) begin
+          close_channel[port] |= open_channel[port][region];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      any_open[port] = |open[port];
+    end
+  end
+
+  assign take = (|grant) & in_ready & (grant_close ? |(grant & any_open) : |(grant & online));
+
+  // NEXT STATE
+  // take settles late, so the state after this cycle is worked out for both of
+  // its values and picked at the end. Outcome 1 pops or closes the granted port.
+  logic [PORTS-1:0]                          filled;
+  logic [PORTS-1:0][HEAD_SLOTS-1:0]          fill_next;
+  logic [3:1][PORTS-1:0][TAIL_SLOTS-1:0]     tail_wr_next;
+  logic [PORTS-1:0]                          hold_next;
+  logic [1:0][PORTS-1:0][HEAD_SLOTS-1:0]     head_outcome;
+  logic [1:0][PORTS-1:0][HEAD_SLOTS-1:0]     done_outcome;
+  logic [1:0][3:1][PORTS-1:0][TAIL_SLOTS-1:0] tail_rd_outcome;
+  logic [1:0][PORTS-1:0][REGIONS-1:0]        open_outcome;
+  logic [1:0][PORTS-1:0]                     grant_outcome;
+  logic [1:0]                                close_outcome;
+  logic [1:0][HEAD_SLOTS-1:0][PORTS-1:0]     head_select_outcome;
+  logic [1:0][3:1][TAIL_SLOTS-1:0][PORTS-1:0] tail_select_outcome;
+  logic [1:0][PORTS-1:0]                     popped;
+  info_t [1:0][PORTS-1:0]                    info_outcome;
+  info_t [PORTS-1:0]                         line_info;
+  info_t [PORTS-1:0][HEAD_SLOTS-1:0]         tag_info;
+  logic [1:0][PORTS-1:0]                     cand_segment;
+  logic [1:0][PORTS-1:0]                     cand_close;
+  logic [1:0][PORTS-1:0]                     lead;          // granted with a segment
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      line_info[port] = '{
+        lines_m1: line_index[port],
+        sop: line_sop[port],
+        eop: line_eop[port],
+        region: line_region[port]
+      };
+      for (int slot = 0; slot < HEAD_SLOTS; slot++) begin
+        tag_info[port][slot] = '{
+          lines_m1: tag[port][slot].lines_m1,
+          sop: tag[port][slot].sop,
+          eop: tag[port][slot].eop,
+          region: tag[port][slot].region
+        };
+      end
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      filled[port] = line_valid[port] & line_last[port];
+      fill_next[port] = filled[port] ? next_head(fill_slot[port]) : fill_slot[port];
       for (int slice = 1; slice < 4; slice++) begin
-        head_data[slice][port] = '0;
-        for (int slot = 0; slot < TAIL_SLOTS; slot++) begin
-          if (tail_rd[slice][port] == TAIL_W'(slot)) begin
-            head_data[slice][port] = tail_line[slice][port][slot];
+        tail_wr_next[slice][port] = tail_wr[slice][port];
+        if (line_valid[port] && line_index[port] == 2'(slice)) begin
+          tail_wr_next[slice][port] = next_tail(tail_wr[slice][port]);
+        end
+      end
+      hold_next[port] = hold[port];
+      if (!online[port]) begin
+        hold_next[port] = 1'b1;
+      end else if (open[port] == '0 && !(skid_valid && skid_port[port])) begin
+        hold_next[port] = 1'b0;
+      end
+
+      // A port that leaves online drops every staged segment, complete or not.
+      if (!online[port]) begin
+        fill_next[port] = HEAD_SLOTS'(1);
+        for (int slice = 1; slice < 4; slice++) begin
+          tail_wr_next[slice][port] = TAIL_SLOTS'(1);
+        end
+      end
+    end
+
+    for (int outcome = 0; outcome < 2; outcome++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        popped[outcome][port] = (outcome == 1) && grant[port] && !grant_close;
+        head_outcome[outcome][port] = head_slot[port];
+        done_outcome[outcome][port] = tag_done[port];
+        if (filled[port]) begin
+          done_outcome[outcome][port] |= fill_slot[port];
+        end
+        if (popped[outcome][port]) begin
+          done_outcome[outcome][port] &= ~head_slot[port];
+          head_outcome[outcome][port] = next_head(head_slot[port]);
+        end
+        for (int slice = 1; slice < 4; slice++) begin
+          tail_rd_outcome[outcome][slice][port] = tail_rd[slice][port];
+          if (popped[outcome][port] && head_info[port].lines_m1 >= 2'(slice)) begin
+            tail_rd_outcome[outcome][slice][port] = next_tail(tail_rd[slice][port]);
+          end
+        end
+        if (!online[port]) begin
+          head_outcome[outcome][port] = HEAD_SLOTS'(1);
+          done_outcome[outcome][port] = '0;
+          for (int slice = 1; slice < 4; slice++) begin
+            tail_rd_outcome[outcome][slice][port] = TAIL_SLOTS'(1);
+          end
+        end
+
+        // A packet counts as open from the moment its SOP segment is taken for
+        // output, because a taken segment is never discarded.
+        open_outcome[outcome][port] = open[port];
+        if (outcome == 1 && grant[port]) begin
+          if (grant_close) begin
+            open_outcome[outcome][port] &= ~close_region[port];
+          end else if (head_info[port].eop) begin
+            open_outcome[outcome][port][head_info[port].region] = 1'b0;
+          end else if (head_info[port].sop) begin
+            open_outcome[outcome][port][head_info[port].region] = 1'b1;
+          end
+        end
+
+        // The head tag may be written in this same cycle.
+        info_outcome[outcome][port] = '0;
+        for (int slot = 0; slot < HEAD_SLOTS; slot++) begin
+          if (head_outcome[outcome][port][slot]) begin
+            info_outcome[outcome][port] |= (filled[port] && fill_slot[port][slot])
+                                           ? line_info[port] : tag_info[port][slot];
+          end
+        end
+
+        // The current hold stands in for the next, which settles too late. A
+        // port whose hold is falling becomes a candidate one cycle later.
+        cand_segment[outcome][port] = ~hold[port]
+                                      & (|(done_outcome[outcome][port] & head_outcome[outcome][port]));
+        cand_close[outcome][port] = any_open[port] & (hold[port] | ~online[port]);
+      end
+
+      grant_outcome[outcome] = round_robin(cand_segment[outcome] | cand_close[outcome],
+                                           outcome == 1 ? grant : last_port);
+      close_outcome[outcome] = |(grant_outcome[outcome] & ~cand_segment[outcome]);
+
+      for (int port = 0; port < PORTS; port++) begin
+        lead[outcome][port] = grant_outcome[outcome][port] & ~close_outcome[outcome];
+        for (int slot = 0; slot < HEAD_SLOTS; slot++) begin
+          head_select_outcome[outcome][slot][port] = lead[outcome][port] & head_outcome[outcome][port][slot];
+        end
+        for (int slice = 1; slice < 4; slice++) begin
+          for (int slot = 0; slot < TAIL_SLOTS; slot++) begin
+            tail_select_outcome[outcome][slice][slot][port] =
+                lead[outcome][port] & (info_outcome[outcome][port].lines_m1 >= 2'(slice))
+                & tail_rd_outcome[outcome][slice][port][slot];
           end
         end
       end
-      cand_segment[port] = online[port] & ~hold[port] & head_done[port];
-      cand_close[port] = hold[port] & (|open[port]);
-      close_region[port] = 4'd0;
-      for (int region = REGIONS - 1; region >= 0; region--) begin
-        if (open[port][region]) begin
-          close_region[port] = 4'(region);
-        end
-      end
     end
   end
 
-  // PORT ROUND ROBIN
-  logic [1:0]       last_port;
-  logic [PORTS-1:0] cand;
-  logic [7:0]       cand_twice;
-  logic [7:0]       cand_shifted;
-  logic             any_cand;
-  logic [1:0]       grant;
-  logic             in_ready;
-  logic             take;
-
-  assign cand = cand_segment | cand_close;
-  assign cand_twice = {cand, cand};
-  assign cand_shifted = cand_twice >> (last_port + 2'd1);
-
-  always_comb begin
-    any_cand = 1'b0;
-    grant = 2'd0;
-    for (int step = 3; step >= 0; step--) begin
-      if (cand_shifted[step]) begin
-        any_cand = 1'b1;
-        grant = last_port + 2'd1 + 2'(step);
-      end
-    end
-  end
-
-  assign take = any_cand & in_ready;
-
-  // SEGMENT ASSEMBLY
-  // Lines past the segment's end are forced to zero, and a terminator carries
-  // no data at all.
-  segment_t    next_segment;
-  tag_t        grant_tag;
-  logic        grant_close;
-
-  assign grant_tag = head_tag[grant];
-  assign grant_close = ~cand_segment[grant];
-
-  always_comb begin
-    next_segment.data[511 -: 128] = head_data[0][grant];
-    for (int slice = 1; slice < 4; slice++) begin
-      next_segment.data[511 - 128 * slice -: 128] = head_data[slice][grant];
-      if (grant_tag.lines_m1 < 2'(slice)) begin
-        next_segment.data[511 - 128 * slice -: 128] = 128'd0;
-      end
-    end
-    next_segment.port = grant;
-    next_segment.channel = grant_tag.channel;
-    next_segment.sop = grant_tag.sop;
-    next_segment.eop = grant_tag.eop;
-    next_segment.bytes = grant_tag.bytes;
-    next_segment.err = grant_tag.err;
-    if (grant_close) begin
-      next_segment.data = '0;
-      next_segment.channel = open_channel[grant][close_region[grant]];
-      next_segment.sop = 1'b0;
-      next_segment.eop = 1'b1;
-      next_segment.bytes = 7'd0;
-      next_segment.err = 1'b1;
-    end
-  end
-
-  // STAGING WRITE AND READ
+  // STAGING POINTERS
   always_ff @(posedge sys_clk) begin
-    for (int port = 0; port < PORTS; port++) begin
-      if (line_valid[port] && line_index[port] == 2'd0) begin
-        head_line[port][fill_slot[port]] <= line_data[port];
+    if (sys_rst) begin
+      fill_slot <= {PORTS{HEAD_SLOTS'(1)}};
+      head_slot <= {PORTS{HEAD_SLOTS'(1)}};
+      tag_done <= '0;
+      tail_wr <= {3 * PORTS{TAIL_SLOTS'(1)}};
+      tail_rd <= {3 * PORTS{TAIL_SLOTS'(1)}};
+    end else begin
+      fill_slot <= fill_next;
+      head_slot <= head_outcome[take];
+      tag_done <= done_outcome[take];
+      tail_wr <= tail_wr_next;
+      tail_rd <= tail_rd_outcome[take];
+    end
+  end
+
+  always_ff @(posedge sys_clk) begin
+    head_info <= info_outcome[take];
+  end
+
+  // STAGING LINES
+  // Each line and tag slot is written on its own gated clock, with no reset,
+  // which saves an enable mux on every staged bit.
+  for (genvar port = 0; port < PORTS; port++) begin : g_port
+    for (genvar slot = 0; slot < HEAD_SLOTS; slot++) begin : g_head
+      logic line_clk;
+      logic tag_clk;
+
+      clock_gate u_line_gate (
+        .clk     (sys_clk),
+        .enable  (line_valid[port] && line_index[port] == 2'd0 && fill_slot[port][slot]),
+        .rst     (sys_rst),
+        .scan_en (scan_en),
+        .gclk    (line_clk)
+      );
+
+      clock_gate u_tag_gate (
+        .clk     (sys_clk),
+        .enable  (filled[port] && fill_slot[port][slot]),
+        .rst     (sys_rst),
+        .scan_en (scan_en),
+        .gclk    (tag_clk)
+      );
+
+      logic [127:0] line;
+      tag_t         line_tag;
+
+      always_ff @(posedge line_clk) begin
+        line <= line_data[port];
       end
-      for (int slice = 1; slice < 4; slice++) begin
-        if (line_valid[port] && line_index[port] == 2'(slice)) begin
-          tail_line[slice][port][tail_wr[slice][port]] <= line_data[port];
-        end
-      end
-      if (line_valid[port] && line_last[port]) begin
-        tag[port][fill_slot[port]] <= '{
+
+      always_ff @(posedge tag_clk) begin
+        line_tag <= '{
           lines_m1: line_index[port],
           bytes: line_seg_bytes[port],
           sop: line_sop[port],
@@ -197,129 +373,220 @@ module seg_merge
           region: line_region[port]
         };
       end
-    end
-  end
 
-  // A port that leaves online drops every staged segment, complete or not.
-  always_ff @(posedge sys_clk) begin
-    for (int port = 0; port < PORTS; port++) begin
-      if (sys_rst || !online[port]) begin
-        tag_done[port] <= '0;
-        fill_slot[port] <= '0;
-        head_slot[port] <= '0;
-        for (int slice = 1; slice < 4; slice++) begin
-          tail_wr[slice][port] <= '0;
-          tail_rd[slice][port] <= '0;
+      assign head_line[port][slot] = line;
+      assign tag[port][slot] = line_tag;
+    end
+
+    for (genvar slice = 1; slice < 4; slice++) begin : g_slice
+      for (genvar slot = 0; slot < TAIL_SLOTS; slot++) begin : g_tail
+        logic line_clk;
+
+        clock_gate u_line_gate (
+          .clk     (sys_clk),
+          .enable  (line_valid[port] && line_index[port] == 2'(slice) && tail_wr[slice][port][slot]),
+          .rst     (sys_rst),
+          .scan_en (scan_en),
+          .gclk    (line_clk)
+        );
+
+        logic [127:0] line;
+
+        always_ff @(posedge line_clk) begin
+          line <= line_data[port];
         end
-      end else begin
-        if (line_valid[port] && line_last[port]) begin
-          tag_done[port][fill_slot[port]] <= 1'b1;
-          fill_slot[port] <= (fill_slot[port] == HEAD_W'(HEAD_SLOTS - 1)) ? '0 : fill_slot[port] + 1'b1;
-        end
-        for (int slice = 1; slice < 4; slice++) begin
-          if (line_valid[port] && line_index[port] == 2'(slice)) begin
-            tail_wr[slice][port] <= (tail_wr[slice][port] == TAIL_W'(TAIL_SLOTS - 1)) ? '0 : tail_wr[slice][port] + 1'b1;
-          end
-        end
-        if (pop_valid[port]) begin
-          tag_done[port][head_slot[port]] <= 1'b0;
-          head_slot[port] <= (head_slot[port] == HEAD_W'(HEAD_SLOTS - 1)) ? '0 : head_slot[port] + 1'b1;
-          for (int slice = 1; slice < 4; slice++) begin
-            if (head_tag[port].lines_m1 >= 2'(slice)) begin
-              tail_rd[slice][port] <= (tail_rd[slice][port] == TAIL_W'(TAIL_SLOTS - 1)) ? '0 : tail_rd[slice][port] + 1'b1;
-            end
-          end
-        end
+
+        assign tail_line[slice][port][slot] = line;
       end
     end
   end
 
-  // CREDIT RETURN
-  always_comb begin
-    for (int port = 0; port < PORTS; port++) begin
-      pop_valid[port] = take && grant == 2'(port) && cand_segment[port];
-      pop_lines_m1[port] = head_tag[port].lines_m1;
+  // GRANT AND SELECT REGISTERS
+  // Lines past the segment's end are never selected and read as zero, and a
+  // terminator selects no line at all.
+  always_ff @(posedge sys_clk) begin
+    if (sys_rst) begin
+      last_port <= PORTS'(1) << (PORTS - 1);
+      grant <= '0;
+      grant_close <= 1'b0;
+      head_select <= '0;
+      tail_select <= '0;
+    end else begin
+      if (take) begin
+        last_port <= grant;
+      end
+      grant <= grant_outcome[take];
+      grant_close <= close_outcome[take];
+      head_select <= head_select_outcome[take];
+      tail_select <= tail_select_outcome[take];
     end
   end
 
-  // OPEN PACKETS
-  // A packet counts as open from the moment its SOP segment is taken for output,
-  // because a taken segment is never discarded.
+  // OPEN PACKET STATE
   always_ff @(posedge sys_clk) begin
     if (sys_rst) begin
-      last_port <= 2'd3;
       hold <= '1;
       open <= '0;
     end else begin
-      for (int port = 0; port < PORTS; port++) begin
-        if (!online[port]) begin
-          hold[port] <= 1'b1;
-        end else if (open[port] == '0) begin
-          hold[port] <= 1'b0;
-        end
-      end
-      if (take) begin
-        last_port <= grant;
-        if (grant_close) begin
-          open[grant][close_region[grant]] <= 1'b0;
-        end else if (grant_tag.eop) begin
-          open[grant][grant_tag.region] <= 1'b0;
-        end else if (grant_tag.sop) begin
-          open[grant][grant_tag.region] <= 1'b1;
-        end
-      end
+      hold <= hold_next;
+      open <= open_outcome[take];
     end
   end
 
   always_ff @(posedge sys_clk) begin
-    if (take && !grant_close && grant_tag.sop && !grant_tag.eop) begin
-      open_channel[grant][grant_tag.region] <= grant_tag.channel;
+    for (int port = 0; port < PORTS; port++) begin
+      if (take && grant[port] && !grant_close && head_info[port].sop && !head_info[port].eop) begin
+        open_channel[port][head_info[port].region] <= head_tag[port].channel;
+      end
     end
   end
 
   // OUTPUT REGISTER AND SKID
-  // The upstream side sees only the skid register's state, so seg_ready reaches
-  // no more than the two registers' load enables.
-  segment_t out_segment;
-  segment_t skid_segment;
-  logic     skid_valid;
-  logic     out_load;
+  // The upstream side sees only the skid's state, so seg_ready reaches no more
+  // than the clock-gate enables, the valid bits and the credit return. A segment
+  // taken while the output register is held waits in the skid as a reference to
+  // its staging slots, which are released to the scheduler only when it moves on.
+  // Its port keeps hold until then, in case it goes offline and back online.
+  header_t                               out_header;
+  header_t                               skid_header;
+  logic [HEAD_SLOTS-1:0][PORTS-1:0]      skid_head_select;
+  logic [3:1][TAIL_SLOTS-1:0][PORTS-1:0] skid_tail_select;
+  logic [1:0]                            skid_lines_m1;
+  logic                                  skid_credit;   // cleared when the port leaves online
+  logic                                  out_load;
+  logic                                  out_enable;
+  logic                                  skid_enable;
 
   assign in_ready = ~skid_valid;
   assign out_load = ~seg_valid | seg_ready;
+  assign out_enable = out_load & (skid_valid | take);
+  assign skid_enable = ~out_load & take;
 
   always_ff @(posedge sys_clk) begin
     if (sys_rst) begin
       seg_valid <= 1'b0;
       skid_valid <= 1'b0;
-      out_segment <= '0;
+      skid_credit <= 1'b0;
     end else begin
       if (out_load) begin
         seg_valid <= skid_valid | take;
         skid_valid <= 1'b0;
-        if (skid_valid) begin
-          out_segment <= skid_segment;
-        end else if (take) begin
-          out_segment <= next_segment;
-        end
       end else if (take) begin
         skid_valid <= 1'b1;
+      end
+      if (skid_enable) begin
+        skid_credit <= ~grant_close;
+      end else if ((skid_port & online) == '0) begin
+        skid_credit <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge sys_clk) begin
-    if (!out_load && take) begin
-      skid_segment <= next_segment;
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      pop_valid[port] = out_load & ((take & ~grant_close & grant[port])
+                                    | (skid_valid & skid_credit & skid_port[port] & online[port]));
+      pop_lines_m1[port] = skid_valid ? skid_lines_m1 : head_info[port].lines_m1;
     end
   end
 
-  assign seg_data = out_segment.data;
-  assign seg_port = out_segment.port;
-  assign seg_channel = out_segment.channel;
-  assign seg_sop = out_segment.sop;
-  assign seg_eop = out_segment.eop;
-  assign seg_bytes = out_segment.bytes;
-  assign seg_err = out_segment.err;
+  // SEGMENT ASSEMBLY
+  header_t                               next_header;
+  tag_t                                  grant_tag;
+  logic [7:0]                            grant_close_channel;
+  logic [HEAD_SLOTS-1:0][PORTS-1:0]      head_read;
+  logic [3:1][TAIL_SLOTS-1:0][PORTS-1:0] tail_read;
+  logic [3:0][127:0]                     next_data;
+
+  always_comb begin
+    grant_tag = '0;
+    grant_close_channel = '0;
+    next_header.port = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (grant[port]) begin
+        grant_tag |= head_tag[port];
+        grant_close_channel |= close_channel[port];
+        next_header.port |= 2'(port);
+      end
+    end
+    next_header.channel = grant_close ? grant_close_channel : grant_tag.channel;
+    next_header.sop = grant_tag.sop & ~grant_close;
+    next_header.eop = grant_tag.eop | grant_close;
+    next_header.bytes = grant_close ? 7'd0 : grant_tag.bytes;
+    next_header.err = grant_tag.err | grant_close;
+
+    head_read = skid_valid ? skid_head_select : head_select;
+    tail_read = skid_valid ? skid_tail_select : tail_select;
+    next_data = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int slot = 0; slot < HEAD_SLOTS; slot++) begin
+        if (head_read[slot][port]) begin
+          next_data[0] |= head_line[port][slot];
+        end
+      end
+      for (int slice = 1; slice < 4; slice++) begin
+        for (int slot = 0; slot < TAIL_SLOTS; slot++) begin
+          if (tail_read[slice][slot][port]) begin
+            next_data[slice] |= tail_line[slice][port][slot];
+          end
+        end
+      end
+    end
+  end
+
+  logic skid_clk;
+
+  clock_gate u_skid_gate (
+    .clk     (sys_clk),
+    .enable  (skid_enable),
+    .rst     (sys_rst),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_header <= next_header;
+    skid_head_select <= head_select;
+    skid_tail_select <= tail_select;
+    skid_port <= grant & ~{PORTS{grant_close}};
+    skid_lines_m1 <= grant_tag.lines_m1;
+  end
+
+  // The header keeps its reset because the flags are read while seg_valid is low.
+  logic [3:0][127:0] out_data;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_out
+    logic out_clk;
+
+    clock_gate u_out_gate (
+      .clk     (sys_clk),
+      .enable  (out_enable),
+      .rst     (sys_rst),
+      .scan_en (scan_en),
+      .gclk    (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      out_data[slice] <= next_data[slice];
+    end
+
+    if (slice == 0) begin : g_header
+      always_ff @(posedge out_clk) begin
+        if (sys_rst) begin
+          out_header <= '0;
+        end else begin
+          out_header <= skid_valid ? skid_header : next_header;
+        end
+      end
+    end
+  end
+
+  assign seg_data = {out_data[0], out_data[1], out_data[2], out_data[3]};
+  assign seg_port = out_header.port;
+  assign seg_channel = out_header.channel;
+  assign seg_sop = out_header.sop;
+  assign seg_eop = out_header.eop;
+  assign seg_bytes = out_header.bytes;
+  assign seg_err = out_header.err;
 
 endmodule

@@ -60,7 +60,7 @@ module spi4rx
   output logic [31:0]           scan_out
 );
 
-  localparam int HEAD_SLOTS = 4;
+  localparam int HEAD_SLOTS = 3;
   localparam int TAIL_SLOTS = 3;
 
   // RESETS
@@ -462,6 +462,7 @@ module spi4rx
   ) u_merge (
     .sys_clk        (sys_clk),
     .sys_rst        (sys_rst),
+    .scan_en        (scan_en),
     .online         (online),
     .line_valid     (line_valid),
     .line_index     (line_index),

@@ -223,7 +223,7 @@ module spi4rx_port
       for (int word = 0; word < 256; word++) begin
         regs[word] <= 32'd0;
       end
-      regs[4] <= 32'h0000_0408;
+      regs[4] <= 32'h0000_0B0D;
       for (int region = 0; region < 16; region++) begin
         regs[16 + region] <= {1'b1, 7'd0, 8'(region), 8'd15, 8'(16 * region)};
       end

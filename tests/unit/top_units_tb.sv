@@ -1,7 +1,7 @@
 // Unit testbench of the top's own logic around four port stand-ins.
 `timescale 1ns / 1ps
 
-module spi4rx_tb;
+module top_units_tb;
 
   import standin_pkg::*;
 
@@ -497,7 +497,7 @@ module spi4rx_tb;
     @(negedge axi_clk);
     axi_arvalid = 1'b0;
     while (!axi_rvalid) @(negedge axi_clk);
-    if (axi_rdata != 32'h0000_0408 || axi_rresp != 2'b00) begin
+    if (axi_rdata != 32'h0000_0B0D || axi_rresp != 2'b00) begin
       $error("read after system reset: %h/%b", axi_rdata, axi_rresp);
       errors++;
     end
@@ -522,7 +522,7 @@ module spi4rx_tb;
     axi_rready = 1'b0;
     repeat (4) @(negedge axi_clk);
     sys_rst_n = 1'b1;
-    check_read(12'h810, 32'h0000_0408, 2'b00);
+    check_read(12'h810, 32'h0000_0B0D, 2'b00);
 
     // An AXI reset alone in the middle of a handshake.
     @(negedge axi_clk);
@@ -543,7 +543,7 @@ module spi4rx_tb;
     repeat (3) @(negedge axi_clk);
     check_write(12'h410, 32'h0000_0c0a, 4'hf, 2'b00);
     check_read(12'h410, 32'h0000_0c0a, 2'b00);
-    check_read(12'h010, 32'h0000_0408, 2'b00);
+    check_read(12'h010, 32'h0000_0B0D, 2'b00);
   endtask
 
   task automatic test_throughput(int lines, real floor);
@@ -721,7 +721,7 @@ module spi4rx_tb;
     int latency;
     if (!$value$plusargs("test=%s", test_name)) test_name = "throughput";
     if (!$value$plusargs("gap=%d", gap)) gap = 2;
-    if (!$value$plusargs("latency=%d", latency)) latency = 2;
+    if (!$value$plusargs("latency=%d", latency)) latency = 3;
     port_timing(gap, latency);
     reset_all();
     case (test_name)
