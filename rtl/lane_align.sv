@@ -6,6 +6,7 @@ module lane_align
   input  logic                  rx_rst,
   input  logic [LANES-1:0]      armed,
   input  logic [LANES-1:0][5:0] age,
+  input  logic [LANES-1:0][4:0] marker_gap,
   input  logic [LANES-1:0]      queue_error,
   output logic                  align_load,
   output logic [3:0]            align_delta,
@@ -25,6 +26,7 @@ module lane_align
   logic [5:0]                   age_limit;
   logic                         fresh;
   logic                         spread_ok;
+  logic                         same_gap;
   logic                         start;
   logic                         settle;
 
@@ -65,7 +67,21 @@ module lane_align
     end
   end
 
-  assign start = &armed && fresh && spread_ok && !align_load;
+  // KEEP OR MOVE
+  // Markers that all lie the same distance ahead of their read pointers leave
+  // together already. The pointers are then kept, because moving them after a
+  // lane has crossed the phase wrap would repeat or drop the word that follows
+  // the training pattern.
+  always_comb begin
+    same_gap = 1'b1;
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (marker_gap[lane] != marker_gap[0]) begin
+        same_gap = 1'b0;
+      end
+    end
+  end
+
+  assign start = &armed && fresh && spread_ok && !align_load && !(aligned && same_gap);
 
   // LOAD AND STATE
   always_ff @(posedge rx_clk) begin

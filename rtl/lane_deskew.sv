@@ -11,6 +11,7 @@ module lane_deskew #(
   output logic [3:0] lane_bits,     // bit time 0 in [0]
   output logic       armed,         // confirmed marker waiting for the other lanes
   output logic [5:0] age,           // bits written since the marker
+  output logic [4:0] marker_gap,    // marker position minus read pointer
   output logic       queue_error
 );
 
@@ -92,6 +93,8 @@ module lane_deskew #(
       end
     end
   end
+
+  assign marker_gap = write_ptr - age[4:0] - read_ptr;
 
   // A fill of 32 or more wraps into 0..3, so one test covers both ends.
   assign fill = write_ptr - read_ptr;

@@ -32,6 +32,7 @@ module lane_front
   logic [3:0]               align_delta;
   logic [LANES-1:0]         armed;
   logic [LANES-1:0][5:0]    age;
+  logic [LANES-1:0][4:0]    marker_gap;
   logic [LANES-1:0]         queue_error;
 
   // CAPTURE
@@ -174,6 +175,7 @@ module lane_front
       .lane_bits   (lane_bits[lane]),
       .armed       (armed[lane]),
       .age         (age[lane]),
+      .marker_gap  (marker_gap[lane]),
       .queue_error (queue_error[lane])
     );
   end
@@ -184,6 +186,7 @@ module lane_front
     .rx_rst        (rx_rst),
     .armed         (armed),
     .age           (age),
+    .marker_gap    (marker_gap),
     .queue_error   (queue_error),
     .align_load    (align_load),
     .align_delta   (align_delta),

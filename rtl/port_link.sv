@@ -74,13 +74,12 @@ module port_link
   // ==========================================================================
   // RECEIVE SIDE HANDSHAKE
   // ==========================================================================
-  link_state_t rx_state;
   logic        rx_ready_req;
   logic        rx_ack_sync;
-  logic [1:0]  rx_warm;          // synchronizer outputs valid after reset
-  logic        rx_seen_low;
-  logic        rx_settled;
-  logic        rx_peer_low;
+  logic        rx_seen_low;      // A seen low since R fell
+  logic        rx_slip_held;     // slip waiting for the hold to end
+  logic [3:0]  rx_hold;          // cycles since R last changed, saturating
+  logic        rx_hold_done;
   logic        rx_ptr_clear;
 
   logic        sys_ready_ack;
@@ -93,54 +92,46 @@ module port_link
     .q   (rx_ack_sync)
   );
 
-  assign rx_peer_low = rx_warm[1] & ~rx_ack_sync;
+  // R holds for 8 cycles rather than 4. A reset shorter than the minimum then
+  // still outlasts the round trip of R low to A low, so a stale A high from
+  // before the reset is never taken as the answer.
+  assign rx_hold_done = rx_hold[3];
 
-  // The published pointers clear only once the system side is seen offline.
-  assign rx_ptr_clear = (rx_state == OFFLINE) & rx_peer_low;
-
+  // The reset counts as A seen low
   always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
-      rx_state <= OFFLINE;
       rx_ready_req <= 1'b0;
-      rx_warm <= 2'b00;
-      rx_seen_low <= 1'b0;
-      rx_settled <= 1'b0;
+      rx_seen_low <= 1'b1;
+      rx_slip_held <= 1'b0;
+      rx_hold <= 4'd0;
     end else begin
-      rx_warm <= {rx_warm[0], 1'b1};
-      case (rx_state)
-        OFFLINE: begin
-          rx_seen_low <= rx_seen_low | rx_peer_low;
-          rx_settled <= rx_seen_low;
-          // Raised two cycles after the pointer clear, so the cleared code
-          // settles on the far side before the level is seen there.
-          if (rx_settled) begin
-            rx_state <= RAISED;
-            rx_ready_req <= 1'b1;
-          end
+      if (!rx_hold_done) begin
+        rx_hold <= rx_hold + 4'd1;
+      end
+      if (!rx_ready_req) begin
+        rx_seen_low <= rx_seen_low | ~rx_ack_sync;
+        if (rx_hold_done && rx_seen_low && rx_ack_sync) begin
+          rx_ready_req <= 1'b1;
+          rx_hold <= 4'd0;
         end
-        RAISED: begin
-          if (rx_slip) begin
-            rx_state <= OFFLINE;
-            rx_ready_req <= 1'b0;
-            rx_seen_low <= 1'b0;
-            rx_settled <= 1'b0;
-          end else if (rx_ack_sync) begin
-            rx_state <= ONLINE;
-          end
+      end else begin
+        rx_slip_held <= rx_slip_held | rx_slip;
+        if (rx_hold_done && (rx_slip_held || rx_slip || !rx_ack_sync)) begin
+          rx_ready_req <= 1'b0;
+          rx_seen_low <= ~rx_ack_sync;
+          rx_slip_held <= 1'b0;
+          rx_hold <= 4'd0;
         end
-        default: begin
-          if (rx_slip || !rx_ack_sync) begin
-            rx_state <= OFFLINE;
-            rx_ready_req <= 1'b0;
-            rx_seen_low <= 1'b0;
-            rx_settled <= 1'b0;
-          end
-        end
-      endcase
+      end
     end
   end
 
-  assign rx_online = (rx_state == ONLINE);
+  assign rx_online = rx_ready_req & rx_ack_sync & ~rx_slip_held;
+
+  // The published pointers clear two cycles after R falls, once A has been seen
+  // low or the receive side was reset. The system side has then seen R low or
+  // dropped A itself.
+  assign rx_ptr_clear = ~rx_ready_req & rx_seen_low & (rx_hold >= 4'd2);
 
   // ==========================================================================
   // RECEIVE CLOCK MONITOR
@@ -188,9 +179,9 @@ module port_link
   link_state_t sys_state;
   link_state_t sys_state_next;
   logic        sys_ready_ack_next;
-  logic [1:0]  sys_warm;
-  logic        sys_seen_low;
-  logic        sys_settled;
+  logic [1:0]  sys_warm;         // synchronizer outputs valid after reset
+  logic [2:0]  sys_hold;         // cycles since A last changed, saturating
+  logic        sys_hold_done;
   logic        sys_peer_low;
   logic        sys_loss;
   logic        sys_ptr_clear;
@@ -204,20 +195,21 @@ module port_link
 
   assign sys_peer_low = sys_warm[1] & ~sys_req_sync;
   assign sys_loss = ~sys_enable | ~sys_rx_running;
-  assign sys_ptr_clear = (sys_state == OFFLINE) & sys_peer_low;
+  assign sys_hold_done = sys_hold[2];
 
+  // R low while A waits in RAISED is the receive side not yet answering, not a loss
   always_comb begin
     sys_state_next = sys_state;
     sys_ready_ack_next = sys_ready_ack;
     case (sys_state)
       OFFLINE: begin
-        if (sys_settled && !sys_loss) begin
+        if (sys_hold_done && sys_peer_low && !sys_loss) begin
           sys_state_next = RAISED;
           sys_ready_ack_next = 1'b1;
         end
       end
       RAISED: begin
-        if (sys_loss) begin
+        if (sys_hold_done && sys_loss) begin
           sys_state_next = OFFLINE;
           sys_ready_ack_next = 1'b0;
         end else if (sys_req_sync) begin
@@ -238,18 +230,15 @@ module port_link
       sys_state <= OFFLINE;
       sys_ready_ack <= 1'b0;
       sys_warm <= 2'b00;
-      sys_seen_low <= 1'b0;
-      sys_settled <= 1'b0;
+      sys_hold <= 3'd0;
     end else begin
       sys_state <= sys_state_next;
       sys_ready_ack <= sys_ready_ack_next;
       sys_warm <= {sys_warm[0], 1'b1};
-      if (sys_state_next != OFFLINE || sys_state != OFFLINE) begin
-        sys_seen_low <= 1'b0;
-        sys_settled <= 1'b0;
-      end else begin
-        sys_seen_low <= sys_seen_low | sys_peer_low;
-        sys_settled <= sys_seen_low;
+      if (sys_ready_ack_next != sys_ready_ack) begin
+        sys_hold <= 3'd0;
+      end else if (!sys_hold_done) begin
+        sys_hold <= sys_hold + 3'd1;
       end
     end
   end
@@ -257,12 +246,15 @@ module port_link
   assign sys_online = (sys_state == ONLINE);
   assign sys_online_next = ~sys_rst & (sys_state_next == ONLINE);
 
+  // Cleared only once R is seen low as well, because a stopped receive clock
+  // leaves the receive side online with its synchronizers running.
+  assign sys_ptr_clear = ~sys_ready_ack & sys_peer_low & (sys_hold >= 3'd2);
+
   // ==========================================================================
   // POINTER CROSSINGS
   // ==========================================================================
-  // A published pointer has no plain reset. It holds through a reset of its own
-  // side and clears only when the other side is seen offline, so the far
-  // synchronizers never see a code that jumps while they are in use.
+  // A published pointer has no plain reset. It clears two cycles after its
+  // side's level falls, and the far side has dropped its synchronizers by then.
   logic [REGIONS-1:0][PTR_W-1:0] rx_commit_gray;
   logic [REGIONS-1:0][PTR_W-1:0] sys_commit_gray;
   logic [REGIONS-1:0][PTR_W-1:0] sys_rd_gray;
@@ -316,9 +308,8 @@ module port_link
   // ==========================================================================
   // CONFIGURATION CAPTURE
   // ==========================================================================
-  // Taken every cycle until the port is online on the receive side. The
-  // registers behind it only change while ENABLE is 0, and the acknowledge
-  // that completes the handshake is raised only after ENABLE is set.
+  // Taken every cycle while R is low. The registers behind it only change
+  // while ENABLE is 0, and A rises only after ENABLE is set.
   always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
       for (int region = 0; region < REGIONS; region++) begin
@@ -327,9 +318,9 @@ module port_link
         rx_region_channel[region] <= 8'(region);
       end
       rx_region_enable <= '1;
-      rx_starve_thr <= 8'd8;
-      rx_hungry_thr <= 8'd4;
-    end else if (!rx_online) begin
+      rx_starve_thr <= 8'd13;
+      rx_hungry_thr <= 8'd11;
+    end else if (!rx_ready_req) begin
       rx_region_base <= sys_region_base;
       rx_region_size_m1 <= sys_region_size_m1;
       rx_region_channel <= sys_region_channel;

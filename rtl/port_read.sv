@@ -191,6 +191,7 @@ module port_read
   // ==========================================================================
   logic [REGIONS-1:0][PTR_W-1:0] request_count_next;
   logic [REGIONS-1:0]            busy_next;
+  logic [REGIONS-1:0][PTR_W-1:0] committed_ahead;  // committed lines not yet requested
 
   always_comb begin
     request_count_next = request_count;
@@ -201,6 +202,9 @@ module port_read
     end
     if (accept) begin
       busy_next[rd_region] = 1'b1;
+    end
+    for (int region = 0; region < REGIONS; region++) begin
+      committed_ahead[region] = commit_count[region] - request_count_next[region];
     end
   end
 
@@ -216,8 +220,10 @@ module port_read
       if (tag_first) begin
         next_offset[tag_region] <= advance_wrapped;
       end
+      // A segment can be taken on the first step of its commit, while the count
+      // still chases the last lines, so a count behind the requests is not ready.
       for (int region = 0; region < REGIONS; region++) begin
-        sts_seg_ready[region] <= ~busy_next[region] & (request_count_next[region] != commit_count[region]);
+        sts_seg_ready[region] <= ~busy_next[region] & (committed_ahead[region] != '0) & ~committed_ahead[region][PTR_W-1];
       end
     end
   end

@@ -145,8 +145,8 @@ module port_regs
   always_ff @(posedge sys_clk) begin
     if (sys_rst) begin
       enable <= 1'b0;
-      starve_thr <= 8'd8;
-      hungry_thr <= 8'd4;
+      starve_thr <= 8'd13;
+      hungry_thr <= 8'd11;
       for (int region = 0; region < REGIONS; region++) begin
         region_base[region] <= 8'(16 * region);
         region_size_m1[region] <= 8'd15;

@@ -171,7 +171,7 @@ module port_regs_tb;
     expect_read(8'h01, 32'h4, 1'b0);
     expect_read(8'h02, 32'h0, 1'b0);
     expect_read(8'h03, 32'h0, 1'b0);
-    expect_read(8'h04, 32'h0408, 1'b0);
+    expect_read(8'h04, 32'h0B0D, 1'b0);
     for (int region = 0; region < REGIONS; region++) begin
       expect_read(8'h10 + 8'(region), region_reset(region), 1'b0);
     end
@@ -320,7 +320,7 @@ module port_regs_tb;
     end
     sys_rst = 1'b0;
     @(negedge sys_clk);
-    assert (reg_ack && reg_rdata == 32'h0408)
+    assert (reg_ack && reg_rdata == 32'h0B0D)
     else begin
       $error("request after reset not answered with the reset value");
       errors++;
