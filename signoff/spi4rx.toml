@@ -29,3 +29,13 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# Every input needs a delay in func too, where scan_en holds the chains off.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 1.286]
+output_ns = [0.0, 1.286]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
