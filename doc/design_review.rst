@@ -3,38 +3,46 @@ Design review
 =============
 
 The plan was reviewed against the requirements by working concrete cases through
-it: ordinary traffic, limits, errors and mode changes, and the budgets. Each row
-gives the failing case, its severity, the fix now in the plan and the test or run
-that covers it. Bench runs are named by their ``+test=`` argument. Rows S1 and S2
-come from a second reading of the corrected plan.
+it: ordinary traffic, limits, errors and mode changes, and the budgets. Rows S1 and
+S2 come from a second reading of the corrected plan. Rows F1 to F5 are faults that
+the testbenches found in the RTL, now fixed in the RTL and the plan.
+
+Each row gives the failing case, its severity, the fix and the runs that cover it.
+Runs of the top-level testbench (``tb/spi4rx_tb.sv``) are named by their
+``+test=`` argument alone. Unit benches under ``tests/unit/`` are named with their
+bench. The status gives the result of the latest runs of the top-level testbench
+at seeds 1 to 3 and of the unit benches. A row is open when part of its check has
+not been run or does not pass.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 5 28 7 24 24 12
 
    * - id
      - failing case
      - severity
      - fix
-     - covered by
+     - test or run
+     - status
    * - R1
      - A line's 8 words span up to three receive cycles, so with a wire register,
        a separate line write register or the wander margin outside the queue
        stage a line took 13 or 14 edges against the bound of 12.
      - Serious
-     - Words are written as pairs straight into their macro, the wander margin is
-       counted in the queue stage, no wire register. The last pair is written by
-       edge 12.
-     - ``+test=latency`` (bursts starting in slots 0 to 3, earliest lane at full
-       depth, a lane crossing the wrap with a 5-bit cycle), ``+test=deskew``
+     - Words are written as pairs straight into their macro, no wire register.
+       The last pair is written by edge 12 at full depth. Early wander past full
+       depth adds up to 2 edges before the queue slips.
+     - ``+test=latency``, ``lane_front_tb +test=latency`` (FIGURE
+       ``lane_latency_edges`` 7), ``rx_back_tb`` latency report (edge 12)
+     - open: passing at full depth, and the bound in service is 14 edges
    * - R2
      - In a cycle D C D C two lines close, and a single 128-bit write port loses
        one or queues it past the bound.
      - Serious
      - Pair writes, each line starting at a macro chosen when its first pair is
        written and kept in its tag.
-     - ``+test=short_packets`` (one- and two-word packets on interleaved
-       channels, lengths 16k+1 and 16k+2), ``+test=latency``
+     - ``rx_back_tb +test=dcdc``, ``rx_back_tb +test=short``, ``+test=workload``
+     - covered and passing
    * - R3
      - A committed pointer that jumps by a whole segment changes several Gray
        bits at once, and the read side can sample a count never written.
@@ -42,16 +50,18 @@ come from a second reading of the corrected plan.
      - Every Gray counter steps by at most one per source cycle and chases its
        internal value. The read side takes a segment's length from its first
        tag.
-     - Gray-step assertion in every run, ``+test=short_packets``,
+     - ``port_link_tb`` (Gray step check on both buses), ``port_read_tb``,
        ``+test=workload``
+     - covered and passing
    * - R4
      - With one staged segment per port and a read loop of about 7 cycles, four
        backlogged ports gave about half a segment per cycle.
      - Serious
-     - Read-ahead staging with credits (three segments per port), slice 0 deeper
-       for one-line segments.
-     - ``+test=workload`` (figure ``seg_per_cycle`` with four ports backlogged,
-       one port alone on 65-byte packets)
+     - Read-ahead staging with credits, 3 segment slots per port in every slice,
+       for a measured loop of 11 cycles.
+     - ``+test=workload`` (FIGURE ``seg_per_cycle`` 1.000), ``top_units_tb
+       +test=throughput``, ``top_units_tb +test=short``
+     - covered and passing
    * - R5
      - Configuration wires from a central register bank needed about 2,000
        horizontal wires at the worst cut of the top band against 1,308 tracks.
@@ -60,38 +70,45 @@ come from a second reading of the corrected plan.
        segment read port replaces the pointer buses.
      - net count across the cuts at x of about 1,050 and 2,100 um, global route
        of the top at zero overflow
+     - open: neither the net count nor the global route has been run
    * - R6
      - A reset of one side alone cleared a Gray pointer from 11011 to 00000, and
        the other side could sample a fill above the region size.
      - Serious
      - The four-phase online handshake takes the port offline before any pointer
-       changes, and both sides clear while offline.
-     - ``+test=resets`` (each reset alone at each cycle offset of a pointer
-       update), ``+test=reset_min``
+       changes, and each side clears only after the other has shown its level
+       low.
+     - ``+test=resets``, ``+test=reset_min``, ``port_link_tb`` (resets at each
+       offset of a pointer step), model tests of the handshake
+     - covered and passing
    * - R7
      - With a receive clock stopped, a receive reset changed nothing, the read
        side cleared its pointers, and old lines were read again on restart.
      - Serious
      - A monitor of ``rx_clk`` on ``sys_clk`` takes the port offline and clears the
-       lock status. The receive reset counts its length while ``rx_clk`` runs.
-     - ``+test=rxclk_stop``
+       lock status. The read side clears its pointers only once R is seen low.
+     - ``+test=rxclk_stop``, ``port_link_tb``
+     - covered and passing
    * - R8
      - A receive reset restored default configuration while the read side kept
        the written one, and a carve written under traffic was used at different
        times by the two sides.
      - Serious
-     - One register copy in the port, captured by the receive side only while
-       offline, carve writes refused while enabled, forced phases by request and
+     - One register copy in the port, loaded by the receive side only while R is
+       low, carve writes refused while enabled, forced phases by request and
        acknowledge, the region latched per burst.
-     - ``+test=config``, ``+test=resets``
+     - ``+test=config``, ``+test=resets``, ``port_link_tb``, ``port_regs_tb``,
+       ``lane_front_tb +test=force``
+     - covered and passing
    * - R9
      - A register behind a clock gate enabled by its data path kept a random
        start value, because reset cleared the enable first.
      - Serious
      - The clock-gate wrapper ORs the domain reset into the enable, and the
        minimum reset length covers the latch.
-     - four-state simulation from all-X with each reset at its minimum length,
-       ``+test=reset_min``
+     - four-state simulation from all-X with each reset at its minimum length
+       (``tests/fourstate``), ``+test=reset_min``
+     - covered and passing
    * - R10
      - The flops named in the plan at scan-flop area took 66 to 69% of the
        partition against a target of 62%.
@@ -99,14 +116,18 @@ come from a second reading of the corrected plan.
      - Partitions of about 1,030 x 1,375 um in a 4,250 x 1,640 um die, the tag
        store's form set from the first area count, ENGINES set from trial
        syntheses.
-     - first synthesis area per unit, utilization at placement against 62% and
-       68%
+     - synthesis area per unit, utilization at placement against 62% and 68%
+     - open: the partition as built synthesizes to 924,000 um2 before scan and
+       1.186 mm2 after it, which needs a 1,030 x 2,302 um outline and a
+       10.67 mm2 die against the limit of 7 mm2
    * - R11
      - A shared engine needs a registered 17:1 select, so ENGINES between about 9
        and 16 makes a port larger than at 17.
      - Minor
      - ENGINES is chosen by comparing trial syntheses.
-     - cell and area counts at 17 and at the chosen value in the run records
+     - trial syntheses of the lane front end at 17, 8, 6 and 4 engines (run
+       record ENGINES trial syntheses)
+     - done: 15,750 cells at 4 against 28,139 at 17, ``ENGINES = 4``
    * - R12
      - Four macros and two channels are 668 um tall, with no room left for north
        pins above a stack that blocks Metal1 to Metal4.
@@ -114,31 +135,78 @@ come from a second reading of the corrected plan.
      - A pin band of at least 30 um above the stack, halos stated.
      - floorplan check of macro positions, halos and pin sides, pin placement with
        no unplaced pin
+     - open: checked only on the trial outline of R10
    * - R13
      - A DIP-4 error arrives after earlier segments of the packet left with err
        low, and an overflow could drop a packet's eop line.
      - Minor
      - Sticky error per region written into the packet's last line, err defined
        on the eop segment, one line kept for a terminating line.
-     - ``+test=errors`` (DIP-4 errors in 64-, 128- and 256-byte bursts, a region
-       overflowed mid-packet)
+     - ``+test=errors``, ``rx_back_tb +test=dip``, ``rx_back_tb +test=overflow``
+     - covered and passing
    * - R14
      - A DIP-4 taken over the data words alone fails on good traffic.
      - Minor
      - DIP-4 covers the data words since the previous control word and the
        control word itself.
-     - model unit tests against idle runs and one-word bursts, ``+test=errors``
+     - model tests against idle runs and one-word bursts, ``rx_back_tb
+       +test=dip``, ``+test=errors``
+     - covered and passing
    * - S1
      - A control word corrupted into a wrong channel ends the packet of that
        channel, whose short remainder then looks good.
      - Serious
      - A DIP-4 error marks every open packet of the port, including those the
        word ends or opens.
-     - ``+test=errors`` (corrupted ADR with a bad DIP-4), model unit test
+     - ``+test=errors``, ``rx_back_tb +test=dip``, model test
+     - covered and passing
    * - S2
      - A port going offline leaves packets already delivered in part without an
        eop.
      - Serious
      - The top tracks open packets per port and region and issues a terminator
        segment for each when the port goes offline.
-     - ``+test=offline``, ``+test=resets``, ``+test=rxclk_stop``
+     - ``+test=offline``, ``+test=resets``, ``+test=rxclk_stop``, ``top_units_tb
+       +test=offline``
+     - covered and passing
+   * - F1
+     - After a reset of one side alone, both sides waited for the other and the
+       port never came back online.
+     - Serious
+     - R holds 8 receive cycles, the receive side raises R only after A was seen
+       low since R fell or after its reset, and R low while A waits is not a
+       loss.
+     - ``+test=resets``, ``+test=reset_min``, ``port_link_tb``, model tests of the
+       handshake
+     - covered and passing
+   * - F2
+     - Realignment after a phase wrap moved the read position one bit and
+       repeated or dropped the word after the training pattern.
+     - Serious
+     - An aligned port keeps its read pointers when every marker lies the same
+       distance ahead of its read pointer.
+     - ``lane_front_tb +test=drift``, ``lane_front_tb +test=align``, model test of
+       realignment after a wrap
+     - covered and passing
+   * - F3
+     - A region counted ready while its commit count still stepped towards a
+       commit, so a segment was requested before all its lines were committed.
+     - Serious
+     - A region is ready only when its 9-bit committed-minus-requested difference
+       is non-zero with its MSB 0.
+     - ``port_read_tb``, ``+test=workload``
+     - covered and passing
+   * - F4
+     - EOPS 11 after a burst that ended on a line boundary counted 16 bytes, and
+       the packet was delivered one byte too long.
+     - Serious
+     - The last line of such a burst counts 15 bytes.
+     - ``rx_back_tb +test=lengths``, ``+test=workload``, ``+test=errors``
+     - covered and passing
+   * - F5
+     - THRESH reset to 8 and 4 instead of 13 and 11.
+     - Minor
+     - Reset values of the register and of the receive side's copy set to 13
+       and 11.
+     - ``+test=config``, ``+test=reset_min``, ``port_regs_tb``
+     - covered and passing

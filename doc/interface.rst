@@ -116,7 +116,8 @@ Output order:
   allowed within these two rules.
 * After a port's ``sts_online`` falls, no segment that the port had not yet
   presented on ``seg_valid`` is issued. The port's terminators come before any
-  later segment of that port.
+  later segment of that port, lowest region first, and the port is read again only
+  once it is online with no open packet left.
 
 With four ports backlogged and ``seg_ready`` high, the bus carries one segment per
 ``sys_clk`` cycle.
@@ -177,7 +178,8 @@ All ``reg_``, ``rd_`` and ``sts_`` ports are on ``sys_clk`` and leave or enter a
      - the read side is online
    * - ``sts_seg_ready[15:0]``
      - out
-     - region r has a committed segment not yet requested
+     - region r has a committed segment not yet requested (its committed count is
+       strictly ahead of the requested lines)
    * - ``sts_lock``
      - out
      - the port is aligned and every lane is phase-locked
@@ -201,7 +203,8 @@ Read port
 The top may pulse ``rd_req`` for one cycle with ``rd_region`` when ``rd_ready`` is
 high and ``sts_seg_ready[rd_region]`` is 1. The port returns the lines of the oldest
 committed segment of that region that was not yet requested, in order, one per
-cycle with ``rd_valid``.
+cycle with ``rd_valid``. The first ``rd_valid`` rises 3 cycles after the edge that
+accepts the request.
 
 .. list-table::
    :header-rows: 1
@@ -295,11 +298,14 @@ Register rules:
 
 * STATUS, LANE_LOCK and the point field are synchronized from ``rx_clk`` and show a
   value held within the last few receive cycles. While ``rx_clk`` is stopped,
-  STATUS[2], STATUS[3] and LANE_LOCK read 0.
+  STATUS[1], STATUS[2], STATUS[3] and LANE_LOCK read 0. A receive reset longer than
+  16 ``sys_clk`` cycles reads the same way until it ends.
 * An ERRORS bit is set by an event of the port (dip4_err, slip, overflow, abort,
-  drop) and cleared by writing 1. A packet dropped whole at SOP sets overflow, and
-  payload for a region without an open packet or a channel that no region serves
-  sets dropped burst.
+  drop) and cleared by writing 1. An overflow inside a packet sets overflow, and a
+  packet dropped whole at SOP, payload for a region without an open packet, and a
+  channel that no region serves set dropped burst. Events reach the register a few
+  cycles after they happen, and events of one class close together may arrive as
+  one.
 * REGION_r and THRESH writes are refused with SLVERR, and have no effect, while
   ENABLE is 1. A REGION_r write whose resulting SIZE_M1 is below 7 is refused the
   same way. Regions must not overlap and are not checked for it. Several enabled
@@ -308,8 +314,12 @@ Register rules:
   offline and the top then issues its terminators. The receive side uses the
   carve and thresholds that were in the registers when the port last went online.
 * A PHASE_L write starts a transfer to the receive side, and pending reads 1 until
-  the latest written value has been acknowledged. While FORCE is 1 the point steps
-  once per receive cycle toward FORCED_PHASE and the lane is not locked.
+  the latest written value has been acknowledged. Pending is one flag for all lanes
+  and reads the same in every PHASE_L, and it also reads 1 while the receive side
+  is offline, because the values are sent again after a receive reset. While FORCE
+  is 1 the point steps once per receive cycle toward FORCED_PHASE, forward when
+  (FORCED_PHASE - point) mod 8 is 1 to 4 and backward when it is 5 to 7, and the
+  lane is not locked.
 
 Contention
 ==========
@@ -347,3 +357,5 @@ Contention
    * - reset of one domain during a register access
      - ``sys_rst_n``: SLVERR. ``axi_rst_n``: the access is dropped at the AXI side
        and completes in the port if the port saw ``reg_req`` rise
+   * - ``reg_req`` still high when ``sys_rst_n`` ends
+     - the port serves the request once more after the reset

@@ -178,7 +178,11 @@ requests a step, a reset and a forced phase clear the lock.
 With ``ENGINES`` below 17, engine j serves lanes j, j + ENGINES and so on, one lane
 per window. Its sample select is a register that changes once per window, and a
 window counts only samples of the lane it belongs to. Each lane is then evaluated
-every 256 x ceil(17 / ENGINES) cycles (512 cycles at 9 engines, 1,280 at 4).
+every 256 x ceil(17 / ENGINES) cycles.
+
+We set ``ENGINES = 4`` in ``spi4rx_pkg`` from trial syntheses of the lane front end
+alone (capture, engines, phase tracking, deskew and alignment). It took 28,139 cells
+at 17 engines and 15,750 at 4, so each lane is evaluated every 1,280 receive cycles.
 
 Training alignment and deskew
 =============================
@@ -188,10 +192,10 @@ Each lane writes its 3 to 5 bits per cycle into its own bit queue in
 queue's read position from the training markers, so that the bits of one word
 leave all 17 queues in the same cycle and slot.
 
-A lane marker is the first transition after a run of at least 11 equal bits. It
-counts only when the new level then lasts for at least 10 bits, which every lane
-shows in a training sequence and which ordinary traffic after an idle run almost
-never shows on all lanes. The idle run sets up the markers as follows.
+A lane marker is the first bit of a run of the lane's training level that lasts at
+least 10 bits and follows a long run of the other level. Traffic after an idle run
+almost never shows this on all lanes at once. The idle run sets up the markers as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -199,26 +203,32 @@ never shows on all lanes. The idle run sets up the markers as follows.
    * - lanes
      - level in idle words
      - marker
-   * - 4 to 11
-     - 0
-     - at the first training control word (rises to 1)
    * - 0 to 3
      - 1
-     - at the first training data word, 10 words later (falls to 0)
+     - falls to 0 after a run of 11 or more ones
+   * - 4 to 11
+     - 0
+     - falls to 0 at the end of a run of exactly 10 ones (the training control
+       words) that follows a run of 11 or more zeros
    * - 12 to 15
      - 0
-     - at the first training data word (rises to 1)
+     - rises to 1 after a run of 11 or more zeros
    * - 16 (RCTL)
      - 1
-     - at the first training data word (falls to 0)
+     - falls to 0 after a run of 11 or more ones
 
-We take the markers of lanes 4 to 11 ten bits later, so that all 17 markers name
-the first training data word. The markers of one sequence are collected within 26
-bits of the first one (16 bits of skew plus the 10-bit offset). If the 17 adjusted
-marker positions then lie within 16 bits of each other, ``lane_align`` sets the
-read positions so that the markers leave together, and the port is aligned. A set
-that is incomplete or spread wider is ignored. Every later training sequence
-aligns again, which changes nothing when the lanes have not moved.
+Every lane therefore marks the first training data word. A lane arms when the run
+after its marker reaches 10 bits, which is 10 to 14 bits after the marker. When the
+last lane arms, ``lane_align`` compares the 17 marker positions. A set that is
+incomplete, or whose markers lie more than 26 bits apart, is ignored, and an armed
+lane drops its marker 40 bits after it. For a complete set the read pointers move
+so that the markers leave together, and the port is aligned.
+
+Every later training sequence is checked the same way. When the port is aligned
+and every marker lies the same distance ahead of its own read pointer, the
+pointers are kept. They move only for an inconsistent set. Moving them for a
+consistent set would shift the read position by one bit whenever a lane had
+crossed the phase wrap, and repeat or drop the word after the pattern.
 
 The pattern alone cannot do this. Its transitions come every 10 bit times, so
 matching a lane to the nearest transition of another lane is ambiguous beyond
@@ -227,17 +237,20 @@ matching a lane to the nearest transition of another lane is ambiguous beyond
 Queue depth
 -----------
 
-We count a queue's level as the bits it holds after the cycle's read. Alignment
-places the lane that arrives last at a level of 4 to 7 bits, which leaves 4 bits
-for that lane to wander later. A lane that arrives s bits earlier sits s bits
-higher, at most 23 bits for s = 16. Each lane may then wander 4 bits either way
-through phase wraps (each wrap moves its level by one bit), so levels stay within
-0 to 27. A cycle writes up to 5 bits before the read, so the queue holds 32 bits.
+Each queue holds 32 bits. We count its fill as the bits it holds before the
+cycle's read, and the read needs 4 of them. All five write positions are written
+every cycle, so the fill must stay at 31 or below. A fill outside 4 to 31 gives a
+slip error (a fill of 32 to 35 wraps into 0 to 3 of the 5-bit difference, so one
+test covers both ends). The port then loses alignment, goes offline, and aligns
+again at the next training sequence.
 
-A queue that holds fewer than 4 bits at a read, or would hold more than 32 bits
-after a write, gives a slip error. The port loses alignment, goes offline, and
-aligns again at the next training sequence. Alignment is reported registered at
-edge 7 together with the queue output.
+Alignment loads each read pointer from its marker plus the age of the latest
+marker, which puts the latest lane at a fill of 8 (7 to 9 when a phase wrap falls
+in the two cycles of the load). A lane that arrives s bits earlier sits s bits
+higher, so at the specified skew of 16 bits the earliest lane is at 24. This leaves
+4 bits of late wander for every lane and 7 bits of early wander for the earliest
+one. The 26-bit marker window is wider than the queue: a set spread by more than 23
+bits is loaded, fails the fill test in the next cycle and counts as a slip.
 
 Word decode
 -----------
@@ -265,7 +278,7 @@ its deepest aligned level.
    * - 1
      - phase select, gearbox and queue write
    * - 2 to 6
-     - queue wait, 5 cycles for a bit with 20 to 23 bits ahead of it
+     - queue wait, 5 cycles for a bit with 24 to 27 bits ahead of it
    * - 7
      - registered queue output
    * - 8
@@ -276,13 +289,22 @@ its deepest aligned level.
    * - 10
      - SRAM write (the A port samples the pair)
 
-A bit written at edge 1 with A bits ahead of it leaves the queue at edge
-2 + floor(A / 4), which is edge 7 for A up to 23. A line's 8 words span at most
-three cycles (a line can start in any slot), so its last word is captured at most
-2 edges after its first and its last pair is written by edge 12. This is the bound
-of 12 receive cycles of the requirements. A lane that wanders more than 4 bits
-early past the deepest aligned level adds one edge, and the status headroom below
-allows for it.
+A bit written at edge 1 with A bits ahead of it (the fill before the read plus its
+place in the cycle's group) reaches the queue output at edge 1 + floor(A / 4). At
+full depth the earliest lane has a fill of 24, so A is at most 27 and every word
+leaves at edge 7. The lane front-end bench measures this (``lane_front_tb
++test=latency``, FIGURE ``lane_latency_edges`` 7). A line's 8 words span at most
+three cycles, and its last pair is written at most 5 edges after its first word
+reaches the decoder, which is edge 12 (``rx_back_tb``, latency report). This meets
+the bound of 12 receive cycles of the requirements.
+
+The bound holds only while the earliest lane stays within the fill of 24. Early
+wander (each backward wrap adds one bit) raises A. A fill of 25 to 28 makes the
+last pair edge 13, and 29 to 31 makes it edge 14 before the queue slips. A
+consistent training sequence keeps the pointers, so retraining does not take the
+extra depth back. At the specified skew the bound of 12 therefore holds with no
+early wander at all, and we state the receive latency as 12 edges at alignment and
+at most 14 edges in service.
 
 Buffer writes
 =============
@@ -310,13 +332,19 @@ Lines, tags and segments
 ``burst_pack`` compares the ADR of each payload control word with the channels of
 the enabled regions, and the lowest-numbered match serves the burst. The region is
 latched for the burst. A burst whose channel no region serves is dropped and
-counted.
+counted. ``burst_pack`` works on at most three regions per cycle, since only the
+pattern C D C D opens two bursts with data in one cycle.
 
 A line closes when the word after its last byte position is decoded, which is
 either the next data word of its burst or the control word that ends the burst.
 The line's tag is then final, so a packet whose last burst ends on a line boundary
 gets eop and its byte count in that last line (16, or 15 for EOPS 11), and a
-64-byte packet is one segment.
+64-byte packet is one segment. A full fourth line closes its segment on the same
+rule, once the next word shows whether the packet goes on.
+
+The EOPS field of a control word counts only when the burst it ends has at least
+one data word. An EOP or abort status on an empty burst is ignored, and the packet
+stays open.
 
 .. list-table:: Line tag
    :header-rows: 1
@@ -351,10 +379,8 @@ modulo 512) advances by the length. An open segment can wait for the next burst
 of its packet. The read side reads committed lines only.
 
 A terminating line carries eop, the packet's sticky error and 0 bytes. It is
-written when a packet ends and no line of the packet is left open to carry the
-end, which happens on overflow and when the final burst has no data words after a
-committed segment. When the final burst has no data words and the packet's last
-line is still in an open segment, that line gets eop and err instead.
+written when a packet whose rest was dropped on overflow ends, because no line of
+the packet is left open to carry the end.
 
 Packet errors
 -------------
@@ -375,10 +401,13 @@ Overflow
 
 The fill of a region is the lines started minus the lines consumed by the read
 side (from the synchronized read count). A line of a packet starts only while the
-fill is below size - 1, and the last line is kept for a terminating line. When a
+fill is below size - 1, and the last line is kept for a terminating line. The room
+flags are registered, so a start sees the read count one cycle late. This can only
+delay a start, never overfill a region. When a
 line cannot start, the rest of the packet is dropped, its sticky error is set and
 a terminating line is written at the packet's end. A packet whose SOP line cannot
-start is dropped whole and counted, and its later bursts are dropped silently.
+start is dropped whole and counted as a dropped burst, and so is each later burst
+of it.
 
 While the port is offline nothing is written, and every region's state and counts
 clear to 0.
@@ -395,45 +424,67 @@ destination samples through two-flop synchronizers and converts back to binary.
 The read side knows a segment's length from the tag of its first line before it
 reads, so it never starts a segment that is still filling.
 
-A side clears its published counter two of its own cycles after its online level
-falls. The other side has then seen the level fall before any pointer bit changes.
+A published counter steps only while its side is online, and the destination
+synchronizers are held clear while their own side is not online. The clears wait
+for the handshake:
+
+* The receive side clears its counters 2 cycles after R falls, and only once it has
+  seen A low since then or has been reset.
+* The read side clears its counters 2 cycles after A falls, and only once it sees R
+  low. A stopped ``rx_clk`` freezes the receive side with R high, so the frozen side
+  still counts as online and its pointers must not change under it.
 
 Read side and top
 =================
 
 ``port_read`` serves the segment read port one line per cycle from committed
-segments, and may queue one request ahead. ``read_sched`` in the top picks the
-port's regions round robin among those with ``sts_seg_ready`` set, while its staging
-credit lasts. ``seg_merge`` has four 128-bit slices. Slice j stages line j of the
-segments, and ports with a complete staged segment take the output round robin.
+segments, and may queue one request ahead. The first ``rd_valid`` of a request
+rises 3 cycles after the edge that accepts it. A region is ready when its committed
+count is strictly ahead of the lines already requested, that is when the 9-bit
+difference is non-zero with its MSB 0. A count that is still stepping towards a
+commit can lag the requests, and the MSB keeps such a region from reading as
+ready. The read count of a region advances when a line's data sit in the read
+registers.
+
+``read_sched`` in the top picks the port's regions round robin among those with
+``sts_seg_ready`` set, while its staging credit lasts. ``seg_merge`` has four
+128-bit slices. Slice j stages line j of the segments in 3 slots per port, in every
+slice. Ports with a complete staged segment take the output round robin.
+
+The merge plans each grant one cycle ahead from the state the staging will hold. A
+planned grant is cancelled, and the cycle sends nothing, when its port has left
+online in between or when it was a terminator and the port's last open packet has
+just closed. A segment taken while the output register is held waits in a skid
+register, which keeps only a pointer to its staging slots. The slots return their
+credit when the segment moves on.
 
 Throughput
 ----------
 
 Four backlogged ports deliver four lines per ``sys_clk`` cycle, which is one 4-line
 segment per cycle. A port then needs one segment every 4 cycles. A staged segment
-holds its credit from its request to its output grant. We estimate that loop at
-T = 9 cycles: request at edge 0, SRAM read and read register by edge 2, port output
-register edge 3, boundary register edge 4, first line in the slice at edge 5, the
-fourth line at edge 8, and the grant at edge 9. The credits per port must be
-C >= T / 4, so C = 3 segments per port. Two segments give only 2/9 of a segment
-per cycle per port.
+holds its credit from its request to the cycle its slots are released. This loop
+measures T = 11 cycles in simulation of the top units. The credits per port must
+be C >= T / 4 = 2.75, so C = 3 segments per port.
 
 One port alone on 65-byte packets receives 33 data words and one control word per
 packet, 8.5 receive cycles. Each packet makes a 4-line and a 1-line segment, so the
 port reads 5 lines and issues 2 segments per 8.5 cycles. Three credits allow
-3 segments per 9 cycles, which keeps up. Slice 0 holds one more line per port for
-the 1-line segments.
+3 segments per 11 cycles, 2.3 per 8.5 cycles, which keeps up. The full testbench
+measures one segment per cycle with four ports backlogged (``spi4rx_tb
++test=workload``, FIGURE ``seg_per_cycle`` 1.000).
 
 Open packets and terminators
 ----------------------------
 
-The top records, per port and region, whether a packet is open (its sop segment
-was delivered and its eop segment was not) and its channel. When a port's
-``sts_online`` falls, the top discards that port's staged segments, returns their
-credit, and then issues one terminator segment for each open packet (``seg_eop``
-1, ``seg_err`` 1, ``seg_sop`` 0, ``seg_bytes`` 0, data 0) before it reads that port
-again. A segment already presented on ``seg_valid`` is completed first.
+The top records, per port and region, whether a packet is open and its channel. A
+packet counts as open from the cycle its sop segment enters the output register
+(a segment taken for output is never discarded) until its eop segment does. When a
+port's ``sts_online`` falls, the top discards that port's staged segments, returns
+their credit, and then issues one terminator segment for each open packet
+(``seg_eop`` 1, ``seg_err`` 1, ``seg_sop`` 0, ``seg_bytes`` 0, data 0), lowest
+region first. A segment already presented on ``seg_valid`` is completed first. The
+port's reads resume when it is online again and has no open packet left.
 
 Online handshake
 ================
@@ -446,18 +497,23 @@ pointer.
 
 The rules are:
 
-* A level, once changed, holds for at least 4 cycles of its own clock, so the
-  other side's two-flop synchronizer always sees it. The two clocks have the same
-  nominal period.
+* R, once changed, holds for 8 receive cycles, and A for 4 system cycles, so the
+  other side's two-flop synchronizer always sees it. R holds longer so that even a
+  receive reset shorter than the minimum outlasts the round trip of R low to A low,
+  and a stale A high from before the reset is never taken as the answer.
 * The read side drops A on ``sys_rst_n``, when ENABLE is 0, when ``rx_clk`` is seen
-  stopped, and when R falls while the read side is online. It raises A only while
-  it sees R low, with ENABLE set and ``rx_clk`` running.
+  stopped, and when R falls while the read side is online. An online read side
+  drops A at once. It raises A only while it sees R low, with ENABLE set and
+  ``rx_clk`` running, and not in the first 2 cycles after its reset, while its
+  synchronizer still holds the reset value.
 * The receive side drops R on its reset, on a slip error, and when A falls while R
   is high. It raises R only when it sees A high and has seen A low since R fell. A
-  receive reset counts as having seen A low.
+  receive reset counts as having seen A low. A slip takes the receive side offline
+  at once, and R falls when its hold ends.
 * The read side is online while A is high and it sees R high. The receive side is
-  online while R is high and it sees A high. A level that is low while the own
-  level is rising (the read side waiting for R) is not a loss.
+  online while R is high, it sees A high and no slip is pending. A level that is low
+  while the own level is rising (the read side waiting for R) is not a loss.
+* The receive side loads its configuration copy in every cycle while R is low.
 
 So each side raises its level again only after the other has shown it low. The
 read side waits for R low, which the receive side holds until it sees A high. The
@@ -512,13 +568,13 @@ Neither wait depends on how long a reset lasts.
      - receive side
    * - 1
      - no toggle from ``rx_clk`` for 16 cycles: A falls, lock status clears,
-       terminators
+       terminators, pointers kept
      - frozen with R high
    * - 2
      - waits for R low
      - clock restarts (reset held at least 8 ``rx_clk`` cycles, or not reset)
    * - 3
-     - sees R low and the clock running: A rises
+     - sees R low: pointers clear, and with the clock running A rises
      - reset, or sees A low: R low
    * - 4
      - sees R high: online
@@ -527,6 +583,15 @@ Neither wait depends on how long a reset lasts.
 A slip error is the receive reset case without the reset. The receive side must
 then see A low before it raises R again, which the read side's 4-cycle hold
 guarantees.
+
+The clock monitor toggles a flop on ``rx_clk`` that stops in the receive reset, so
+a receive reset longer than 16 system cycles also reads as a stopped clock
+(STATUS[2] reads 0) until the reset ends.
+
+Error events cross as one four-phase request per event class (DIP-4, slip,
+overflow, abort, dropped burst). Events of one class that arrive while its request
+is in flight fold into the next request, which is enough for the sticky ERRORS
+bits.
 
 Configuration and forced phases
 ===============================
@@ -541,9 +606,12 @@ and A rises only after ENABLE is set, so the bus has been stable for at least tw
 A forced phase (17 x {FORCE, FORCED_PHASE}) crosses by request and acknowledge. A
 write toggles the request with the data held, the receive side samples the data
 and toggles the acknowledge. A write while a request is in flight re-requests after
-the acknowledge with the latest value. While FORCE is set, the lane's point steps
-once per cycle toward FORCED_PHASE by the shorter way (forward on a tie), edge
-voting requests are ignored and the lane's lock is clear.
+the acknowledge with the latest value. The request is also repeated while R is
+seen low, because a receive reset clears the receive side's copy. One pending flag
+(PHASE_L[12]) covers all lanes. While FORCE is set, the lane's point steps once per
+cycle toward FORCED_PHASE by the engine's direction rule (forward for a distance
+(FORCED_PHASE - point) mod 8 of 1 to 4, backward for 5 to 7), edge voting requests
+are ignored and the lane's lock is clear.
 
 Resets
 ======
@@ -585,7 +653,17 @@ leaves reset with A already low.
        port returns online by the handshake and aligns at the next training
        sequence.
 
-A receive reset has no effect while ``rx_clk`` is stopped.
+A receive reset has no effect while ``rx_clk`` is stopped. A register request that
+is still held when ``sys_rst_n`` ends is served once after it, because
+``reg_ack`` leaves reset low.
+
+Data-path flops have no reset: the capture flops, the deskew queues and
+``lane_bits``, the decoded words, the pair data, the tag store, the read registers
+at the macros, the staging lines and the segment output data. Control flops and
+valid bits are reset, and every data-path value is qualified by one of them. Two
+registers on the data path keep a reset: the ``rd_`` output register of
+``port_read``, and the segment header in ``seg_merge``, whose flags are read while
+``seg_valid`` is low.
 
 Status channel
 ==============
@@ -617,11 +695,12 @@ Status headroom
 ---------------
 
 A region must have room for every line that the transmitter sends before it acts
-on a status. We count the loop in receive cycles: a word takes up to 12 edges to be
-counted in the fill, plus one edge of early wander, then one edge to the status
-register and up to 4 cycles until the frame's DIP-2 slot, 18 cycles in all. At the
-full port rate of 8 bytes per cycle on one channel that is 144 bytes, so the
-headroom is H = 9 lines. The transmitter's own delay from status to data is outside
+on a status. We count the loop in receive cycles. A line counts in the fill when it
+starts, one edge after its first word is decoded: edge 9 at full depth, and edge
+11 with the earliest lane at the queue limit. Then come one edge to the region's
+status register, one to ``rx_stat`` and up to 4 cycles until the frame's DIP-2
+slot, 17 cycles in all. We keep 18 cycles. At the full port rate of 8 bytes per
+cycle on one channel that is 144 bytes, so the headroom is H = 9 lines. The transmitter's own delay from status to data is outside
 the block and adds one line per 2 cycles.
 
 A region reported STARVING or HUNGRY must then hold H lines plus the burst that
@@ -653,13 +732,13 @@ Sizes and margins
      - one tag per line, fields as in the tag table
    * - deskew queue
      - 32 bits per lane
-     - 4 + 16 + 4 bits of level, plus 5 bits written before the read
+     - fill 8 for the latest lane, 16 bits of skew, 7 bits of early wander
    * - vote bins
      - 8 x 11 bits per engine
      - at most 4 transitions per bin per cycle, 1,024 per window
    * - staging
-     - 3 segments per port
-     - credit loop of 9 cycles at one segment per 4 cycles
+     - 3 segments per port in each slice
+     - credit loop of 11 cycles at one segment per 4 cycles
 
 We estimate the flops of one port from the units.
 
@@ -694,6 +773,36 @@ configuration crossing are the largest groups. A configuration copy loaded witho
 its own two-flop stage (the bus is stable whenever it is used) saves about 830
 flops, and the tag store's form is chosen from the first area count.
 
+The synthesis of the design as built gives the cell area below, at the slow corner
+and before the scan swap. These are synthesis estimates, and nothing of them has
+been placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - area (um2)
+   * - buffer and tag store
+     - 278,000
+   * - lane front end
+     - 239,000
+   * - burst packing
+     - 142,000
+   * - link
+     - 133,000
+   * - reader
+     - 63,000
+   * - register bank
+     - 43,000
+   * - status
+     - 20,000
+   * - decode
+     - 6,000
+   * - total
+     - about 924,000
+
+After the scan swap and tie insertion the partition's cells take 1.186 mm2.
+
 Floorplan
 =========
 
@@ -719,6 +828,19 @@ Floorplan
        merge slices under the north pins
 
 Four partitions and three channels take 4,180 um of the 4,250 um width.
+
+The planned outline cannot hold the design as built. At 62% utilization the
+partition's 1.186 mm2 of cells need 1.913 mm2 of rows, while the planned outline
+offers about 1.4 mm2 in all. The layout flow therefore places on a trial outline
+that keeps the width set by the 17 lane slices and grows the height: each
+partition is 1,030.08 x 2,302.02 um, with the SRAM stack moved up to stay under the
+north pin band. The die grows to 4,250.40 x 2,509.92 um (10.67 mm2), above the
+limit of 7 mm2. The top's own cells (0.759 mm2) need 1.116 mm2 beside the
+partitions at 68%.
+
+This is open work. The two largest steps back towards the planned outline are a
+smaller form of the tag store (it is now 3,072 flops per port) and a leaner link
+(configuration copy and crossings).
 
 Inside a partition the four SRAMs (702.83 x 136.97 um, pins on one long edge,
 obstruction on Metal1 to Metal4) are stacked in two pairs below a pin band of
@@ -751,11 +873,41 @@ Reference model
 ===============
 
 The Python package ``spi4rx_model`` under ``model/`` is an executable form of this
-plan: bit recovery with phase wraps, the voting decision, markers and alignment,
-word decode, DIP-4 and DIP-2, the region carve, lines, tags, segments, packet
-errors and overflow, the online handshake, and the segment order rules. It also
+plan: bit recovery with phase wraps, the voting decision, markers, alignment and
+realignment, queue fill and latency, word decode, DIP-4 and DIP-2, the region
+carve, lines, tags, segments, packet errors and overflow, the online handshake with
+its level holds and pointer clears, and the segment order rules. It also
 generates transmit streams and 8-phase samples with skew, drift and jitter for
 testbenches. It needs Python 3.11 and its standard library, and its tests run with
 pytest::
 
     python3 -m pytest model/tests -q
+
+Protocol models
+===============
+
+Two protocol models under ``model/murphi/`` explore every interleaving of a reduced
+design, which the testbenches sample only at random. ``make model`` runs them. They
+are not part of CI.
+
+``link.m`` covers the online handshake and the pointer crossings of one port. It
+models both levels with their two-flop synchronizers and holds, the clock monitor,
+receive and system resets, ENABLE, slips, a stopped and restarted ``rx_clk``, and
+the Gray counts of one region in both directions with their clears. It checks that
+no line is ever writable by the receive side and readable by the read side at once,
+that the read side never sees more committed lines than the region holds, and, in
+a separate run, that both sides get back online once the disturbances stop. It
+leaves out the configuration copy, forced phases, error events and the other
+regions. Its sizes are reduced (a region of 2 lines, counts modulo 4, a monitor
+limit of 5 cycles and a bound of one edge between the clocks), so its holds and
+limits are its own and not the figures above.
+
+``pack.m`` covers burst packing for 2 regions of 3 lines, segments of up to 2 lines
+and packets of up to 2 lines, against a reader that drains committed segments. Each
+cycle takes one item (a full line, a partial line, or a control word with any EOPS,
+SOP, channel and DIP-4 error), or two items in a run of its own. It checks that segments hold only written lines,
+that no line is written twice or read before it is committed, that a line is always
+left for the terminating line, that the reader sees whole packets with sop and eop,
+and that err on the eop line matches what the link carried. It leaves out byte
+counts and data, the pair writes and the start macro, the clock crossing of the
+read count (the reader sees the counts at once) and empty bursts.

@@ -8,14 +8,20 @@ WINDOW = 256                # cycles per voting window
 BIN_MAX = (1 << 11) - 1
 RESET_POINT = 4
 
+ENGINES = 4
+
 MARKER_RUN = 11             # equal bits before a marker
 MARKER_HOLD = 10            # equal bits after a marker
-MARKER_WINDOW = 26          # bits from the first marker to the last
-SKEW_MAX = 16               # spread of adjusted markers
-LATE_LANES = range(4, 12)   # lanes whose marker comes 10 words early
+TRAIN_RUN = 10              # training control words, keyed on by lanes 4 to 11
+DELAYED_LANES = range(4, 12)
+RISING_LANES = range(12, 16)
+SPREAD = 26                 # marker positions accepted by alignment
+SKEW = 16                   # specified lane skew
 
 QUEUE_BITS = 32
-ALIGN_LEVEL = 4             # lowest level given by alignment
+FILL_MIN = 4                # bits before a read
+FILL_MAX = 31
+ALIGN_FILL = 8              # latest lane after alignment
 
 
 def sample(samples, k, p):
@@ -108,7 +114,7 @@ class EdgeVote:
 
 
 class LaneReceiver:
-    """One lane with its own engine (ENGINES = 17): bits out per cycle."""
+    """One lane with an engine of its own: bits out per cycle."""
 
     def __init__(self):
         self.track = PhaseTrack()
@@ -150,35 +156,74 @@ def revisit_cycles(engines, lanes=LANES):
 
 # TRAINING MARKERS
 
-def find_marker(bits, start=0):
-    """Index of the first bit after a marker transition, or None."""
-    run = 0
-    previous = None
-    for index in range(start, len(bits)):
-        bit = bits[index]
-        if bit == previous:
-            run += 1
+def find_marker(bits, lane, start=0):
+    """Bit index of the lane's first training data word, or None.
+
+    A marker is the first bit of a run of the training level that lasts 10 bits.
+    Lanes 0 to 3, 12 to 15 and 16 take it after a run of 11 or more bits, and
+    lanes 4 to 11 after a run of exactly 10 that follows one of 11 or more.
+    """
+    level = 1 if lane in RISING_LANES else 0
+    runs = []
+    index = start
+    while index < len(bits):
+        end = index
+        while end < len(bits) and bits[end] == bits[index]:
+            end += 1
+        runs.append((index, end - index, bits[index]))
+        index = end
+    for number, (position, length, value) in enumerate(runs):
+        if value != level or length < MARKER_HOLD or position + MARKER_HOLD > len(bits):
             continue
-        if previous is not None and run >= MARKER_RUN:
-            hold = bits[index:index + MARKER_HOLD]
-            if len(hold) == MARKER_HOLD and all(b == bit for b in hold):
-                return index
-        previous = bit
-        run = 1
+        if number < 1:
+            continue
+        before = runs[number - 1][1]
+        if lane in DELAYED_LANES:
+            if number >= 2 and before == TRAIN_RUN and runs[number - 2][1] >= MARKER_RUN:
+                return position
+        elif before >= MARKER_RUN:
+            return position
     return None
+
+
+def find_markers(streams, start=0):
+    return [find_marker(bits, lane, start) for lane, bits in enumerate(streams)]
 
 
 def align(streams, start=0):
     """Per-lane bit index of the first training data word, or None."""
-    markers = [find_marker(bits, start) for bits in streams]
+    markers = find_markers(streams, start)
     if any(marker is None for marker in markers):
         return None
-    if max(markers) - min(markers) > MARKER_WINDOW:
+    if max(markers) - min(markers) > SPREAD:
         return None
-    adjusted = [m + 10 if lane in LATE_LANES else m for lane, m in enumerate(markers)]
-    if max(adjusted) - min(adjusted) > SKEW_MAX:
-        return None
-    return adjusted
+    if max(aligned_levels(markers)) > FILL_MAX:
+        raise SlipError("marker spread beyond the queue")
+    return markers
+
+
+class Aligner:
+    """Read positions of all lanes, as bit indexes of word 0 in each lane stream."""
+
+    def __init__(self):
+        self.offsets = None
+
+    @property
+    def aligned(self):
+        return self.offsets is not None
+
+    def training(self, streams, start=0):
+        """Take one training sequence; return "keep", "move" or None when ignored."""
+        markers = align(streams, start)
+        if markers is None:
+            return None
+        if self.aligned and len({m - o for m, o in zip(markers, self.offsets)}) == 1:
+            return "keep"
+        self.offsets = markers
+        return "move"
+
+    def slip(self):
+        self.offsets = None
 
 
 def words_from_lanes(streams, offsets, first, count):
@@ -200,29 +245,29 @@ class SlipError(Exception):
 
 @dataclass
 class DeskewQueue:
-    level: int = ALIGN_LEVEL
+    fill: int = ALIGN_FILL      # bits held before the cycle's read
 
     def cycle(self, written):
-        """Write 3 to 5 bits, then read 4; raise SlipError on underflow or overflow."""
-        if self.level + written > QUEUE_BITS:
-            raise SlipError("overflow")
-        if self.level + written < BITS:
+        """Read 4 bits, write 3 to 5; raise SlipError when the fill leaves its range."""
+        self.fill += written - BITS
+        if self.fill < FILL_MIN:
             raise SlipError("underflow")
-        self.level += written - BITS
-        return self.level
+        if self.fill > FILL_MAX:
+            raise SlipError("overflow")
+        return self.fill
 
 
-def aligned_levels(arrival_bits):
-    """Queue levels after alignment for lanes that arrive arrival_bits earlier."""
-    latest = min(arrival_bits)
-    return [ALIGN_LEVEL + bits - latest for bits in arrival_bits]
+def aligned_levels(markers):
+    """Fill of each lane after alignment, from its marker position."""
+    latest = max(markers)
+    return [ALIGN_FILL + latest - marker for marker in markers]
 
 
 def queue_exit_edge(bits_ahead):
-    """Edge at which a bit written at edge 1 leaves in the registered output."""
-    return 2 + bits_ahead // BITS
+    """Edge at which a bit written at edge 1 with bits_ahead before it reaches lane_bits."""
+    return 1 + bits_ahead // BITS
 
 
 def line_write_edge(bits_ahead):
-    """Edge of a line's last pair write, first word captured at edge 0."""
-    return queue_exit_edge(bits_ahead) + 3 + 2
+    """Edge of a line's last pair write, from the bits ahead of its first word."""
+    return queue_exit_edge(bits_ahead) + 5

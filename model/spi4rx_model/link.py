@@ -1,8 +1,11 @@
 import random
 from dataclasses import dataclass, field
 
-HOLD = 4                    # cycles a level holds after it changes
+RX_HOLD = 8                 # rx cycles R holds after it changes
+SYS_HOLD = 4                # sys cycles A holds after it changes
+CLEAR_DELAY = 2             # cycles after a level falls before its side clears its pointers
 STOP_CYCLES = 16            # sys cycles without an rx toggle: clock stopped
+WARM_CYCLES = 2             # sys cycles after reset before the R synchronizer counts
 SETTLE = 3.0                # time units before an edge in which a sample is random
 
 
@@ -23,16 +26,29 @@ class Sync:
     stage2: int = 0
 
     def clock(self, level, time, rng):
+        """Shift in a sample and return the output as it stood before this edge."""
+        seen = self.stage2
         if time - level.changed < SETTLE:
             sampled = rng.randint(0, 1)
         else:
             sampled = level.value
         self.stage2 = self.stage1
         self.stage1 = sampled
-        return self.stage2
+        return seen
 
     def clear(self):
         self.stage1 = self.stage2 = 0
+
+
+@dataclass
+class Pointer:
+    """A published count: live once its side has stepped it while online."""
+    live: bool = False
+    clears: int = 0
+
+
+class PointerError(AssertionError):
+    pass
 
 
 @dataclass
@@ -40,48 +56,74 @@ class SysSide:
     ack: Level = field(default_factory=Level)
     sync: Sync = field(default_factory=Sync)
     toggle_sync: Sync = field(default_factory=Sync)
+    pointer: Pointer = field(default_factory=Pointer)
+    state: str = "offline"      # offline, raised, online
     hold: int = 0
+    warm: int = 0
     enable: bool = True
-    quiet: int = 0
+    idle: int = STOP_CYCLES
     last_toggle: int = 0
-    running: bool = False
     online: bool = False
     reset: bool = False
 
-    def edge(self, time, req, toggle, rng):
+    @property
+    def running(self):
+        return self.idle < STOP_CYCLES
+
+    def clears(self, peer_low):
+        # R must be seen low too, because a stopped rx_clk leaves the receive side online
+        return self.ack.value == 0 and self.hold >= CLEAR_DELAY and peer_low
+
+    def edge(self, time, req, toggle, rng, peer):
         if self.reset:
             self.ack.set(0, time)
             self.sync.clear()
             self.toggle_sync.clear()
+            self.state = "offline"
             self.hold = 0
-            self.quiet = 0
-            self.running = False
+            self.warm = 0
+            self.idle = STOP_CYCLES
+            self.last_toggle = 0
             self.online = False
             return
+
+        # CLOCK MONITOR
         seen = self.toggle_sync.clock(toggle, time, rng)
         if seen != self.last_toggle:
-            self.quiet = 0
-            self.running = True
-        else:
-            self.quiet += 1
-            if self.quiet >= STOP_CYCLES:
-                self.running = False
+            self.idle = 0
+        elif self.idle < STOP_CYCLES:
+            self.idle += 1
         self.last_toggle = seen
+
+        # HANDSHAKE
         req_seen = self.sync.clock(req, time, rng)
-        self.hold += 1
+        peer_low = self.warm >= WARM_CYCLES and not req_seen
+        loss = not self.enable or not self.running
+        held = self.hold >= SYS_HOLD
+        before = self.ack.value
 
-        # DROP AND RAISE
-        if self.ack.value:
-            lost = not self.enable or not self.running or (self.online and not req_seen)
-            if lost and self.hold >= HOLD:
+        if self.clears(peer_low):
+            clear(self.pointer, peer)
+
+        if self.state == "offline":
+            if held and peer_low and not loss:
+                self.state = "raised"
+                self.ack.set(1, time)
+        elif self.state == "raised":
+            if held and loss:
+                self.state = "offline"
                 self.ack.set(0, time)
-                self.hold = 0
-        elif not req_seen and self.enable and self.running and self.hold >= HOLD:
-            self.ack.set(1, time)
-            self.hold = 0
+            elif req_seen:
+                self.state = "online"
+        elif loss or not req_seen:
+            self.state = "offline"
+            self.ack.set(0, time)
 
-        healthy = self.enable and self.running
-        self.online = bool(self.ack.value and req_seen and healthy)
+        self.hold = 0 if self.ack.value != before else min(self.hold + 1, SYS_HOLD)
+        self.warm = min(self.warm + 1, WARM_CYCLES)
+        self.online = self.state == "online"
+        if self.online:
+            self.pointer.live = True
 
 
 @dataclass
@@ -89,15 +131,16 @@ class RxSide:
     req: Level = field(default_factory=Level)
     toggle: Level = field(default_factory=Level)
     sync: Sync = field(default_factory=Sync)
+    pointer: Pointer = field(default_factory=Pointer)
     hold: int = 0
     seen_low: bool = True
     slip: bool = False
     online: bool = False
     reset: bool = False
 
-    def edge(self, time, ack, rng):
-        self.toggle.set(1 - self.toggle.value, time)
+    def edge(self, time, ack, rng, peer):
         if self.reset:
+            # the clock monitor toggle is held too, so a long reset reads as a stopped clock
             self.req.set(0, time)
             self.sync.clear()
             self.hold = 0
@@ -105,23 +148,36 @@ class RxSide:
             self.slip = False
             self.online = False
             return
+        self.toggle.set(1 - self.toggle.value, time)
         ack_seen = self.sync.clock(ack, time, rng)
-        self.hold += 1
-        if not ack_seen:
-            self.seen_low = self.seen_low or not self.req.value
+        held = self.hold >= RX_HOLD
+        before = self.req.value
 
-        # DROP AND RAISE
-        if self.req.value:
-            if (self.slip or not ack_seen) and self.hold >= HOLD:
-                self.seen_low = not ack_seen
-                self.req.set(0, time)
-                self.hold = 0
-                self.slip = False
-        elif ack_seen and self.seen_low and self.hold >= HOLD:
-            self.req.set(1, time)
-            self.hold = 0
-            self.seen_low = False
+        if not self.req.value and self.seen_low and self.hold >= CLEAR_DELAY:
+            clear(self.pointer, peer)
+
+        if not self.req.value:
+            self.seen_low = self.seen_low or not ack_seen
+            if held and self.seen_low and ack_seen:
+                self.req.set(1, time)
+        elif held and (self.slip or not ack_seen):
+            self.req.set(0, time)
+            self.seen_low = not ack_seen
+            self.slip = False
+
+        self.hold = 0 if self.req.value != before else min(self.hold + 1, RX_HOLD)
         self.online = bool(self.req.value and ack_seen and not self.slip)
+        if self.online:
+            self.pointer.live = True
+
+
+def clear(pointer, peer):
+    """Clear a published count; a live one must not be sampled by an online far side."""
+    if pointer.live and peer.online:
+        raise PointerError("a live pointer cleared while the far side is online")
+    if pointer.live:
+        pointer.clears += 1
+    pointer.live = False
 
 
 class Link:
@@ -148,13 +204,13 @@ class Link:
             self.time = upcoming
             if self.next_sys <= self.next_rx:
                 before = self.sys.online
-                self.sys.edge(self.time, self.rx.req, self.rx.toggle, self.rng)
+                self.sys.edge(self.time, self.rx.req, self.rx.toggle, self.rng, self.rx)
                 self.note("sys", before, self.sys.online)
                 self.next_sys += self.sys_period
             else:
                 if not self.rx_stopped:
                     before = self.rx.online
-                    self.rx.edge(self.time, self.sys.ack, self.rng)
+                    self.rx.edge(self.time, self.sys.ack, self.rng, self.sys)
                     self.note("rx", before, self.rx.online)
                 self.next_rx += self.rx_period
         self.time = end

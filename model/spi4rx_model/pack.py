@@ -100,7 +100,7 @@ class Port:
         self.state = [RegionState() for _ in self.regions]
         self.events = []
         self.burst = None       # region of the current burst, or "drop"
-        self.burst_words = 0
+        self.burst_data = False
 
     # LOOKUP
 
@@ -186,8 +186,11 @@ class Port:
     def end_burst(self, eops):
         """The control word that ends the current burst carries eops."""
         region = self.burst
+        had_data = self.burst_data
         self.burst = None
-        if region is None or region == "drop":
+        self.burst_data = False
+        # an EOP status on a burst without data words is ignored
+        if region is None or region == "drop" or not had_data:
             return
         state = self.state[region]
         ends = eops != w.EOPS_NONE
@@ -213,22 +216,10 @@ class Port:
             else:
                 # a burst of other than 16k bytes breaks the protocol, so close it as full
                 self.close_line(region, bytes_=LINE_BYTES)
-        elif ends and state.state == "open":
-            self.end_without_data(region)
 
         if ends:
             state.state = "idle"
             state.sticky = False
-
-    def end_without_data(self, region):
-        state = self.state[region]
-        if state.open_lines:
-            last = state.open_lines[-1]
-            last.eop = True
-            last.err = state.sticky
-            self.commit(region)
-        elif state.last_committed:
-            self.terminate(region)
 
     # WORDS
 
@@ -265,6 +256,7 @@ class Port:
 
     def payload(self, value):
         region = self.burst
+        self.burst_data = self.burst is not None
         if region is None or region == "drop":
             return
         state = self.state[region]

@@ -145,38 +145,123 @@ def test_alignment_rebuilds_words_with_16_bits_of_skew(seed):
     assert words == stream[first_data:]
 
 
-def test_alignment_refuses_skew_beyond_16_bits():
+def test_alignment_takes_skew_up_to_the_queue():
     skews = [0] * 17
-    skews[16] = 18
+    skews[16] = 23
+    stream, streams = training_streams(skews)
+    offsets = ln.align(streams)
+    assert offsets is not None
+    assert max(ln.aligned_levels(offsets)) == ln.FILL_MAX
+    skews[16] = 24
+    stream, streams = training_streams(skews)
+    with pytest.raises(ln.SlipError):
+        ln.align(streams)
+
+
+def test_alignment_ignores_a_spread_beyond_26_bits():
+    skews = [0] * 17
+    skews[3] = 27
     stream, streams = training_streams(skews)
     assert ln.align(streams) is None
 
 
-def test_marker_needs_the_idle_run():
-    bits = [0] * 10 + [1] * 12
-    assert ln.find_marker(bits) is None
-    assert ln.find_marker([0] * 11 + [1] * 10) == 11
-    assert ln.find_marker([0] * 11 + [1] * 9 + [0]) is None
+def test_marker_needs_the_idle_run_and_the_training_level():
+    assert ln.find_marker([1] * 10 + [0] * 12, lane=0) is None
+    assert ln.find_marker([1] * 11 + [0] * 10, lane=0) == 11
+    assert ln.find_marker([1] * 11 + [0] * 9 + [1], lane=0) is None
+    assert ln.find_marker([0] * 11 + [1] * 10, lane=0) is None
+    assert ln.find_marker([0] * 11 + [1] * 10, lane=12) == 11
+
+
+def test_lanes_4_to_11_mark_the_end_of_the_control_run():
+    bits = [0] * 12 + [1] * 10 + [0] * 10 + [1] * 10
+    assert ln.find_marker(bits, lane=5) == 22
+    assert ln.find_marker([0] * 12 + [1] * 11 + [0] * 10, lane=5) is None
+
+
+def test_every_lane_marks_the_first_training_data_word():
+    stream, streams = training_streams([0] * 17)
+    first_data = 20 + 11 + 10
+    assert len(set(ln.find_markers(streams))) == 1
+    words = ln.words_from_lanes(streams, ln.find_markers(streams), 0, 10)
+    assert words == stream[first_data:first_data + 10]
+
+
+FIRST_DATA = 20 + 11 + 10
+
+
+def two_trainings(drift=None):
+    """Recovered streams of two training sequences with traffic between them."""
+    traffic = tx.word_stream([tx.Packet(2, bytes(range(200)))])
+    stream = tx.idles(20) + tx.training() + traffic + tx.training() + traffic + tx.idles(30)
+    lanes = tx.lane_bits(stream)
+    delays = [8 * skew + 3 for skew in (0, 5, 9, 2, 16, 7, 1, 0, 3, 12, 4, 8, 6, 10, 2, 5, 11)]
+    cycles = tx.samples(lanes, delays, len(stream) // 4 + 12, drift=drift)
+    tracks = [ln.PhaseTrack(point=(d + 4) % 8) for d in delays]
+    streams = [[] for _ in range(17)]
+    wraps = 0
+    for cycle, values in enumerate(cycles):
+        for lane in range(17):
+            shift = drift(cycle, lane) if drift else 0
+            step = ln.toward(tracks[lane].point, (delays[lane] + shift + 4) % 8)
+            before = tracks[lane].point
+            streams[lane].extend(tracks[lane].cycle(values[lane], step))
+            wraps += (before, tracks[lane].point) in ((7, 0), (0, 7))
+    second_data = FIRST_DATA + len(traffic) + 11 + 20
+    return stream, streams, second_data, wraps
+
+
+def test_realignment_keeps_the_pointers_after_a_wrap():
+    def drift(cycle, lane):
+        return 0 if lane != 4 or cycle < 20 else min(6, (cycle - 20) // 2)
+
+    stream, streams, second_data, wraps = two_trainings(drift)
+    assert wraps > 0
+    aligner = ln.Aligner()
+    assert aligner.training(streams) == "move"
+    first = list(aligner.offsets)
+    assert aligner.training(streams, start=min(first) + second_data - FIRST_DATA - 21) == "keep"
+    assert aligner.offsets == first
+    count = len(stream) - FIRST_DATA - 30
+    words = ln.words_from_lanes(streams, aligner.offsets, 0, count)
+    assert words == stream[FIRST_DATA:FIRST_DATA + count]
+
+
+def test_realignment_moves_the_pointers_for_an_inconsistent_set():
+    stream, streams, second_data, _ = two_trainings()
+    aligner = ln.Aligner()
+    aligner.training(streams)
+    first = list(aligner.offsets)
+    del streams[9][first[9] + 30]      # lane 9 loses a bit in the traffic
+    assert aligner.training(streams, start=min(first) + second_data - FIRST_DATA - 21) == "move"
+    assert aligner.offsets != first
+    words = ln.words_from_lanes(streams, [o - (second_data - FIRST_DATA) for o in aligner.offsets],
+                                second_data - FIRST_DATA, 40)
+    assert words == stream[second_data:second_data + 40]
 
 
 def test_queue_levels_and_slip():
-    levels = ln.aligned_levels([0, 16, 5])
-    assert levels == [4, 20, 9]
-    queue = ln.DeskewQueue(level=20)
+    assert ln.aligned_levels([100, 84, 95]) == [8, 24, 13]
+    queue = ln.DeskewQueue(fill=24)
     for _ in range(4):
         queue.cycle(5)
-    assert queue.level == 24
+    assert queue.fill == 28
     with pytest.raises(ln.SlipError):
-        ln.DeskewQueue(level=28).cycle(5)
-    low = ln.DeskewQueue(level=0)
+        ln.DeskewQueue(fill=31).cycle(5)
     with pytest.raises(ln.SlipError):
-        low.cycle(3)
+        ln.DeskewQueue(fill=4).cycle(3)
 
 
 def test_latency_bound():
-    assert ln.line_write_edge(23) == 12
-    assert ln.line_write_edge(20) == 12
-    assert ln.line_write_edge(24) == 13
+    full_depth = ln.ALIGN_FILL + ln.SKEW + 3
+    assert ln.queue_exit_edge(full_depth) == 7
+    assert ln.line_write_edge(full_depth) == 12
+    assert ln.line_write_edge(full_depth + 1) == 13
+    assert ln.line_write_edge(ln.FILL_MAX + 3) == 14
+
+
+def test_forced_phase_direction():
+    assert [ln.toward(0, target) for target in range(8)] == [0, 1, 1, 1, 1, -1, -1, -1]
 
 
 def test_sample_vector_order():

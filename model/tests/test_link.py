@@ -73,5 +73,69 @@ def test_slip_recovers_with_the_hold(seed):
 @pytest.mark.parametrize("seed", [38, 69])
 def test_slip_deadlocks_without_the_hold(seed, monkeypatch):
     # a one-cycle low level of the read side can fall between receive edges
-    monkeypatch.setattr(link, "HOLD", 0)
+    monkeypatch.setattr(link, "SYS_HOLD", 0)
+    monkeypatch.setattr(link, "RX_HOLD", 0)
     assert not slips(seed)
+
+
+def test_request_holds_eight_receive_cycles():
+    model = link.Link(seed=3)
+    settle(model)
+    model.sys.enable = False
+    model.run(3 * PERIOD)
+    assert model.sys.ack.value == 0
+    rises = [time for time, side, online in model.history if side == "rx" and online]
+    model.run(40 * PERIOD)
+    low_since = model.rx.req.changed
+    assert model.rx.req.value == 0
+    assert low_since - rises[-1] >= (link.RX_HOLD - 1) * PERIOD
+    model.sys.enable = True
+    settle(model)
+    assert model.both_online()
+    assert model.rx.req.changed - low_since >= (link.RX_HOLD - 1) * PERIOD
+
+
+def test_long_receive_reset_reads_as_a_stopped_clock():
+    model = link.Link(seed=5)
+    settle(model)
+    model.rx.reset = True
+    model.run(8 * PERIOD)
+    assert model.sys.running
+    model.run(14 * PERIOD)
+    assert not model.sys.running
+    model.rx.reset = False
+    settle(model)
+    assert model.sys.running and model.both_online()
+
+
+def test_pointers_clear_only_after_the_far_side_left():
+    model = link.Link(seed=7)
+    settle(model)
+    assert model.rx.pointer.live and model.sys.pointer.live
+    model.rx.slip = True
+    settle(model)
+    assert model.both_online()
+    assert model.rx.pointer.clears == 1 and model.sys.pointer.clears == 1
+
+
+def test_pointer_check_rejects_a_clear_during_a_clock_stop(monkeypatch):
+    # a read side that clears without waiting for R low
+    monkeypatch.setattr(link.SysSide, "clears",
+                        lambda self, peer_low: self.ack.value == 0 and self.hold >= link.CLEAR_DELAY)
+    model = link.Link(seed=7)
+    settle(model)
+    model.rx_stopped = True
+    with pytest.raises(link.PointerError):
+        model.run(40 * PERIOD)
+
+
+def test_clock_stop_leaves_the_pointers_until_r_falls():
+    model = link.Link(seed=7)
+    settle(model)
+    model.rx_stopped = True
+    model.run(40 * PERIOD)
+    assert not model.sys.online and model.rx.online
+    assert model.sys.pointer.live
+    model.rx_stopped = False
+    settle(model)
+    assert model.both_online() and model.sys.pointer.clears == 1

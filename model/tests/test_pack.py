@@ -115,19 +115,25 @@ def test_overflow_without_terminator_space_is_an_error():
     port.state[1].started = 8          # a bad start: every line taken
     port.state[1].state = "open"
     port.burst = 1
+    port.burst_data = True
     port.state[1].line = pack.Line(1, 0)
     port.state[1].state = "discard"
     port.end_burst(w.EOPS_TWO)
     assert "terminator_lost" in port.events
 
 
-def test_final_burst_without_data_after_a_committed_segment():
+def test_eop_on_a_burst_without_data_is_ignored():
     stream = [(True, w.control_word(1, sop=True, channel=1))] + [(False, 3)] * 32
     stream += [(True, w.control_word(1, channel=1, payload_words=[3] * 32))]
     stream += [(True, w.control_word(0, w.EOPS_TWO))]
+    port, segments = segments_of(stream)
+    assert [len(s.lines) for s in segments] == [4]
+    assert not segments[0].eop and port.state[1].state == "open"
+    stream += [(True, w.control_word(1, channel=1))] + [(False, 5)] * 2
+    stream += [(True, w.control_word(0, w.EOPS_TWO, payload_words=[5] * 2))]
     _, segments = segments_of(stream)
     assert [len(s.lines) for s in segments] == [4, 1]
-    assert segments[-1].lines[0].bytes == 0 and segments[-1].eop
+    assert segments[-1].eop and segments[-1].bytes == 4 and not segments[-1].err
 
 
 def test_offline_clears_everything():
