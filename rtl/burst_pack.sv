@@ -148,6 +148,62 @@ module burst_pack
     burst_pos_next = pos;
   end
 
+  // PLACEMENT PER REGION
+  // Line addresses and the segment start are worked out for every region from its
+  // registered state, so that a slot's channel lookup only selects them and the
+  // wrap arithmetic stays off the slot chain. The last line of each region is
+  // registered as well. The carve only changes while the port is offline, and the
+  // region state is held at its reset value for longer than this register lags.
+  logic [REGIONS-1:0][7:0] region_last_q;
+  place_t [REGIONS-1:0]    region_place;
+
+  always_ff @(posedge rx_clk) begin
+    for (int region = 0; region < REGIONS; region++) begin
+      region_last_q[region] <= 8'(region_base[region] + region_size_m1[region]);
+    end
+  end
+
+  always_comb begin
+    for (int region = 0; region < REGIONS; region++) begin
+      logic [7:0] base;
+      logic [7:0] last;
+      logic [7:0] next;
+      logic [7:0] to_last;
+      logic [3:0] near_base;              // next is base + 0, 1, 2 or 3
+      logic       wrapped;
+      logic [2:0] lines;
+      logic [1:0][7:0] after_base;
+      base = region_base[region];
+      last = region_last_q[region];
+      next = next_q[region];
+      lines = lines_q[region];
+      to_last = 8'(last - next);
+      for (int step = 0; step < 4; step++) begin
+        near_base[step] = next == 8'(base + step);
+      end
+
+      // lines after a wrap, where a region of one or two lines wraps again
+      after_base[0] = region_size_m1[region] == 8'd0 ? base : base + 8'd1;
+      after_base[1] = region_size_m1[region] <= 8'd1 ? base : base + 8'd2;
+
+      region_place[region].room = room_q[region];
+      region_place[region].addr[0] = next;
+      region_place[region].addr[1] = to_last == 8'd0 ? base : next + 8'd1;
+      region_place[region].addr[2] = to_last == 8'd0 ? after_base[0] :
+                                     to_last == 8'd1 ? base : next + 8'd2;
+      region_place[region].addr[3] = to_last == 8'd0 ? after_base[1] :
+                                     to_last == 8'd1 ? after_base[0] :
+                                     to_last == 8'd2 ? base : next + 8'd3;
+
+      // The open segment began at least one line back, modulo the region. It wrapped
+      // when next lies fewer lines past the base than the segment holds, which takes
+      // equality tests only, because a segment holds at most four lines.
+      wrapped = |(near_base & 4'((5'd1 << lines) - 5'd1));
+      region_place[region].segment = wrapped ? 8'(next + region_size_m1[region] + 8'd1 - 8'(lines))
+                                             : 8'(next - 8'(lines));
+    end
+  end
+
   // LINE FRAMES
   // A cycle does line work for at most three regions: frame 0 is the burst in progress,
   // frames 1 and 2 are bursts opened in this cycle that have data words before the next
@@ -185,29 +241,14 @@ module burst_pack
 
     // Frame k starts at most k + 1 lines of its region in a cycle.
     for (int frame = 0; frame < 3; frame++) begin
-      region_t    region;
-      logic [7:0] base;
-      logic [7:0] size_m1;
-      logic [7:0] last;
-      logic [7:0] next;
-      logic [2:0] lines;
+      region_t region;
       region = frame_region[frame];
-      base = region_base[region];
-      size_m1 = region_size_m1[region];
-      last = 8'(base + size_m1);
-      next = next_q[region];
-      lines = lines_q[region];
-      frame_load[frame].lines = lines;
+      frame_load[frame].lines = lines_q[region];
       frame_load[frame].allocated = 2'd0;
-      frame_place[frame].room = room_q[region];
-      frame_place[frame].addr[0] = next;
-      for (int step = 1; step < 4; step++) begin
-        logic [7:0] addr;
-        addr = frame_place[frame].addr[step - 1];
-        frame_place[frame].addr[step] = step > frame + 1 ? addr : addr == last ? base : addr + 8'd1;
+      frame_place[frame] = region_place[region];
+      for (int step = frame + 2; step < 4; step++) begin
+        frame_place[frame].addr[step] = frame_place[frame].addr[step - 1];
       end
-      // The open segment began at least one line back, modulo the region.
-      frame_place[frame].segment = 8'(next - 8'(lines)) + (8'(next - base) < 8'(lines) ? 8'(size_m1 + 8'd1) : 8'd0);
     end
   end
 
@@ -406,7 +447,7 @@ module burst_pack
   always_comb begin
     for (int region = 0; region < REGIONS; region++) begin
       logic [PTR_W-1:0] fill;
-      logic [9:0]       spare;            // free lines before the reserved one, may be negative
+      logic [5:0][9:0]  limit;            // may be negative
       logic [5:0]       ahead;
 
       flags_next[region] = flags_q[region];
@@ -432,13 +473,27 @@ module burst_pack
 
       // The room flags are registered, so a line start sees the read count one cycle
       // late. That only delays a start and keeps the fill arithmetic off the slot chain.
+      // The fill is compared with limits taken from the size alone, rather than
+      // subtracted from the size first, to keep a single carry chain behind the count.
       fill = wr_q[region] - rd_count_sync[region];
-      spare = {2'b00, region_size_m1[region]} - {1'b0, fill};
       for (int count = 0; count < 6; count++) begin
-        ahead[count] = $signed(spare) > $signed(10'(count));
+        limit[count] = {2'b00, region_size_m1[region]} - 10'(count);
+        ahead[count] = $signed({1'b0, fill}) < $signed(limit[count]);
       end
       for (int count = 0; count < 3; count++) begin
         room_next[region][count] = ahead[count + line_next[region].allocated];
+      end
+    end
+  end
+
+  // The line counts after zero to three starts, so that the late start count only
+  // selects one
+  logic [REGIONS-1:0][3:0][PTR_W-1:0] wr_step;
+
+  always_comb begin
+    for (int region = 0; region < REGIONS; region++) begin
+      for (int count = 0; count < 4; count++) begin
+        wr_step[region][count] = wr_q[region] + PTR_W'(count);
       end
     end
   end
@@ -457,7 +512,7 @@ module burst_pack
     end else begin
       for (int region = 0; region < REGIONS; region++) begin
         flags_q[region] <= flags_next[region];
-        wr_q[region] <= wr_q[region] + PTR_W'(line_next[region].allocated);
+        wr_q[region] <= wr_step[region][line_next[region].allocated];
         lines_q[region] <= line_next[region].lines;
         next_q[region] <= addr_next[region];
         room_q[region] <= room_next[region];

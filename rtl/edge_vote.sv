@@ -16,13 +16,13 @@ module edge_vote (
   logic [7:0][10:0] bin_count;
   logic [2:0]       opposite;
 
-  logic [10:0] low_count;             // peak of bins 0..3
-  logic [1:0]  low_bin;
-  logic [10:0] high_count;            // peak of bins 4..7
-  logic [1:0]  high_bin;
-  logic [10:0] opposite_count;
-  logic [2:0]  window_point;
-  logic        window_done;
+  logic [3:0][10:0] pair_count;       // peaks of bins 0..1, 2..3, 4..5, 6..7
+  logic [3:0]       pair_pick;        // upper bin of the pair won
+  logic [1:0][10:0] half_count;       // peaks of bins 0..3 and 4..7
+  logic [1:0][1:0]  half_bin;
+  logic [10:0]      opposite_count;
+  logic [2:0]       window_point;
+  logic [2:0]       window_done;      // one bit per stage after the window closes
 
   logic [10:0] edge_count;
   logic [2:0]  edge_bin;
@@ -51,51 +51,51 @@ module edge_vote (
     end
   end
 
-  // PEAK SEARCH, FIRST HALF
-  // The closed window is reduced to two half peaks and the opposite count in
-  // the cycle the bins restart, and decided one cycle later. Ties keep the
-  // lower bin at every stage.
-  function automatic logic [12:0] peak_of_four(input logic [3:0][10:0] four);
-    logic [10:0] pair_low;
-    logic [10:0] pair_high;
-    logic        pick_1;
-    logic        pick_3;
-    pick_1 = four[1] > four[0];
-    pick_3 = four[3] > four[2];
-    pair_low = pick_1 ? four[1] : four[0];
-    pair_high = pick_3 ? four[3] : four[2];
-    if (pair_high > pair_low) begin
-      return {pair_high, 1'b1, pick_3};
-    end
-    return {pair_low, 1'b0, pick_1};
-  endfunction
-
+  // PEAK SEARCH
+  // The closed window is reduced to four pair peaks and the opposite count in the
+  // cycle the bins restart, then to two half peaks, then to the peak, and decided
+  // in the fourth cycle. Only the pair stage needs the enable, because the later
+  // stages hold as long as the pairs do. Ties keep the lower bin at every stage.
   assign opposite = point + 3'd4;
 
   always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
-      window_done <= 1'b0;
+      window_done <= 3'd0;
     end else begin
-      window_done <= window_start;
+      window_done <= {window_done[1:0], window_start};
     end
   end
 
   always_ff @(posedge rx_clk) begin
     if (window_start) begin
-      {low_count, low_bin} <= peak_of_four(bin_count[3:0]);
-      {high_count, high_bin} <= peak_of_four(bin_count[7:4]);
+      for (int pair = 0; pair < 4; pair++) begin
+        pair_pick[pair] <= bin_count[2*pair + 1] > bin_count[2*pair];
+        pair_count[pair] <= bin_count[2*pair + 1] > bin_count[2*pair] ? bin_count[2*pair + 1] : bin_count[2*pair];
+      end
       opposite_count <= bin_count[opposite];
       window_point <= point;
     end
   end
 
-  // PEAK SEARCH, SECOND HALF
-  always_comb begin
-    edge_count = low_count;
-    edge_bin = {1'b0, low_bin};
-    if (high_count > low_count) begin
-      edge_count = high_count;
-      edge_bin = {1'b1, high_bin};
+  always_ff @(posedge rx_clk) begin
+    for (int half = 0; half < 2; half++) begin
+      if (pair_count[2*half + 1] > pair_count[2*half]) begin
+        half_count[half] <= pair_count[2*half + 1];
+        half_bin[half] <= {1'b1, pair_pick[2*half + 1]};
+      end else begin
+        half_count[half] <= pair_count[2*half];
+        half_bin[half] <= {1'b0, pair_pick[2*half]};
+      end
+    end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (half_count[1] > half_count[0]) begin
+      edge_count <= half_count[1];
+      edge_bin <= {1'b1, half_bin[1]};
+    end else begin
+      edge_count <= half_count[0];
+      edge_bin <= {1'b0, half_bin[0]};
     end
   end
 
@@ -115,9 +115,9 @@ module edge_vote (
       step_fwd <= 1'b0;
       step_back <= 1'b0;
     end else begin
-      step_valid <= window_done;
-      step_fwd <= window_done && want_fwd;
-      step_back <= window_done && want_back;
+      step_valid <= window_done[2];
+      step_fwd <= window_done[2] && want_fwd;
+      step_back <= window_done[2] && want_back;
     end
   end
 

@@ -62,11 +62,11 @@ module port_link
     return value ^ (value >> 1);
   endfunction
 
+  // Each bit is its own parity tree, so the decode is not a ripple through all bits
   function automatic logic [PTR_W-1:0] from_gray(input logic [PTR_W-1:0] gray);
     logic [PTR_W-1:0] value;
-    value[PTR_W-1] = gray[PTR_W-1];
-    for (int i = PTR_W - 2; i >= 0; i--) begin
-      value[i] = value[i+1] ^ gray[i];
+    for (int i = 0; i < PTR_W; i++) begin
+      value[i] = ^(gray >> i);
     end
     return value;
   endfunction
@@ -256,8 +256,10 @@ module port_link
   // A published pointer has no plain reset. It clears two cycles after its
   // side's level falls, and the far side has dropped its synchronizers by then.
   logic [REGIONS-1:0][PTR_W-1:0] rx_commit_gray;
+  logic [REGIONS-1:0][PTR_W-1:0] rx_commit_binary;  // binary copy of rx_commit_gray
   logic [REGIONS-1:0][PTR_W-1:0] sys_commit_gray;
   logic [REGIONS-1:0][PTR_W-1:0] sys_rd_gray;
+  logic [REGIONS-1:0][PTR_W-1:0] sys_rd_binary;     // binary copy of sys_rd_gray
   logic [REGIONS-1:0][PTR_W-1:0] rx_rd_gray;
   logic                          rx_ptr_sync_rst;
   logic                          sys_ptr_sync_rst;
@@ -268,11 +270,15 @@ module port_link
   for (genvar region = 0; region < REGIONS; region++) begin : g_pointer
 
     // commit count, receive to system
+    // The published counter keeps a binary copy, so the chase compares and steps
+    // without decoding its own Gray code.
     always_ff @(posedge rx_clk) begin
       if (rx_ptr_clear) begin
         rx_commit_gray[region] <= '0;
-      end else if (rx_online && from_gray(rx_commit_gray[region]) != rx_commit_count[region]) begin
-        rx_commit_gray[region] <= to_gray(from_gray(rx_commit_gray[region]) + 1'b1);
+        rx_commit_binary[region] <= '0;
+      end else if (rx_online && rx_commit_binary[region] != rx_commit_count[region]) begin
+        rx_commit_gray[region] <= to_gray(rx_commit_binary[region] + 1'b1);
+        rx_commit_binary[region] <= rx_commit_binary[region] + 1'b1;
       end
     end
 
@@ -289,8 +295,10 @@ module port_link
     always_ff @(posedge sys_clk) begin
       if (sys_ptr_clear) begin
         sys_rd_gray[region] <= '0;
-      end else if (sys_online && from_gray(sys_rd_gray[region]) != sys_rd_count[region]) begin
-        sys_rd_gray[region] <= to_gray(from_gray(sys_rd_gray[region]) + 1'b1);
+        sys_rd_binary[region] <= '0;
+      end else if (sys_online && sys_rd_binary[region] != sys_rd_count[region]) begin
+        sys_rd_gray[region] <= to_gray(sys_rd_binary[region] + 1'b1);
+        sys_rd_binary[region] <= sys_rd_binary[region] + 1'b1;
       end
     end
 

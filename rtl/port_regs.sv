@@ -50,6 +50,27 @@ module port_regs
   localparam logic [7:0] ADDR_PHASE     = 8'h20;  // 0x20 to 0x30
 
   // ==========================================================================
+  // BUS INPUTS
+  // ==========================================================================
+  // The bus is registered at the partition boundary, so the decode starts from a
+  // flop rather than from the top's budget. The four-phase handshake absorbs the
+  // extra cycle. The request flop has no reset, so that a request held through a
+  // reset is answered in the first cycle after it.
+  logic        bus_req;
+  logic        bus_write;
+  logic [7:0]  bus_addr;
+  logic [31:0] bus_wdata;
+  logic [3:0]  bus_strb;
+
+  always_ff @(posedge sys_clk) begin
+    bus_req <= reg_req;
+    bus_write <= reg_write;
+    bus_addr <= reg_addr;
+    bus_wdata <= reg_wdata;
+    bus_strb <= reg_strb;
+  end
+
+  // ==========================================================================
   // DECODE
   // ==========================================================================
   logic        access;
@@ -69,22 +90,22 @@ module port_regs
   logic [31:0] read_word;
 
   // One access per request, performed in the first cycle the request is seen
-  assign access = reg_req & ~reg_ack;
-  assign do_write = access & reg_write & mapped & ~refused;
+  assign access = bus_req & ~reg_ack;
+  assign do_write = access & bus_write & mapped & ~refused;
 
-  assign hit_region = (reg_addr[7:4] == PAGE_REGION);
-  assign region_index = reg_addr[3:0];
-  assign lane_index = 5'(reg_addr - ADDR_PHASE);
-  assign hit_phase = (reg_addr >= ADDR_PHASE) && (reg_addr < ADDR_PHASE + 8'(LANES));
+  assign hit_region = (bus_addr[7:4] == PAGE_REGION);
+  assign region_index = bus_addr[3:0];
+  assign lane_index = 5'(bus_addr - ADDR_PHASE);
+  assign hit_phase = (bus_addr >= ADDR_PHASE) && (bus_addr < ADDR_PHASE + 8'(LANES));
 
   for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_strb
-    assign strb_mask[8*byte_index +: 8] = {8{reg_strb[byte_index]}};
+    assign strb_mask[8*byte_index +: 8] = {8{bus_strb[byte_index]}};
   end
 
   assign region_word = {region_enable[region_index], 7'd0, region_channel[region_index],
                         region_size_m1[region_index], region_base[region_index]};
-  assign region_new = (reg_wdata & strb_mask) | (region_word & ~strb_mask);
-  assign thresh_new = (reg_wdata[15:0] & strb_mask[15:0]) | ({hungry_thr, starve_thr} & ~strb_mask[15:0]);
+  assign region_new = (bus_wdata & strb_mask) | (region_word & ~strb_mask);
+  assign thresh_new = (bus_wdata[15:0] & strb_mask[15:0]) | ({hungry_thr, starve_thr} & ~strb_mask[15:0]);
   assign all_locked = &lane_lock;
 
   always_comb begin
@@ -93,12 +114,12 @@ module port_regs
     read_word = 32'd0;
     if (hit_region) begin
       read_word = region_word;
-      refused = reg_write & (enable | (region_new[15:8] < 8'd7));
+      refused = bus_write & (enable | (region_new[15:8] < 8'd7));
     end else if (hit_phase) begin
       read_word = {19'd0, phase_pending, 1'b0, lane_point[lane_index], 4'd0,
                    force_en[lane_index], force_phase[lane_index]};
     end else begin
-      case (reg_addr)
+      case (bus_addr)
         ADDR_CONTROL: begin
           read_word = {31'd0, enable};
         end
@@ -113,7 +134,7 @@ module port_regs
         end
         ADDR_THRESH: begin
           read_word = {16'd0, hungry_thr, starve_thr};
-          refused = reg_write & enable;
+          refused = bus_write & enable;
         end
         default: begin
           mapped = 1'b0;
@@ -133,8 +154,8 @@ module port_regs
     end else if (access) begin
       reg_ack <= 1'b1;
       reg_slverr <= ~mapped | refused;
-      reg_rdata <= reg_write ? 32'd0 : read_word;
-    end else if (!reg_req) begin
+      reg_rdata <= bus_write ? 32'd0 : read_word;
+    end else if (!bus_req) begin
       reg_ack <= 1'b0;
     end
   end
@@ -154,10 +175,10 @@ module port_regs
       end
       region_enable <= '1;
     end else if (do_write) begin
-      if (reg_addr == ADDR_CONTROL && reg_strb[0]) begin
-        enable <= reg_wdata[0];
+      if (bus_addr == ADDR_CONTROL && bus_strb[0]) begin
+        enable <= bus_wdata[0];
       end
-      if (reg_addr == ADDR_THRESH) begin
+      if (bus_addr == ADDR_THRESH) begin
         starve_thr <= thresh_new[7:0];
         hungry_thr <= thresh_new[15:8];
       end
@@ -179,10 +200,10 @@ module port_regs
       force_phase <= '0;
       phase_write <= 1'b0;
     end else begin
-      phase_write <= do_write & hit_phase & reg_strb[0];
-      if (do_write && hit_phase && reg_strb[0]) begin
-        force_en[lane_index] <= reg_wdata[3];
-        force_phase[lane_index] <= reg_wdata[2:0];
+      phase_write <= do_write & hit_phase & bus_strb[0];
+      if (do_write && hit_phase && bus_strb[0]) begin
+        force_en[lane_index] <= bus_wdata[3];
+        force_phase[lane_index] <= bus_wdata[2:0];
       end
     end
   end
@@ -192,7 +213,7 @@ module port_regs
   // ==========================================================================
   logic [4:0] errors_clear;
 
-  assign errors_clear = (do_write && reg_addr == ADDR_ERRORS) ? (reg_wdata[4:0] & strb_mask[4:0]) : 5'd0;
+  assign errors_clear = (do_write && bus_addr == ADDR_ERRORS) ? (bus_wdata[4:0] & strb_mask[4:0]) : 5'd0;
 
   // A new event wins over a clear in the same cycle
   always_ff @(posedge sys_clk) begin

@@ -139,7 +139,8 @@ module edge_vote_tb;
     last_bit = filler[31];
     @(negedge rx_clk);
     window_start <= 1'b0;
-    @(negedge rx_clk);
+    // the peak search takes three cycles after the window closes
+    repeat (3) @(negedge rx_clk);
     if (!step_valid || step_fwd != expect_fwd || step_back != expect_back) begin
       fail($sformatf("counts %p point %0d: valid %b fwd %b back %b, expected fwd %b back %b",
                      counts, current, step_valid, step_fwd, step_back, expect_fwd, expect_back));

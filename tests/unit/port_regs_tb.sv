@@ -290,7 +290,9 @@ module port_regs_tb;
     fork
       expect_write(8'h03, 32'h1F, 4'hF, 1'b0);
       begin
+        // the bus is registered, so the write lands one cycle after the request rises
         while (!reg_req) @(negedge sys_clk);
+        @(negedge sys_clk);
         error_event = 5'b00010;
         @(negedge sys_clk);
         error_event = '0;
