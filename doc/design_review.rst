@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through
 it: ordinary traffic, limits, errors and mode changes, and the budgets. Rows S1 and
-S2 come from a second reading of the corrected plan. Rows F1 to F5 are faults that
+S2 come from a second reading of the corrected plan. Rows M1 to M8 are counterexamples from the protocol models. Rows F1 to F5 are faults that
 the testbenches found in the RTL, now fixed in the RTL and the plan.
 
 Each row gives the failing case, its severity, the fix and the runs that cover it.
@@ -210,3 +210,51 @@ not been run or does not pass.
        and 11.
      - ``+test=config``, ``+test=reset_min``, ``port_regs_tb``
      - covered and passing
+   * - M1
+     - A published pointer cleared on entering offline jumps while the other side still samples it.
+     - Serious
+     - A published count clears only when its side, being offline, sees the other side's level low; the pointer synchronizers are held clear while their side is not online.
+     - ``make model`` (``model/murphi/link.m`` for M1 to M6, ``pack.m`` for M7 and M8): the model with the rule passes and a variant without it fails
+     - open: the model holds the rule; the RTL has no directed test of it yet
+   * - M2
+     - A level synchronizer reset with its own domain reads the far side low at once, which counts as the sighting that re-raising needs.
+     - Serious
+     - The two level synchronizers are not reset by the receiving domain.
+     - ``make model`` (``model/murphi/link.m`` for M1 to M6, ``pack.m`` for M7 and M8): the model with the rule passes and a variant without it fails
+     - open: the model holds the rule; the RTL has no directed test of it yet
+   * - M3
+     - A side waiting with its level raised can wait for ever when the other side left its own raise (ENABLE toggled or the monitor fired).
+     - Serious
+     - A raised level that still sees the far level low after its hold drops back to offline, keeping its sighting.
+     - ``make model`` (``model/murphi/link.m`` for M1 to M6, ``pack.m`` for M7 and M8): the model with the rule passes and a variant without it fails
+     - open: the model holds the rule; the RTL has no directed test of it yet
+   * - M4
+     - A low sample taken while raising can be stale, so a side went online on a stale high while the other side was about to drop.
+     - Serious
+     - On entering offline a low counts at once only if the side was online; in offline every low sample counts.
+     - ``make model`` (``model/murphi/link.m`` for M1 to M6, ``pack.m`` for M7 and M8): the model with the rule passes and a variant without it fails
+     - open: the model holds the rule; the RTL has no directed test of it yet
+   * - M5
+     - A one-cycle low pulse is missed and the far side reads the new session's lines with its old count.
+     - Serious
+     - The receive level stays low at least 3 receive cycles; the read-side level stays low at least the monitor window plus 4 cycles while the receive clock is seen running.
+     - ``make model`` (``model/murphi/link.m`` for M1 to M6, ``pack.m`` for M7 and M8): the model with the rule passes and a variant without it fails
+     - open: the model holds the rule; the RTL has no directed test of it yet
+   * - M6
+     - The receive-clock monitor that toggles on every edge can look frozen at equal rates, and one that leaves reset reporting running lets the read side raise its level on a stopped clock.
+     - Serious
+     - The monitor samples the receive clock divided by 4 or more and leaves reset reporting stopped until its first toggle.
+     - ``make model`` (``model/murphi/link.m`` for M1 to M6, ``pack.m`` for M7 and M8): the model with the rule passes and a variant without it fails
+     - open: the model holds the rule; the RTL has no directed test of it yet
+   * - M7
+     - A segment closed on a partial fourth line commits it before its EOP arrives.
+     - Serious
+     - A segment closes at its fourth full line or at the control word that ends the packet.
+     - ``make model`` (``model/murphi/link.m`` for M1 to M6, ``pack.m`` for M7 and M8): the model with the rule passes and a variant without it fails
+     - open: the model holds the rule; the RTL has no directed test of it yet
+   * - M8
+     - A line that follows a payload control word in the same cycle lands in the previous region unless the region latch is forwarded within the cycle.
+     - Serious
+     - Words of a cycle are handled in slot order against the tables.
+     - ``make model`` (``model/murphi/link.m`` for M1 to M6, ``pack.m`` for M7 and M8): the model with the rule passes and a variant without it fails
+     - open: the model holds the rule; the RTL has no directed test of it yet

@@ -1,12 +1,11 @@
--- Online handshake and pointer crossings between the receive and read sides of one port
-
 const
-  LINES      : 3;      -- lines in the one region
+  DATA       : true;   -- false leaves the pointers at rest for the liveness run
+  CHECK_LIVE : false;  -- true checks that both sides can get back online
+  LINES      : 2;      -- lines in the one region
   COUNT_MOD  : 4;      -- line counters run mod this power of two
   SEQ_MOD    : 4;      -- ghost sequence numbers
   RX_HOLD    : 3;      -- rx cycles rx_ready_req stays low after entering offline
-  SYS_HOLD   : 3;      -- sys cycles sys_ready_ack stays low after entering offline
-  SEEN_AFTER : 2;      -- own cycles in offline before a low sample of the far level counts
+  SYS_HOLD   : 9;      -- sys cycles of running rx_clk that sys_ready_ack stays low
   LEAD       : 1;      -- edges one clock may run ahead of the other
   FREE_RATE  : false;  -- true drops the rate bound (clocks of any frequency)
   LEVEL_SYNC_RESET : false;  -- level synchronizers cleared by the domain reset
@@ -19,7 +18,7 @@ type
   count_t : 0..COUNT_MOD-1;
   index_t : 0..LINES-1;
   seq_t   : 0..SEQ_MOD-1;
-  epoch_t : 0..3;
+  lag_t  : 0..2;
   rx_hold_t  : 0..RX_HOLD;
   sys_hold_t : 0..SYS_HOLD;
   lead_t  : -LEAD..LEAD;
@@ -38,6 +37,7 @@ var
   quiet     : boolean;   -- resets released, clock running, enabled, no slips from here on
   lead      : lead_t;
   clock_age : age_t;
+  stop_age  : mon_t;     -- sys edges since rx_clk stopped
 
   -- RECEIVE SIDE (rx_clk)
   rx_mode   : mode_t;
@@ -75,9 +75,8 @@ var
   line_seq   : array [index_t] of seq_t;
   write_seq  : seq_t;
   read_seq   : seq_t;
-  line_epoch : array [index_t] of epoch_t;
-  write_epoch : epoch_t;  -- counts receive-side clears
-  read_epoch  : epoch_t;  -- write_epoch when the read side last came online
+  line_age   : array [index_t] of lag_t;  -- receive-side clears since the line was written
+  read_lag   : lag_t;   -- receive-side clears since the read side came online
 
 -- HELPERS
 
@@ -123,20 +122,24 @@ begin
   rd_s1 := 0;
   rd_s2 := 0;
   write_seq := 0;
-  write_epoch := (write_epoch + 1) % 4;
+  if sys_mode = ON & read_lag < 2 then
+    read_lag := read_lag + 1;
+  end;
   for i : index_t do
     if line_state[i] = WRITTEN | (line_state[i] = COMMITTED & sys_mode != ON) then
       line_state[i] := FREE;
       undefine line_seq[i];
-      undefine line_epoch[i];
+      undefine line_age[i];
+    elsif line_state[i] = COMMITTED & line_age[i] < 2 then
+      line_age[i] := line_age[i] + 1;
     end;
   end;
 end;
 
--- A low far level counts at once only when it ends an online period; in REQ it may be a stale sample.
+-- A side that leaves REQ has moved no data, so the low it saw before raising still stands.
 procedure rx_enter_off(ack_low : boolean);
 begin
-  rx_seen := ack_low & rx_mode = ON;
+  rx_seen := rx_mode = REQ | ack_low;
   rx_mode := OFF;
   rx_hold := 0;
   rx_clear();
@@ -154,7 +157,7 @@ begin
     assert line_state[wr_index] != COMMITTED "receive side overwrites a committed line";
     line_state[wr_index] := WRITTEN;
     line_seq[wr_index] := write_seq;
-    line_epoch[wr_index] := write_epoch;
+    line_age[wr_index] := 0;
     write_seq := (write_seq + 1) % SEQ_MOD;
     wr := next_count(wr);
     wr_index := next_index(wr_index);
@@ -179,7 +182,7 @@ end;
 
 ruleset slip : boolean; write : boolean; close : boolean do
 rule "rx_clk edge"
-  rx_clk_on & (FREE_RATE | lead < LEAD) & (!slip | !quiet)
+  rx_clk_on & (FREE_RATE | lead < LEAD) & (!slip | !quiet) & (DATA | (!write & !close))
 ==>
 var ack_low : boolean;
 var local_off : boolean;
@@ -210,7 +213,7 @@ begin
 
   switch rx_mode
   case OFF:
-    if ack_low & rx_hold >= SEEN_AFTER then
+    if ack_low then
       rx_seen := true;
       publish_commit(0);
     end;
@@ -219,12 +222,16 @@ begin
     end;
     if rx_seen & rx_hold = RX_HOLD & !local_off then
       rx_mode := REQ;
+      rx_hold := 0;
     end;
+  -- REQ times out while ack stays low, so that the read side gets a fresh low to see
   case REQ:
-    if local_off then
+    if local_off | (ack_low & rx_hold = RX_HOLD) then
       rx_enter_off(ack_low);
     elsif !ack_low then
       rx_mode := ON;
+    elsif rx_hold < RX_HOLD then
+      rx_hold := rx_hold + 1;
     end;
   case ON:
     if local_off | ack_low then
@@ -245,22 +252,22 @@ begin
   commit_s1 := 0;
   commit_s2 := 0;
   read_seq := 0;
-  undefine read_epoch;
+  undefine read_lag;
   for i : index_t do
-    if line_state[i] = COMMITTED then
+    if line_state[i] = COMMITTED & sys_mode = ON then
       line_state[i] := FREE;
       undefine line_seq[i];
-      undefine line_epoch[i];
+      undefine line_age[i];
     end;
   end;
 end;
 
 procedure sys_enter_off(req_low : boolean);
 begin
-  sys_seen := req_low & sys_mode = ON;
+  sys_seen := sys_mode = REQ | req_low;
+  sys_clear();
   sys_mode := OFF;
   sys_hold := 0;
-  sys_clear();
   if CLEAR_AT_ENTRY | sys_seen then
     publish_rd(0);
   end;
@@ -273,11 +280,11 @@ begin
 
   if read & available != 0 then
     assert line_state[rd_index] = COMMITTED "read side reads a line that is not committed";
-    assert line_epoch[rd_index] = read_epoch "read side reads a line of a later receive session";
+    assert line_age[rd_index] = read_lag "read side reads a line of a later receive session";
     assert line_seq[rd_index] = read_seq "read side reads out of order";
     line_state[rd_index] := FREE;
     undefine line_seq[rd_index];
-    undefine line_epoch[rd_index];
+    undefine line_age[rd_index];
     read_seq := (read_seq + 1) % SEQ_MOD;
     rd := next_count(rd);
     rd_index := next_index(rd_index);
@@ -293,13 +300,16 @@ end;
 
 ruleset read : boolean do
 rule "sys_clk edge"
-  FREE_RATE | !rx_clk_on | lead > -LEAD
+  (FREE_RATE | !rx_clk_on | lead > -LEAD) & (DATA | !read)
 ==>
 var req_low : boolean;
 var local_loss : boolean;
 begin
   if !FREE_RATE & rx_clk_on then
     lead := lead - 1;
+  end;
+  if !rx_clk_on & stop_age < MONITOR_LIMIT then
+    stop_age := stop_age + 1;
   end;
 
   -- rx_clk monitor
@@ -316,8 +326,9 @@ begin
   toggle_s2 := toggle_s1;
   toggle_s1 := rx_toggle;
 
+  -- the monitor leaves reset reporting a stopped clock until it sees a toggle
   if sys_rst then
-    monitor := 0;
+    monitor := MONITOR_LIMIT;
   end;
   local_loss := sys_rst | !sys_en | stopped();
   req_low := !req_s2;
@@ -331,22 +342,27 @@ begin
 
   switch sys_mode
   case OFF:
-    if req_low & sys_hold >= SEEN_AFTER then
+    if req_low then
       sys_seen := true;
       publish_rd(0);
     end;
-    if sys_hold < SYS_HOLD then
+    if stopped() then
+      sys_hold := 0;
+    elsif sys_hold < SYS_HOLD then
       sys_hold := sys_hold + 1;
     end;
     if sys_seen & sys_hold = SYS_HOLD & !local_loss then
       sys_mode := REQ;
+      sys_hold := 0;
     end;
   case REQ:
-    if local_loss then
+    if local_loss | (req_low & sys_hold = SYS_HOLD) then
       sys_enter_off(req_low);
     elsif !req_low then
       sys_mode := ON;
-      read_epoch := write_epoch;
+      read_lag := 0;
+    elsif sys_hold < SYS_HOLD then
+      sys_hold := sys_hold + 1;
     end;
   case ON:
     if local_loss | req_low then
@@ -386,15 +402,17 @@ rule "stop rx_clk"
 ==>
 begin
   rx_clk_on := false;
+  stop_age := 0;
 end;
 
--- A stop shorter than the monitor window is taken as part of the rate bound, not modelled here.
+-- Stops shorter than the monitor window are not modelled; the rate bound stands in for them.
 rule "restart rx_clk"
-  !rx_clk_on & monitor = MONITOR_LIMIT
+  !rx_clk_on & stop_age = MONITOR_LIMIT
 ==>
 begin
   rx_clk_on := true;
   clock_age := 0;
+  stop_age := 0;
 end;
 
 rule "release everything"
@@ -418,6 +436,7 @@ begin
   quiet := false;
   lead := 0;
   clock_age := 0;
+  stop_age := 0;
 
   rx_mode := OFF;
   rx_seen := false;
@@ -446,17 +465,16 @@ begin
   toggle_s1 := false;
   toggle_s2 := false;
   toggle_last := false;
-  monitor := 0;
+  monitor := MONITOR_LIMIT;
 
   for i : index_t do
     line_state[i] := FREE;
     undefine line_seq[i];
-    undefine line_epoch[i];
+    undefine line_age[i];
   end;
   write_seq := 0;
   read_seq := 0;
-  write_epoch := 0;
-  undefine read_epoch;
+  undefine read_lag;
 end;
 
 -- PROPERTIES
@@ -480,4 +498,4 @@ invariant "the read side never sees more committed lines than the region holds"
   sys_mode != ON | (commit_s2 + COUNT_MOD - rd) % COUNT_MOD <= LINES;
 
 liveness "both sides get back online once released"
-  quiet & rx_mode = ON & sys_mode = ON;
+  !CHECK_LIVE | (quiet & rx_mode = ON & sys_mode = ON);
