@@ -122,6 +122,12 @@ Output order:
 With four ports backlogged and ``seg_ready`` high, the bus carries one segment per
 ``sys_clk`` cycle.
 
+A system reset clears the open-packet records without terminators, so the consumer
+of ``seg_`` must be reset by ``sys_rst_n`` together with the design. It abandons
+every packet that it has open when the pin falls and ignores segments taken while
+the pin is low, because a segment can still be taken for about two cycles after
+the pin falls, before the synchronized reset takes effect.
+
 AXI4-Lite
 ---------
 
