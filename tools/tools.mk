@@ -12,3 +12,7 @@ synth_run = THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1
 
 # layout session: $(call pnr_run,script,log)
 pnr_run = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
+
+# equivalence of a netlist with the RTL:
+# $(call equiv_run,top,netlist,stages,out,clocks,resets,blackboxes,rtl)
+equiv_run = THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" "$(7)" $(8)
