@@ -16,13 +16,13 @@ rtl_spi4rx_port ?= $(RTL)
 rtl_spi4rx ?= $(RTL)
 blocks_spi4rx_port :=
 blocks_spi4rx := spi4rx_port
-views = $(foreach block,$(blocks_$(1)),$(BUILD)/$(block)/$(block).lef $(foreach corner,$(CORNERS),$(BUILD)/$(block)/$(block).$(corner).lib))
+views = $(foreach block,$(blocks_$(1)),$(BUILD)/$(block)/views/$(block).lef $(foreach corner,$(CORNERS),$(BUILD)/$(block)/views/$(block)_$(corner).lib))
 
 export FLOW_HOME PDK_ROOT
 export FLOW_BLOCK_VIEWS := $(BUILD)
 
-.PHONY: all synth floorplan place clock views early check views-spi4rx_port FORCE
-.PHONY: $(foreach stage,synth floorplan place clock early check,$(addprefix $(stage)-,$(LEVELS)))
+.PHONY: all synth floorplan place clock views early check check-placed equiv views-spi4rx_port FORCE
+.PHONY: $(foreach stage,synth floorplan place clock early check check-placed equiv,$(addprefix $(stage)-,$(LEVELS)))
 all: place
 
 synth: $(addprefix synth-,$(LEVELS))
@@ -31,19 +31,43 @@ place: $(addprefix place-,$(LEVELS))
 clock: $(addprefix clock-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 check: $(addprefix check-,$(LEVELS))
+check-placed: $(addprefix check-placed-,$(LEVELS))
+equiv: $(addprefix equiv-,$(LEVELS))
 views: views-spi4rx_port
 
 $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
 $(addprefix floorplan-,$(LEVELS)): floorplan-%: $(BUILD)/%/floorplan.def
 $(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/place.def
 $(addprefix clock-,$(LEVELS)): clock-%: $(BUILD)/%/clock.def
-views-spi4rx_port: $(BUILD)/spi4rx_port/spi4rx_port.lef
+views-spi4rx_port: $(BUILD)/spi4rx_port/views/spi4rx_port.lef
 $(addprefix check-,$(LEVELS)): check-%: $(BUILD)/%/place.def $$(call views,$$*)
 	python3 scripts/check_floorplan.py --level $* --def $< --flow flow/$*/setup.tcl \
-	    $(foreach block,$(blocks_$*),--lef $(BUILD)/$(block)/$(block).lef)
+	    $(foreach block,$(blocks_$*),--lef $(BUILD)/$(block)/views/$(block).lef)
 
 $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/place.def
 	signoff run signoff/$*.toml --early $<
+
+# PLACED DESIGN CHECK
+# Each mode in a session of its own. Items that signoff/pending lists are reported as
+# open and do not fail.
+MODES := func shift
+
+$(addprefix check-placed-,$(LEVELS)): check-placed-%: $(BUILD)/%/place.def $$(call views,$$*)
+	@failed=0; $(foreach mode,$(MODES),echo "$* $(mode) mode:"; \
+	    $(call layout_env,$*) CHECK_MODE=$(mode) $(call pnr_run,scripts/check_placed.tcl,$(BUILD)/$*/placed.$(mode).log) || failed=1; \
+	    grep -E '^(PASS|FAIL|OPEN|NOTE)  |failed$$' $(BUILD)/$*/placed.$(mode).log;) [ $$failed -eq 0 ]
+
+# EQUIVALENCE
+# The placed netlist against the RTL, with the partition a black box at the top.
+clocks_spi4rx_port := rx_clk sys_clk
+clocks_spi4rx := sys_clk axi_clk rx0_clk rx1_clk rx2_clk rx3_clk
+resets_spi4rx_port := rx_rst_n sys_rst_n
+resets_spi4rx := sys_rst_n axi_rst_n rx0_rst_n rx1_rst_n rx2_rst_n rx3_rst_n
+
+$(BUILD)/%/place.v: $(BUILD)/%/place.def ;
+
+$(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/place.v
+	$(call equiv_run,$*,$<,$(BUILD)/$*/stages,$(BUILD)/$*/equiv,$(clocks_$*),$(resets_$*),$(blocks_$*),$(rtl_$*))
 
 # STAMPS
 # A stage's stamp holds the hash of its inputs and is rewritten only when that hash
@@ -96,11 +120,11 @@ PORT := $(BUILD)/spi4rx_port
 $(PORT)/views.stamp: FORCE $(PORT)/place.def
 	$(call stamp,$(PORT)/place.def flow/spi4rx_port/views.tcl $(call flow_inputs,spi4rx_port))
 
-$(PORT)/spi4rx_port.lef: $(PORT)/views.stamp
+$(PORT)/views/spi4rx_port.lef: $(PORT)/views.stamp
 	$(foreach corner,$(CORNERS),$(call layout_env,spi4rx_port) FLOW_CORNER=$(corner) \
 	    $(call pnr_run,flow/spi4rx_port/views.tcl,$(PORT)/views.$(corner).log) &&) true
 
-$(foreach corner,$(CORNERS),$(PORT)/spi4rx_port.$(corner).lib): $(PORT)/spi4rx_port.lef ;
+$(foreach corner,$(CORNERS),$(PORT)/views/spi4rx_port_$(corner).lib): $(PORT)/views/spi4rx_port.lef ;
 
 # FLOORPLAN CHECK CASES
 # The bad case has a pair whose lower SRAM is not mirrored, rx_clk on the north edge and
@@ -114,3 +138,37 @@ test-check-floorplan:
 	grep -q "^FAIL  pair u_sram2 (N) over u_sram3 (N)" $(BUILD)/tests/floorplan_bad.txt
 	grep -q "^FAIL  every pin on its edge (rx_clk on the north edge" $(BUILD)/tests/floorplan_bad.txt
 	grep -q "^FAIL  flow routes signals up to TopMetal1" $(BUILD)/tests/floorplan_bad.txt
+
+# PLACED CHECK CASES
+# The bad case has two overlapping SRAMs without a grid, a flop without VDD, an
+# output without a delay, a false path from a port that does not exist and a setup
+# miss beyond the figure that its pending row allows. One SRAM's grid is listed as
+# pending, so it must show as open.
+BAD_PLACED := tests/cases/placed_bad
+.PHONY: test-check-placed
+test-check-placed:
+	@mkdir -p $(BUILD)/tests
+	! FLOW_LEVEL=spi4rx_port FLOW_BUILD=$(BUILD)/tests FLOW_BLOCKS= CHECK_NAME=placed_bad \
+	    CHECK_DESIGN=$(BAD_PLACED)/place.def CHECK_SDC=$(BAD_PLACED)/func.sdc CHECK_PENDING=$(BAD_PLACED)/pending \
+	    $(call pnr_run,scripts/check_placed.tcl,$(BUILD)/tests/placed_bad.log)
+	grep -q "^FAIL  every name in the func constraints matches" $(BUILD)/tests/placed_bad.log
+	grep -q "^FAIL  no unconstrained endpoint" $(BUILD)/tests/placed_bad.log
+	grep -q "^FAIL  setup slack .* worse than the -0.05 ns listed" $(BUILD)/tests/placed_bad.log
+	grep -q "^FAIL  u_sram0 overlaps no other macro" $(BUILD)/tests/placed_bad.log
+	grep -q "^FAIL  supply pins of u_capture on a supply net" $(BUILD)/tests/placed_bad.log
+	grep -q "^FAIL  supply pins of u_sram0 reached by their grid" $(BUILD)/tests/placed_bad.log
+	grep -q "^OPEN  supply pins of u_sram1 reached by their grid" $(BUILD)/tests/placed_bad.log
+
+# CONTINUOUS INTEGRATION
+# Every step stops the run when it fails. A sign-off verdict of OPEN or PARTIAL passes.
+.PHONY: ci
+ci:
+	python3 -m pytest model/tests -q
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench \
+	    --out $(BUILD)/signoff/ci_$(level)_bench &&) true
+	$(MAKE) place views
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --early $(BUILD)/$(level)/place.def \
+	    --out $(BUILD)/signoff/ci_$(level)_early &&) true
+	$(MAKE) test-check-floorplan check
+	$(MAKE) test-check-placed check-placed
+	$(MAKE) equiv

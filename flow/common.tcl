@@ -18,8 +18,8 @@ proc read_libraries {} {
     read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name.lib
     read_liberty $kit/sg13g2_sram/lib/${sram_cell}_$sram_corner_name.lib
     foreach block $::env(FLOW_BLOCKS) {
-        read_lef $::env(FLOW_BLOCK_VIEWS)/$block/$block.lef
-        read_liberty $::env(FLOW_BLOCK_VIEWS)/$block/$block.$corner.lib
+        read_lef $::env(FLOW_BLOCK_VIEWS)/$block/views/$block.lef
+        read_liberty $::env(FLOW_BLOCK_VIEWS)/$block/views/${block}_$corner.lib
     }
 }
 
@@ -50,6 +50,7 @@ proc save_stage {stage} {
     global build
     write_db $build/$stage.odb
     write_def $build/$stage.def
+    write_verilog $build/$stage.v
 }
 
 # MACROS

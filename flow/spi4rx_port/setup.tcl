@@ -1,8 +1,10 @@
 # OUTLINE
-# 2,146 sites by 364 rows; the core keeps 10 sites and one row clear of the die edge.
+# Planned at 1,030 x 1,375 um. The cells take 1.186 mm2 after the scan swap and tie insertion, so 62 %
+# needs 1.913 mm2 of rows. The width stays with the 17 lanes, and with 0.425 mm2 of rows cut at the
+# SRAMs the core grows to 607 rows. The die is 2,146 sites by 609 rows.
 set die_width 1030.08
-set die_height 1375.92
-set core_box {4.80 3.78 1025.28 1372.14}
+set die_height 2302.02
+set core_box {4.80 3.78 1025.28 2298.24}
 set utilization_target 0.62
 
 # MACROS
@@ -10,10 +12,10 @@ set utilization_target 0.62
 # mirrored so that both pin edges face one 60 um channel.
 set macro_x 163.68
 set macro_sites {
-    1205.82 R0
-    1008.85 MX
-    851.88  R0
-    654.91  MX
+    2131.92 R0
+    1934.95 MX
+    1777.98 R0
+    1581.01 MX
 }
 set macro_halo 4.0
 

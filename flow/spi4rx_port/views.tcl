@@ -22,11 +22,14 @@ set copy [open $build/views/$level.func.sdc w]
 puts $copy $text
 close $copy
 read_sdc $build/views/$level.func.sdc
+# With scan_en held at 0 the chains' scan_out gates are constant and the view has no
+# arcs to scan_out, which leaves the top's chain ports untimed in both modes.
+unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # VIEWS
-write_timing_model -library_name ${level}_$corner -cell_name $level $build/$level.$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build/$level.lef
+    write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
 }

@@ -1,0 +1,236 @@
+source flow/common.tcl
+
+set name [expr {[info exists ::env(CHECK_NAME)] ? $::env(CHECK_NAME) : $level}]
+set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
+set design [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : "$build/place.odb"}]
+set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/$level.$mode.sdc"}]
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+set failures 0
+
+# PENDING ROWS
+# A row is a key and its reason. Keys take * in the name and the item, as sign-off reads them.
+set pending {}
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        regexp {^(\S+)\s*(.*)$} $line -> key reason
+        lappend pending $key $reason
+    }
+    close $handle
+}
+
+proc pending_reason {key} {
+    foreach {pattern reason} $::pending {
+        if {[string match $pattern $key]} { return [list 1 $reason] }
+    }
+    return [list 0 ""]
+}
+
+# Prints one result. A failed item that a pending row lists is open, not failed.
+proc judge {key passed message} {
+    if {$passed} {
+        puts "PASS  $message"
+        return
+    }
+    lassign [pending_reason $key] listed reason
+    if {$listed} {
+        puts "OPEN  $message ($key: $reason)"
+    } else {
+        puts "FAIL  $message ($key)"
+        incr ::failures
+    }
+}
+
+proc finish {} {
+    puts "$::failures failed"
+    exit [expr {$::failures ? 1 : 0}]
+}
+
+# DESIGN
+foreach path [list $design $sdc] {
+    if {![file exists $path]} {
+        puts "FAIL  cannot read $path"
+        incr failures
+    }
+}
+if {$failures} finish
+read_libraries
+if {[file extension $design] eq ".odb"} {
+    read_db $design
+} else {
+    read_def $design
+}
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# CONSTRAINTS
+# The timer warns, and goes on, where an object in the SDC matches nothing, so the
+# warnings are caught and counted.
+set sdc_log ""
+set status [catch {tee -quiet -variable sdc_log [list read_sdc $sdc]} message]
+judge "$name:placed:sdc/$mode" [expr {$status == 0}] "$sdc reads in $mode mode[expr {$status ? ": $message" : ""}]"
+set unmatched {}
+foreach line [split $sdc_log "\n"] {
+    if {[regexp -nocase {warning.*(not found|does nothing|matches nothing)} $line]} { lappend unmatched [string trim $line] }
+}
+judge "$name:placed:unmatched/$mode" [expr {![llength $unmatched]}] \
+    "every name in the $mode constraints matches[expr {[llength $unmatched] ? ", [llength $unmatched] do not: [lindex $unmatched 0]" : ""}]"
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# UNCONSTRAINED ENDPOINTS
+# The timer also lists an endpoint whose only bound is a set_max_delay from an
+# unclocked port, such as a reset synchronizer's first stage. Such an endpoint has a
+# slack, so it is taken as constrained.
+tee -quiet -variable setup_log { check_setup -verbose -unconstrained_endpoints -no_clock }
+set open_ends {}
+set section ""
+foreach line [split $setup_log "\n"] {
+    if {[regexp {unconstrained endpoint} $line]} { set section endpoint; continue }
+    if {[regexp {unclocked register} $line]} { set section register; continue }
+    if {![regexp {^\s+(\S+)\s*$} $line -> end]} { set section ""; continue }
+    if {$section eq "endpoint"} {
+        set object [expr {[string first / $end] >= 0 ? [get_pins -quiet $end] : [get_ports -quiet $end]}]
+        set slack [expr {[llength $object] == 1 ? [get_property $object slack_max] : "INF"}]
+        if {[string is double -strict $slack] && abs($slack) < 1e6} continue
+    }
+    if {$section ne ""} { lappend open_ends $end }
+}
+judge "$name:placed:unconstrained/$mode" [expr {![llength $open_ends]}] \
+    "no unconstrained endpoint or unclocked register in $mode mode[expr {[llength $open_ends] ? " ([llength $open_ends], such as [lindex $open_ends 0])" : ""}]"
+
+# SLACK
+# Hold is repaired with the clock tree, so before it the hold slack is only shown.
+foreach {check side} {setup max hold min} {
+    set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    set key "$name:slack:$check/$mode/$corner"
+    set text [format "%s slack %.3f ns in %s mode at the %s corner" $check $slack $mode $corner]
+    if {$slack > 1e6} {
+        puts "PASS  no $check path in $mode mode"
+        continue
+    }
+    if {$check eq "hold" && $stage eq "place"} {
+        puts "NOTE  $text, not judged before the clock tree"
+        continue
+    }
+    if {$slack >= 0.0} {
+        judge $key 1 $text
+        continue
+    }
+    # A pending row with a figure covers that figure, not a worse one.
+    lassign [pending_reason $key] listed reason
+    if {$listed && [regexp {(-?\d+(?:\.\d+)?)\s*ns} $reason -> figure] && $slack < $figure - 0.0005} {
+        puts "FAIL  $text, worse than the $figure ns listed ($key)"
+        incr failures
+        continue
+    }
+    judge $key 0 $text
+}
+
+# MACROS
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+foreach inst $macros {
+    set macro [$inst getName]
+    set box [$inst getBBox]
+    set placed [expr {[$inst getPlacementStatus] in {PLACED FIXED LOCKED FIRM}}]
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+    lassign [$inst getOrigin] x y
+    set grid [expr {$x % 5 == 0 && $y % 5 == 0}]
+    judge "$name:placed:macro/$macro" [expr {$placed && $inside && $grid}] \
+        "$macro is placed inside the core on the 5 nm grid"
+}
+foreach first $macros {
+    set overlapping {}
+    foreach second $macros {
+        if {$first eq $second} continue
+        set a [$first getBBox]
+        set b [$second getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            lappend overlapping [$second getName]
+        }
+    }
+    judge "$name:placed:macro/[$first getName]" [expr {![llength $overlapping]}] \
+        "[$first getName] overlaps no other macro[expr {[llength $overlapping] ? " (overlaps [join $overlapping {, }])" : ""}]"
+}
+set intruders [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+    set cell [$inst getBBox]
+    foreach macro $macros {
+        set box [$macro getBBox]
+        if {[$cell xMin] < [$box xMax] && [$box xMin] < [$cell xMax] && [$cell yMin] < [$box yMax] && [$box yMin] < [$cell yMax]} {
+            dict lappend intruders [$macro getName] [$inst getName]
+        }
+    }
+}
+foreach macro $macros {
+    set found [expr {[dict exists $intruders [$macro getName]] ? [dict get $intruders [$macro getName]] : {}}]
+    judge "$name:placed:macro/[$macro getName]" [expr {![llength $found]}] \
+        "no cell over [$macro getName][expr {[llength $found] ? " ([llength $found], such as [lindex $found 0])" : ""}]"
+}
+
+# SUPPLY PINS
+# Every supply pin is on a supply net. A macro's supply pins also need a via of their
+# net, on their own layer, inside the macro.
+set loose [dict create]
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+            dict lappend loose [$inst getName] [[$iterm getMTerm] getName]
+        }
+    }
+}
+dict for {inst pins} $loose {
+    judge "$name:placed:supply/$inst" 0 "supply pins of $inst on a supply net ([join $pins {, }] unconnected)"
+}
+if {![dict size $loose]} { puts "PASS  every supply pin on a supply net" }
+
+set vias [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach wire [$net getSWires] {
+        foreach shape [$wire getWires] {
+            if {![$shape isVia]} continue
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getBlockVia] }
+            foreach layer [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] {
+                dict lappend vias [$net getName],$layer [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+}
+foreach macro $macros {
+    set box [$macro getBBox]
+    set missing {}
+    foreach iterm [$macro getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+        set joined 0
+        foreach pin [$mterm getMPins] {
+            foreach shape [$pin getGeometry] {
+                set key [[$iterm getNet] getName],[[$shape getTechLayer] getName]
+                if {![dict exists $vias $key]} continue
+                foreach via [dict get $vias $key] {
+                    lassign $via x0 y0 x1 y1
+                    if {$x0 < [$box xMax] && [$box xMin] < $x1 && $y0 < [$box yMax] && [$box yMin] < $y1} { set joined 1; break }
+                }
+                if {$joined} break
+            }
+            if {$joined} break
+        }
+        if {!$joined} { lappend missing [$mterm getName] }
+    }
+    judge "$name:placed:supply/[$macro getName]" [expr {![llength $missing]}] \
+        "supply pins of [$macro getName] reached by their grid[expr {[llength $missing] ? " ([join $missing {, }] not)" : ""}]"
+}
+
+finish
