@@ -129,8 +129,6 @@ module seg_merge
   logic [3:1][TAIL_SLOTS-1:0][PORTS-1:0]   tail_select;
   logic                                    in_ready;
   logic                                    take;
-  logic                                    skid_valid;
-  logic [PORTS-1:0]                        skid_port;     // 0 for a terminator
 
   // HEAD OF EACH PORT
   // The fields that steer the pointers and the open-packet state are also kept
@@ -222,7 +220,7 @@ module seg_merge
       hold_next[port] = hold[port];
       if (!online[port]) begin
         hold_next[port] = 1'b1;
-      end else if (open[port] == '0 && !(skid_valid && skid_port[port])) begin
+      end else if (open[port] == '0) begin
         hold_next[port] = 1'b0;
       end
 
@@ -441,52 +439,45 @@ module seg_merge
     end
   end
 
-  // OUTPUT REGISTER AND SKID
-  // The upstream side sees only the skid's state, so seg_ready reaches no more
-  // than the clock-gate enables, the valid bits and the credit return. A segment
-  // taken while the output register is held waits in the skid as a reference to
-  // its staging slots, which are released to the scheduler only when it moves on.
-  // Its port keeps hold until then, in case it goes offline and back online.
-  header_t                               out_header;
-  header_t                               skid_header;
-  logic [HEAD_SLOTS-1:0][PORTS-1:0]      skid_head_select;
-  logic [3:1][TAIL_SLOTS-1:0][PORTS-1:0] skid_tail_select;
-  logic [1:0]                            skid_lines_m1;
-  logic                                  skid_credit;   // cleared when the port leaves online
-  logic                                  out_load;
-  logic                                  out_enable;
-  logic                                  skid_enable;
+  // OUTPUT REGISTERS
+  // seg_ready only feeds ready_q, so a transfer is seen one cycle after it took
+  // place. The stay register holds the segment to show if the last one was not
+  // taken, and the move register the one to show if it was, so ready_q alone
+  // selects the bus. While nothing was shown, move mirrors stay. Both are full
+  // copies, so the staging slots return their credit at the take.
+  logic        ready_q;                 // seg_ready of the previous cycle
+  logic        shown_q;                 // seg_valid of the previous cycle
+  logic        stay_valid;
+  logic        move_valid;
+  logic        taken;                   // the segment shown last cycle has left
+  logic        stay_from_move;
+  logic        stay_enable;
 
-  assign in_ready = ~skid_valid;
-  assign out_load = ~seg_valid | seg_ready;
-  assign out_enable = out_load & (skid_valid | take);
-  assign skid_enable = ~out_load & take;
+  always_ff @(posedge sys_clk) begin
+    ready_q <= seg_ready;
+  end
+
+  assign taken = ready_q & shown_q;
+  assign in_ready = ~(shown_q & move_valid & ~ready_q);
+  assign stay_from_move = taken & move_valid;
+  assign stay_enable = stay_from_move | (take & (taken | ~stay_valid));
 
   always_ff @(posedge sys_clk) begin
     if (sys_rst) begin
-      seg_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      skid_credit <= 1'b0;
+      shown_q <= 1'b0;
+      stay_valid <= 1'b0;
+      move_valid <= 1'b0;
     end else begin
-      if (out_load) begin
-        seg_valid <= skid_valid | take;
-        skid_valid <= 1'b0;
-      end else if (take) begin
-        skid_valid <= 1'b1;
-      end
-      if (skid_enable) begin
-        skid_credit <= ~grant_close;
-      end else if ((skid_port & online) == '0) begin
-        skid_credit <= 1'b0;
-      end
+      shown_q <= seg_valid;
+      stay_valid <= (taken ? move_valid : stay_valid) | take;
+      move_valid <= ~in_ready | take;
     end
   end
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      pop_valid[port] = out_load & ((take & ~grant_close & grant[port])
-                                    | (skid_valid & skid_credit & skid_port[port] & online[port]));
-      pop_lines_m1[port] = skid_valid ? skid_lines_m1 : head_info[port].lines_m1;
+      pop_valid[port] = take & ~grant_close & grant[port];
+      pop_lines_m1[port] = head_info[port].lines_m1;
     end
   end
 
@@ -494,8 +485,6 @@ module seg_merge
   header_t                               next_header;
   tag_t                                  grant_tag;
   logic [7:0]                            grant_close_channel;
-  logic [HEAD_SLOTS-1:0][PORTS-1:0]      head_read;
-  logic [3:1][TAIL_SLOTS-1:0][PORTS-1:0] tail_read;
   logic [3:0][127:0]                     next_data;
 
   always_comb begin
@@ -515,18 +504,16 @@ module seg_merge
     next_header.bytes = grant_close ? 7'd0 : grant_tag.bytes;
     next_header.err = grant_tag.err | grant_close;
 
-    head_read = skid_valid ? skid_head_select : head_select;
-    tail_read = skid_valid ? skid_tail_select : tail_select;
     next_data = '0;
     for (int port = 0; port < PORTS; port++) begin
       for (int slot = 0; slot < HEAD_SLOTS; slot++) begin
-        if (head_read[slot][port]) begin
+        if (head_select[slot][port]) begin
           next_data[0] |= head_line[port][slot];
         end
       end
       for (int slice = 1; slice < 4; slice++) begin
         for (int slot = 0; slot < TAIL_SLOTS; slot++) begin
-          if (tail_read[slice][slot][port]) begin
+          if (tail_select[slice][slot][port]) begin
             next_data[slice] |= tail_line[slice][port][slot];
           end
         end
@@ -534,52 +521,79 @@ module seg_merge
     end
   end
 
-  logic skid_clk;
-
-  clock_gate u_skid_gate (
-    .clk     (sys_clk),
-    .enable  (skid_enable),
-    .rst     (sys_rst),
-    .scan_en (scan_en),
-    .gclk    (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_header <= next_header;
-    skid_head_select <= head_select;
-    skid_tail_select <= tail_select;
-    skid_port <= grant & ~{PORTS{grant_close}};
-    skid_lines_m1 <= grant_tag.lines_m1;
-  end
-
-  // The header keeps its reset because the flags are read while seg_valid is low.
-  logic [3:0][127:0] out_data;
+  // SEGMENT REGISTERS
+  // The headers keep their reset because the flags are read while seg_valid is low.
+  header_t                stay_header;
+  header_t                move_header;
+  logic [3:0][127:0]      stay_data;
+  logic [3:0][127:0]      move_data;
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_out
-    logic out_clk;
+    logic stay_clk;
+    logic move_clk;
 
-    clock_gate u_out_gate (
+    clock_gate u_stay_gate (
       .clk     (sys_clk),
-      .enable  (out_enable),
+      .enable  (stay_enable),
       .rst     (sys_rst),
       .scan_en (scan_en),
-      .gclk    (out_clk)
+      .gclk    (stay_clk)
     );
 
-    always_ff @(posedge out_clk) begin
-      out_data[slice] <= next_data[slice];
+    clock_gate u_move_gate (
+      .clk     (sys_clk),
+      .enable  (take),
+      .rst     (sys_rst),
+      .scan_en (scan_en),
+      .gclk    (move_clk)
+    );
+
+    logic [127:0] stay_line;
+    logic [127:0] move_line;
+
+    always_ff @(posedge stay_clk) begin
+      stay_line <= stay_from_move ? move_data[slice] : next_data[slice];
     end
 
+    always_ff @(posedge move_clk) begin
+      move_line <= next_data[slice];
+    end
+
+    assign stay_data[slice] = stay_line;
+    assign move_data[slice] = move_line;
+
     if (slice == 0) begin : g_header
-      always_ff @(posedge out_clk) begin
+      header_t stay_flags;
+      header_t move_flags;
+
+      always_ff @(posedge stay_clk) begin
         if (sys_rst) begin
-          out_header <= '0;
+          stay_flags <= '0;
         end else begin
-          out_header <= skid_valid ? skid_header : next_header;
+          stay_flags <= stay_from_move ? move_header : next_header;
         end
       end
+
+      always_ff @(posedge move_clk) begin
+        if (sys_rst) begin
+          move_flags <= '0;
+        end else begin
+          move_flags <= next_header;
+        end
+      end
+
+      assign stay_header = stay_flags;
+      assign move_header = move_flags;
     end
   end
+
+  // BUS
+  header_t           out_header;
+  logic [3:0][127:0] out_data;
+
+  assign seg_valid = ready_q ? move_valid : stay_valid;
+  assign out_header = ready_q ? move_header : stay_header;
+  assign out_data = ready_q ? move_data : stay_data;
 
   assign seg_data = {out_data[0], out_data[1], out_data[2], out_data[3]};
   assign seg_port = out_header.port;

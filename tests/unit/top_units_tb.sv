@@ -617,22 +617,42 @@ module top_units_tb;
   endtask
 
   task automatic test_backpressure();
-    // One-line segments stress slice 0 and the skid register.
+    int step;
+    int toggled;
+
+    // One-line segments stress slice 0 and the output slots.
     for (int port = 0; port < 4; port++) begin
       for (int region = 0; region < 16; region++) begin
         load_packets(port, region, 4, 1, 2);
       end
     end
     all_online();
+
+    // Windows of 64 cycles take turns: seg_ready toggling every cycle, then
+    // random at 30 % and at 70 %.
+    step = 0;
+    toggled = 0;
     fork
       begin
         while (outstanding() > 0) begin
           @(negedge sys_clk);
-          seg_ready = ($urandom_range(0, 9) < 3);
+          case ((step / 64) % 3)
+            0: begin
+              seg_ready = ~seg_ready;
+              toggled++;
+            end
+            1: seg_ready = ($urandom_range(0, 9) < 3);
+            default: seg_ready = ($urandom_range(0, 9) < 7);
+          endcase
+          step++;
         end
       end
       wait_drained(20000);
     join
+    if (toggled < 128) begin
+      $error("seg_ready toggled for only %0d cycles", toggled);
+      errors++;
+    end
   endtask
 
   task automatic drop_port(int port);
