@@ -128,24 +128,33 @@ module port_link
 
   assign rx_online = rx_ready_req & rx_ack_sync & ~rx_slip_held;
 
-  // The published pointers clear two cycles after R falls, once A has been seen
-  // low or the receive side was reset. The system side has then seen R low or
-  // dropped A itself.
-  assign rx_ptr_clear = ~rx_ready_req & rx_seen_low & (rx_hold >= 4'd2);
+  // The published pointers clear once R has held low for 8 cycles and A has been
+  // seen low or the receive side was reset. A short receive reset would otherwise
+  // clear them while the system side still samples them, because the reset counts
+  // as A seen low before the system side has seen R fall.
+  assign rx_ptr_clear = ~rx_ready_req & rx_seen_low & rx_hold_done;
 
   // ==========================================================================
   // RECEIVE CLOCK MONITOR
   // ==========================================================================
   logic       rx_toggle;
+  logic       rx_toggle_half;
   logic       sys_toggle_sync;
   logic       sys_toggle_prev;
+  logic [2:0] sys_toggle_warm;   // synchronizer and previous value hold real samples
   logic [4:0] sys_idle_count;
 
+  // The flop toggles on every second edge. Toggling on every edge can alias at equal
+  // clock rates, where each system sample may land on either side of a receive edge.
   always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
       rx_toggle <= 1'b0;
+      rx_toggle_half <= 1'b0;
     end else begin
-      rx_toggle <= ~rx_toggle;
+      rx_toggle_half <= ~rx_toggle_half;
+      if (rx_toggle_half) begin
+        rx_toggle <= ~rx_toggle;
+      end
     end
   end
 
@@ -156,14 +165,18 @@ module port_link
     .q   (sys_toggle_sync)
   );
 
-  // Counts from 16 at reset, so the clock counts as stopped until it is seen
+  // Counts from 16 at reset, so the clock counts as stopped until it is seen. The
+  // first samples after a reset are not compared, because a toggle flop frozen high
+  // by a stopped clock would otherwise read as a change from the reset value.
   always_ff @(posedge sys_clk) begin
     if (sys_rst) begin
       sys_toggle_prev <= 1'b0;
+      sys_toggle_warm <= 3'b000;
       sys_idle_count <= 5'd16;
     end else begin
       sys_toggle_prev <= sys_toggle_sync;
-      if (sys_toggle_sync != sys_toggle_prev) begin
+      sys_toggle_warm <= {sys_toggle_warm[1:0], 1'b1};
+      if (sys_toggle_warm[2] && sys_toggle_sync != sys_toggle_prev) begin
         sys_idle_count <= 5'd0;
       end else if (!sys_idle_count[4]) begin
         sys_idle_count <= sys_idle_count + 5'd1;
@@ -180,8 +193,9 @@ module port_link
   link_state_t sys_state_next;
   logic        sys_ready_ack_next;
   logic [1:0]  sys_warm;         // synchronizer outputs valid after reset
-  logic [2:0]  sys_hold;         // cycles since A last changed, saturating
+  logic [4:0]  sys_hold;         // cycles since A last changed, saturating
   logic        sys_hold_done;
+  logic        sys_low_done;
   logic        sys_peer_low;
   logic        sys_loss;
   logic        sys_ptr_clear;
@@ -195,7 +209,10 @@ module port_link
 
   assign sys_peer_low = sys_warm[1] & ~sys_req_sync;
   assign sys_loss = ~sys_enable | ~sys_rx_running;
-  assign sys_hold_done = sys_hold[2];
+  // A stays low for the monitor window and 4 cycles more, so a receive clock stop too
+  // short for the monitor still leaves the receive side time to see A low.
+  assign sys_hold_done = sys_hold >= 5'd4;
+  assign sys_low_done = sys_hold >= 5'd20;
 
   // R low while A waits in RAISED is the receive side not yet answering, not a loss
   always_comb begin
@@ -203,7 +220,7 @@ module port_link
     sys_ready_ack_next = sys_ready_ack;
     case (sys_state)
       OFFLINE: begin
-        if (sys_hold_done && sys_peer_low && !sys_loss) begin
+        if (sys_low_done && sys_peer_low && !sys_loss) begin
           sys_state_next = RAISED;
           sys_ready_ack_next = 1'b1;
         end
@@ -230,15 +247,15 @@ module port_link
       sys_state <= OFFLINE;
       sys_ready_ack <= 1'b0;
       sys_warm <= 2'b00;
-      sys_hold <= 3'd0;
+      sys_hold <= 5'd0;
     end else begin
       sys_state <= sys_state_next;
       sys_ready_ack <= sys_ready_ack_next;
       sys_warm <= {sys_warm[0], 1'b1};
       if (sys_ready_ack_next != sys_ready_ack) begin
-        sys_hold <= 3'd0;
-      end else if (!sys_hold_done) begin
-        sys_hold <= sys_hold + 3'd1;
+        sys_hold <= 5'd0;
+      end else if (!sys_low_done) begin
+        sys_hold <= sys_hold + 5'd1;
       end
     end
   end
@@ -248,7 +265,7 @@ module port_link
 
   // Cleared only once R is seen low as well, because a stopped receive clock
   // leaves the receive side online with its synchronizers running.
-  assign sys_ptr_clear = ~sys_ready_ack & sys_peer_low & (sys_hold >= 3'd2);
+  assign sys_ptr_clear = ~sys_ready_ack & sys_peer_low & (sys_hold >= 5'd2);
 
   // ==========================================================================
   // POINTER CROSSINGS

@@ -565,6 +565,25 @@ module rx_back_tb;
     end
   end
 
+  // A segment is committed no earlier than the word-serial reading commits it, so a
+  // segment with a partial fourth line waits for the control word that ends it
+  int commit_checks = 0;
+
+  always @(negedge rx_clk) begin
+    if (rx_online && !model_offline) begin
+      for (int r = 0; r < REGIONS; r++) begin
+        logic [PTR_W-1:0] lead;
+        lead = commit_count[r] - PTR_W'(m_commit[r]);
+        commit_checks++;
+        if (lead != '0 && lead < PTR_W'(256)) begin
+          $error("region %0d: %0d lines committed ahead of the word stream (count %0d, expected %0d)", r, lead,
+                 commit_count[r], PTR_W'(m_commit[r]));
+          errors++;
+        end
+      end
+    end
+  end
+
   // READER
   logic reader_on = 1'b0;
   logic reader_busy = 1'b0;
@@ -884,6 +903,37 @@ module rx_back_tb;
         put_burst(8'd1, 16, 1'b0, 1'b1);
         put_packet(8'd2, 30);
         put_interleaved(20, 20, 200, 8, 32);
+      end
+      "segments": begin
+        // a fourth line of 1 to 8 words, its EOP in the same or a later cycle, at every slot offset
+        for (int pad = 0; pad < 4; pad++) begin
+          for (int words = 1; words <= 8; words++) begin
+            put_idle(pad + 1);
+            put_packet(8'd1, 48 + 2 * words, 64);
+            put_packet(8'd2, 47 + 2 * words, 48);
+            put_burst(8'd3, 64, 1'b1, 1'b0);
+            put_burst(8'd4, 16, 1'b1, 1'b0);
+            put_burst(8'd3, 2 * words, 1'b0, 1'b1);
+            put_burst(8'd4, 16, 1'b0, 1'b1);
+            put_packet(8'd5, 112 + 2 * words, 256);
+          end
+        end
+        put_idle(2);
+      end
+      "slots": begin
+        // payload control words in every slot with data after them in the same cycle, to a new region each time
+        for (int pad = 0; pad < 4; pad++) begin
+          put_idle(pad + 1);
+          for (int bytes = 1; bytes <= 20; bytes++) begin
+            put_burst(8'(1 + bytes % 3), bytes, 1'b1, 1'b1);
+          end
+          for (int index = 0; index < 12; index++) begin
+            put_burst(8'(6 + index % 2), 16, index < 2, 1'b0);
+          end
+          put_burst(8'd6, 6, 1'b0, 1'b1);
+          put_burst(8'd7, 3, 1'b0, 1'b1);
+        end
+        put_idle(2);
       end
       default: begin
         for (int part = 0; part < 4; part++) begin
