@@ -62,6 +62,64 @@ proc macro_instances {} {
     lsort -dictionary $found
 }
 
+# Flops tied straight to the macro pins that match a pattern: by D for the macro's
+# outputs, by Q for its inputs. Each comes with the x of its pin.
+proc macro_pin_flops {macro pattern} {
+    set found [dict create]
+    foreach iterm [$macro getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![regexp "^($pattern)(\\\[|$)" $pin]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set flop_pin [expr {[$iterm isOutputSignal] ? "D" : "Q"}]
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {[[$other getMTerm] getName] ne $flop_pin || ![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+            dict set found [$inst getName] [list $inst $x]
+        }
+    }
+    dict values $found
+}
+
+# Rows on the pin side of a macro outside its halo, nearest first.
+proc pin_edge_rows {macro halo} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set halo [expr {round($halo * $units)}]
+    set box [$macro getBBox]
+    set south [expr {[$macro getOrient] eq "R0"}]
+    set found {}
+    foreach row [[ord::get_db_block] getRows] {
+        set span [$row getBBox]
+        if {[$span xMin] > [$box xMin] || [$span xMax] < [$box xMax]} continue
+        if {$south && [$span yMax] <= [$box yMin] - $halo} {
+            lappend found [list [expr {[$box yMin] - [$span yMax]}] $row]
+        } elseif {!$south && [$span yMin] >= [$box yMax] + $halo} {
+            lappend found [list [expr {[$span yMin] - [$box yMax]}] $row]
+        }
+    }
+    lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
+}
+
+# Fixes flops in one row, each centred on its x as far as its western neighbour allows.
+proc fix_in_row {flops row} {
+    set span [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set next [$span xMin]
+    foreach entry [lsort -integer -index 1 $flops] {
+        lassign $entry inst x
+        set width [[$inst getMaster] getWidth]
+        set left [expr {$x - $width / 2}]
+        set left [expr {[$span xMin] + (($left - [$span xMin] + $site - 1) / $site) * $site}]
+        if {$left < $next} { set left $next }
+        $inst setOrient [$row getOrient]
+        $inst setLocation $left [$span yMin]
+        $inst setPlacementStatus FIRM
+        set next [expr {$left + $width}]
+    }
+}
+
 # PINS
 # Places the named ports at an even pitch along one edge, from one end to the other.
 proc place_pin_row {ports edge layer from to} {

@@ -12,7 +12,7 @@ import sys
 # and 4250 x 1640 um for the top.
 TARGETS = {
     "spi4rx_port": {
-        "die": (1030.0, 2302.0),
+        "die": (1030.0, 2427.0),
         "utilization": 0.62,
         "utilization_margin": 0.06,
         "macro_count": 4,
@@ -30,7 +30,7 @@ TARGETS = {
         "lane_order": [0, 1, 2, 3, 4, 5, 6, 7, 16, 8, 9, 10, 11, 12, 13, 14, 15],
     },
     "spi4rx": {
-        "die": (4250.0, 2510.0),
+        "die": (4250.0, 2646.0),
         "utilization": 0.68,
         "utilization_margin": 0.06,
         "block_count": 4,

@@ -1,15 +1,15 @@
 # OUTLINE
-# Planned at 4,250 x 1,640 um. The top's cells take 0.759 mm2 after the scan swap and tie insertion,
-# so 68 % needs 1.116 mm2 beside the partitions. With the partitions 2,302 um tall the core grows to
-# 662 rows. The die is 8,855 sites by 664 rows.
+# Planned at 4,250 x 1,640 um. The placer counts 0.767 mm2 of the top's own cells after the scan swap
+# and tie insertion, so 68 % needs 1.128 mm2 beside the partitions. With the partitions 2,427 um tall
+# the core grows to 698 rows. The die is 8,855 sites by 700 rows.
 set die_width 4250.40
-set die_height 2509.92
-set core_box {4.80 3.78 4245.60 2506.14}
+set die_height 2646.00
+set core_box {4.80 3.78 4245.60 2642.22}
 set utilization_target 0.68
 
 # PARTITIONS
 # Four partitions in a row from west to east with 20.16 um channels, above a port
-# buffer strip of 22.68 um rows and under a top band of 181 um.
+# buffer strip of 22.68 um rows and under a top band of 193 um.
 set block_y 26.46
 set block_sites {35.04 1085.28 2135.52 3185.76}
 set block_halo 1.0
@@ -24,9 +24,9 @@ set horizontal_pin_layer Metal3
 # West edge: the AXI port, clocks and resets in the top band, scan ports beside
 # partition 0. North edge: the four 128-bit lines of seg_data from west to east, with
 # the segment's control between lines 1 and 2.
-set band_from 2332.26
+set band_from 2457.00
 set scan_from 60.0
-set scan_to 2306.0
+set scan_to 2430.74
 
 # POWER
 set rail_width 0.44

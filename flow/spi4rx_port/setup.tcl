@@ -1,10 +1,10 @@
 # OUTLINE
-# Planned at 1,030 x 1,375 um. The cells take 1.186 mm2 after the scan swap and tie insertion, so 62 %
-# needs 1.913 mm2 of rows. The width stays with the 17 lanes, and with 0.425 mm2 of rows cut at the
-# SRAMs the core grows to 607 rows. The die is 2,146 sites by 609 rows.
+# Planned at 1,030 x 1,375 um. The placer counts 1.268 mm2 of movable cells after the scan swap and
+# tie insertion, so 62 % needs 2.045 mm2 of rows. The width stays with the 17 lanes, and with 0.425 mm2
+# of rows cut at the SRAMs the core grows to 640 rows. The die is 2,146 sites by 642 rows.
 set die_width 1030.08
-set die_height 2302.02
-set core_box {4.80 3.78 1025.28 2298.24}
+set die_height 2426.76
+set core_box {4.80 3.78 1025.28 2422.98}
 set utilization_target 0.62
 
 # MACROS
@@ -12,12 +12,17 @@ set utilization_target 0.62
 # mirrored so that both pin edges face one 60 um channel.
 set macro_x 163.68
 set macro_sites {
-    2131.92 R0
-    1934.95 MX
-    1777.98 R0
-    1581.01 MX
+    2256.66 R0
+    2059.69 MX
+    1902.72 R0
+    1705.75 MX
 }
 set macro_halo 4.0
+
+# Rows from each macro's pin edge, one for each pin group. The write port's registers
+# are left to the placer: their paths have over 3.5 ns to spare, and at the pins they
+# missed hold by 0.67 ns against the SRAM's hold time of about 1 ns.
+set macro_register_rows {B_DOUT}
 
 # ROUTING
 set signal_layers Metal2-Metal5
