@@ -172,3 +172,26 @@ ci:
 	$(MAKE) test-check-floorplan check
 	$(MAKE) test-check-placed check-placed
 	$(MAKE) equiv
+
+# PROTOCOL MODELS
+# Outside CI. Each verifier exits 1 on a property failure or deadlock.
+MURPHI := $(BUILD)/murphi
+.PHONY: model
+model:
+	@mkdir -p $(MURPHI)
+	sed -e 's/^  DATA       : true;/  DATA       : false;/' -e 's/^  CHECK_LIVE : false;/  CHECK_LIVE : true; /' \
+	    model/murphi/link.m > $(MURPHI)/link_live.m
+	$(foreach name,link pack,rumur --threads 4 --output $(MURPHI)/$(name).c model/murphi/$(name).m && \
+	    cc -O2 -mcx16 -o $(MURPHI)/$(name) $(MURPHI)/$(name).c -lpthread && $(MURPHI)/$(name) &&) true
+	rumur --threads 4 --output $(MURPHI)/link_live.c $(MURPHI)/link_live.m
+	cc -O2 -mcx16 -o $(MURPHI)/link_live $(MURPHI)/link_live.c -lpthread
+	$(MURPHI)/link_live
+
+# LAYOUT PICTURES
+.PHONY: pictures
+pictures: place views
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(BUILD)/spi4rx_port/place.def PNG_OUT=$(BUILD)/spi4rx_port/place.png \
+	    openroad -exit -no_init scripts/picture.tcl > $(BUILD)/spi4rx_port/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(BUILD)/spi4rx/place.def PNG_OUT=$(BUILD)/spi4rx/place.png \
+	    BLOCK_LEF=$(BUILD)/spi4rx_port/views/spi4rx_port.lef \
+	    openroad -exit -no_init scripts/picture.tcl > $(BUILD)/spi4rx/picture.log 2>&1

@@ -117,9 +117,9 @@ not been run or does not pass.
        store's form set from the first area count, ENGINES set from trial
        syntheses.
      - synthesis area per unit, utilization at placement against 62% and 68%
-     - open: the partition as built synthesizes to 924,000 um2 before scan and
-       1.186 mm2 after it, which needs a 1,030 x 2,302 um outline and a
-       10.67 mm2 die against the limit of 7 mm2
+     - open: the partition as built takes 1.268 mm2 of cells after the scan swap,
+       which needs a 1,030 x 2,427 um outline at 62 % and an 11.25 mm2 die
+       against the limit of 7 mm2
    * - R11
      - A shared engine needs a registered 17:1 select, so ENGINES between about 9
        and 16 makes a port larger than at 17.
@@ -214,47 +214,47 @@ not been run or does not pass.
      - A published pointer cleared on entering offline jumps while the other side still samples it.
      - Serious
      - A published count clears only when its side, being offline, sees the other side's level low; the pointer synchronizers are held clear while their side is not online.
-     - ``make model`` (``model/murphi/link.m`` for M1 to M6, ``pack.m`` for M7 and M8): the model with the rule passes and a variant without it fails
-     - open: the model holds the rule; the RTL has no directed test of it yet
+     - ``make model`` (``model/murphi/link.m`` for M1 to M6, ``pack.m`` for M7 and M8): the model with the rule passes and a variant without it fails; ``port_link_tb +test=resets``, ``+test=slips``
+     - covered: the RTL failed it and was fixed (pointers clear once R has held low 8 cycles); passing
    * - M2
      - A level synchronizer reset with its own domain reads the far side low at once, which counts as the sighting that re-raising needs.
      - Serious
      - The two level synchronizers are not reset by the receiving domain.
-     - ``make model`` (``model/murphi/link.m`` for M1 to M6, ``pack.m`` for M7 and M8): the model with the rule passes and a variant without it fails
-     - open: the model holds the rule; the RTL has no directed test of it yet
+     - ``make model`` (``model/murphi/link.m`` for M1 to M6, ``pack.m`` for M7 and M8): the model with the rule passes and a variant without it fails; ``port_link_tb +test=resets``
+     - covered: holds by an equivalent rule (a receive reset counts as A seen low, R's hold outlasts the round trip); passing
    * - M3
      - A side waiting with its level raised can wait for ever when the other side left its own raise (ENABLE toggled or the monitor fired).
      - Serious
      - A raised level that still sees the far level low after its hold drops back to offline, keeping its sighting.
-     - ``make model`` (``model/murphi/link.m`` for M1 to M6, ``pack.m`` for M7 and M8): the model with the rule passes and a variant without it fails
-     - open: the model holds the rule; the RTL has no directed test of it yet
+     - ``make model`` (``model/murphi/link.m`` for M1 to M6, ``pack.m`` for M7 and M8): the model with the rule passes and a variant without it fails; ``port_link_tb +test=raise``, ``+test=slips``
+     - covered: holds; passing
    * - M4
      - A low sample taken while raising can be stale, so a side went online on a stale high while the other side was about to drop.
      - Serious
      - On entering offline a low counts at once only if the side was online; in offline every low sample counts.
-     - ``make model`` (``model/murphi/link.m`` for M1 to M6, ``pack.m`` for M7 and M8): the model with the rule passes and a variant without it fails
-     - open: the model holds the rule; the RTL has no directed test of it yet
+     - ``make model`` (``model/murphi/link.m`` for M1 to M6, ``pack.m`` for M7 and M8): the model with the rule passes and a variant without it fails; ``port_link_tb +test=raise``
+     - covered: holds; passing
    * - M5
      - A one-cycle low pulse is missed and the far side reads the new session's lines with its old count.
      - Serious
      - The receive level stays low at least 3 receive cycles; the read-side level stays low at least the monitor window plus 4 cycles while the receive clock is seen running.
-     - ``make model`` (``model/murphi/link.m`` for M1 to M6, ``pack.m`` for M7 and M8): the model with the rule passes and a variant without it fails
-     - open: the model holds the rule; the RTL has no directed test of it yet
+     - ``make model`` (``model/murphi/link.m`` for M1 to M6, ``pack.m`` for M7 and M8): the model with the rule passes and a variant without it fails; ``port_link_tb +test=stops`` and the width checks in every test
+     - covered: the RTL failed it and was fixed (A stays low 20 cycles); passing
    * - M6
      - The receive-clock monitor that toggles on every edge can look frozen at equal rates, and one that leaves reset reporting running lets the read side raise its level on a stopped clock.
      - Serious
      - The monitor samples the receive clock divided by 4 or more and leaves reset reporting stopped until its first toggle.
-     - ``make model`` (``model/murphi/link.m`` for M1 to M6, ``pack.m`` for M7 and M8): the model with the rule passes and a variant without it fails
-     - open: the model holds the rule; the RTL has no directed test of it yet
+     - ``make model`` (``model/murphi/link.m`` for M1 to M6, ``pack.m`` for M7 and M8): the model with the rule passes and a variant without it fails; ``port_link_tb +test=monitor``
+     - covered: the RTL failed both parts and was fixed (toggle every second edge, first samples after reset ignored); passing
    * - M7
      - A segment closed on a partial fourth line commits it before its EOP arrives.
      - Serious
      - A segment closes at its fourth full line or at the control word that ends the packet.
-     - ``make model`` (``model/murphi/link.m`` for M1 to M6, ``pack.m`` for M7 and M8): the model with the rule passes and a variant without it fails
-     - open: the model holds the rule; the RTL has no directed test of it yet
+     - ``make model`` (``model/murphi/link.m`` for M1 to M6, ``pack.m`` for M7 and M8): the model with the rule passes and a variant without it fails; ``rx_back_tb +test=segments``
+     - covered: holds; passing
    * - M8
      - A line that follows a payload control word in the same cycle lands in the previous region unless the region latch is forwarded within the cycle.
      - Serious
      - Words of a cycle are handled in slot order against the tables.
-     - ``make model`` (``model/murphi/link.m`` for M1 to M6, ``pack.m`` for M7 and M8): the model with the rule passes and a variant without it fails
-     - open: the model holds the rule; the RTL has no directed test of it yet
+     - ``make model`` (``model/murphi/link.m`` for M1 to M6, ``pack.m`` for M7 and M8): the model with the rule passes and a variant without it fails; ``rx_back_tb +test=slots``
+     - covered: holds; passing

@@ -428,8 +428,8 @@ A published counter steps only while its side is online, and the destination
 synchronizers are held clear while their own side is not online. The clears wait
 for the handshake:
 
-* The receive side clears its counters 2 cycles after R falls, and only once it has
-  seen A low since then or has been reset.
+* The receive side clears its counters once R has held low for its 8 cycles. By
+  then the read side has seen R low and holds its synchronizers clear.
 * The read side clears its counters 2 cycles after A falls, and only once it sees R
   low. A stopped ``rx_clk`` freezes the receive side with R high, so the frozen side
   still counts as online and its pointers must not change under it.
@@ -454,9 +454,11 @@ slice. Ports with a complete staged segment take the output round robin.
 The merge plans each grant one cycle ahead from the state the staging will hold. A
 planned grant is cancelled, and the cycle sends nothing, when its port has left
 online in between or when it was a terminator and the port's last open packet has
-just closed. A segment taken while the output register is held waits in a skid
-register, which keeps only a pointer to its staging slots. The slots return their
-credit when the segment moves on.
+just closed. ``seg_ready`` drives a single flop at the north edge, and the merge
+decides from that registered copy. A taken segment is copied into one of two
+segment registers, one shown if the last segment was not taken and one if it was,
+selected by the registered ``seg_ready``, so the bus keeps the valid/ready rule
+with one cycle of lag inside. The staging slots return their credit at the take.
 
 Throughput
 ----------
@@ -497,8 +499,10 @@ pointer.
 
 The rules are:
 
-* R, once changed, holds for 8 receive cycles, and A for 4 system cycles, so the
-  other side's two-flop synchronizer always sees it. R holds longer so that even a
+* R, once changed, holds for 8 receive cycles. A holds for 4 system cycles after it
+  rises and for 20 after it falls (the monitor's 16-cycle window plus 4), so the
+  other side's two-flop synchronizer always sees it, even when ``rx_clk`` stops for
+  less than the monitor window right after a slip. R holds longer so that even a
   receive reset shorter than the minimum outlasts the round trip of R low to A low,
   and a stale A high from before the reset is never taken as the answer.
 * The read side drops A on ``sys_rst_n``, when ENABLE is 0, when ``rx_clk`` is seen
@@ -517,7 +521,7 @@ The rules are:
 
 So each side raises its level again only after the other has shown it low. The
 read side waits for R low, which the receive side holds until it sees A high. The
-receive side waits for A low, which the read side holds for at least 4 cycles.
+receive side waits for A low, which the read side holds for at least 20 cycles.
 Neither wait depends on how long a reset lasts.
 
 .. list-table:: Read-side reset alone
@@ -549,7 +553,7 @@ Neither wait depends on how long a reset lasts.
      - online
      - reset: R falls, pointers clear
    * - 2
-     - sees R low: A falls for at least 4 cycles, pointers clear, the top issues
+     - sees R low: A falls for at least 20 cycles, pointers clear, the top issues
        terminators
      - in reset, or out of reset and waiting for A
    * - 3
@@ -581,10 +585,13 @@ Neither wait depends on how long a reset lasts.
      - sees A high: R rises, online
 
 A slip error is the receive reset case without the reset. The receive side must
-then see A low before it raises R again, which the read side's 4-cycle hold
+then see A low before it raises R again, which the read side's 20-cycle hold
 guarantees.
 
-The clock monitor toggles a flop on ``rx_clk`` that stops in the receive reset, so
+The clock monitor toggles a flop on every second ``rx_clk`` edge, because a toggle
+on every edge sampled at the same rate can look frozen, and it ignores its first 3
+samples after a system reset, so that a flop frozen at 1 does not read as a change.
+The flop stops in the receive reset, so
 a receive reset longer than 16 system cycles also reads as a stopped clock
 (STATUS[2] reads 0) until the reset ends.
 
@@ -801,7 +808,8 @@ been placed.
    * - total
      - about 924,000
 
-After the scan swap and tie insertion the partition's cells take 1.186 mm2.
+After the scan swap and tie insertion the placer counts 1.268 mm2 of movable cells in
+the partition (all figures from the placement of commit 4226885).
 
 Floorplan
 =========
@@ -830,13 +838,14 @@ Floorplan
 Four partitions and three channels take 4,180 um of the 4,250 um width.
 
 The planned outline cannot hold the design as built. At 62% utilization the
-partition's 1.186 mm2 of cells need 1.913 mm2 of rows, while the planned outline
+partition's 1.268 mm2 of cells need 2.045 mm2 of rows, while the planned outline
 offers about 1.4 mm2 in all. The layout flow therefore places on a trial outline
 that keeps the width set by the 17 lane slices and grows the height: each
-partition is 1,030.08 x 2,302.02 um, with the SRAM stack moved up to stay under the
-north pin band. The die grows to 4,250.40 x 2,509.92 um (10.67 mm2), above the
-limit of 7 mm2. The top's own cells (0.759 mm2) need 1.116 mm2 beside the
-partitions at 68%.
+partition is 1,030.08 x 2,426.76 um (642 rows), with the SRAM stack moved up to
+stay under the north pin band. The die grows to 4,250.40 x 2,646.00 um (11.25 mm2),
+above the limit of 7 mm2. The top's own cells (0.767 mm2) need 1.128 mm2 beside the
+partitions at 68%. Each SRAM read register is fixed in the channel row next to its
+read data pin before placement, so nothing lies between the macro and it.
 
 This is open work. The two largest steps back towards the planned outline are a
 smaller form of the tag store (it is now 3,072 flops per port) and a leaner link
