@@ -107,3 +107,25 @@ reached global routing yet, so overflow and DRC counts do not apply.
      - n/a
      - n/a
      - r1_queue_margin
+   * - second clean CI build
+     - 11144ec
+     - spi4rx_port
+     - placement
+     - -0.03
+     - -0.03
+     - -0.63 before the tree
+     - n/a
+     - n/a
+     - 1,302,672
+     - ci_second
+   * - second clean CI build
+     - 11144ec
+     - spi4rx
+     - placement
+     - -0.34
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - not read
+     - ci_second
