@@ -72,7 +72,8 @@
    "+test=config",
    "+test=rxclk_stop",
    "+test=offline",
-   "+test=status"
+   "+test=status",
+   "+test=voting"
   ]
  },
  "spec": "doc/plan.rst",
