@@ -172,6 +172,8 @@ ci:
 	$(MAKE) test-check-floorplan check
 	$(MAKE) test-check-placed check-placed
 	$(MAKE) equiv
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only mutants -j 8 \
+	    --out $(BUILD)/signoff/ci_$(level)_mutants &&) true
 
 # PROTOCOL MODELS
 # Outside CI. Each verifier exits 1 on a property failure or deadlock.
