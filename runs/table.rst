@@ -129,3 +129,14 @@ reached global routing yet, so overflow and DRC counts do not apply.
      - n/a
      - not read
      - ci_second
+   * - mutant draws
+     - 766913f
+     - both
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants

@@ -1,0 +1,53 @@
+Mutant draws
+============
+
+The sign-off ``mutants`` check draws 30 mutants over all modules and 20 more in
+control logic, and a mutant is caught when a bench run fails or hangs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - all (bar 26 of 30)
+     - control (bar 14 of 20)
+     - survivors
+   * - spi4rx_port
+     - nine runs (f762581)
+     - passed
+     - passed
+     - 8
+   * - spi4rx_port
+     - ten runs with ``voting`` (766913f)
+     - passed
+     - passed
+     - 3
+   * - spi4rx
+     - nine runs (f762581 RTL, 672fde9 bench)
+     - 17 caught
+     - 16 caught
+     - 17
+   * - spi4rx
+     - ten runs with ``voting`` (766913f)
+     - 17 caught
+     - 16 caught
+     - 17
+
+The ``voting`` run gives every voting bin an exact count per window and checks each
+lane's locked point; with the forced-phase check in ``rxclk_stop`` it caught five
+of the partition's survivors. Each new check was seen to fail on its mutant. The
+three left are argued equivalent, not proved:
+
+* ``vote_decide`` threshold bit 11 stuck at 0: the threshold is at most
+  1,023 + 127 + 1 = 1,151, so the bit is always 0.
+* A tag-store clock gate's reset term stuck at 0: the length flops it clears are
+  read only from a committed segment's first line, whose write has cleared them.
+* The tag store's first-line clear on the second write port stuck at 1: it clears
+  a length field only on non-first lines, which the reader never reads it from.
+
+The top's draw lands mostly in ports 1 to 3: the register bank's strobe mask and
+error answer, a pointer synchronizer stage, the alignment's freshness limit, the
+deskew queue's write offset, one capture flop and the engines' peak search. The
+bench checks configuration and status in detail only on port 0, and its new
+voting run drives one port. Checks of the same kind on every port are the next
+work; ``spi4rx:mutants`` stands in the pending list until then.
