@@ -8,6 +8,7 @@ BUILD := build
 PACKAGE := rtl/spi4rx_pkg.sv
 RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
 CORNERS := slow typ fast
+KLAYOUT ?= klayout
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 
@@ -21,17 +22,20 @@ views = $(foreach block,$(blocks_$(1)),$(BUILD)/$(block)/views/$(block).lef $(fo
 export FLOW_HOME PDK_ROOT
 export FLOW_BLOCK_VIEWS := $(BUILD)
 
-.PHONY: all synth floorplan place clock views early check check-placed equiv views-spi4rx_port FORCE
-.PHONY: $(foreach stage,synth floorplan place clock early check check-placed equiv,$(addprefix $(stage)-,$(LEVELS)))
+.PHONY: all synth floorplan place clock views route gds early check check-placed check-routed equiv views-spi4rx_port FORCE
+.PHONY: $(foreach stage,synth floorplan place clock route gds early check check-placed check-routed equiv,$(addprefix $(stage)-,$(LEVELS)))
 all: place
 
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 clock: $(addprefix clock-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
+gds: $(addprefix gds-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 check: $(addprefix check-,$(LEVELS))
 check-placed: $(addprefix check-placed-,$(LEVELS))
+check-routed: $(addprefix check-routed-,$(LEVELS))
 equiv: $(addprefix equiv-,$(LEVELS))
 views: views-spi4rx_port
 
@@ -39,6 +43,8 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
 $(addprefix floorplan-,$(LEVELS)): floorplan-%: $(BUILD)/%/floorplan.def
 $(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/place.def
 $(addprefix clock-,$(LEVELS)): clock-%: $(BUILD)/%/clock.def
+$(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/route.def
+$(addprefix gds-,$(LEVELS)): gds-%: $(BUILD)/%/final.gds
 views-spi4rx_port: $(BUILD)/spi4rx_port/views/spi4rx_port.lef
 $(addprefix check-,$(LEVELS)): check-%: $(BUILD)/%/place.def $$(call views,$$*)
 	python3 scripts/check_floorplan.py --level $* --def $< --flow flow/$*/setup.tcl \
@@ -56,6 +62,15 @@ $(addprefix check-placed-,$(LEVELS)): check-placed-%: $(BUILD)/%/place.def $$(ca
 	@failed=0; $(foreach mode,$(MODES),echo "$* $(mode) mode:"; \
 	    $(call layout_env,$*) CHECK_MODE=$(mode) $(call pnr_run,scripts/check_placed.tcl,$(BUILD)/$*/placed.$(mode).log) || failed=1; \
 	    grep -E '^(PASS|FAIL|OPEN|NOTE)  |failed$$' $(BUILD)/$*/placed.$(mode).log;) [ $$failed -eq 0 ]
+
+# ROUTED DESIGN CHECK
+# The placed checks again on the routed database with extracted wires, hold judged,
+# and every net routed with no violation left in the router's report.
+$(addprefix check-routed-,$(LEVELS)): check-routed-%: $(BUILD)/%/route.def $$(call views,$$*)
+	@failed=0; $(foreach mode,$(MODES),echo "$* $(mode) mode:"; \
+	    $(call layout_env,$*) CHECK_MODE=$(mode) CHECK_STAGE=route CHECK_DESIGN=$(BUILD)/$*/route.odb \
+	    $(call pnr_run,scripts/check_placed.tcl,$(BUILD)/$*/routed.$(mode).log) || failed=1; \
+	    grep -E '^(PASS|FAIL|OPEN|NOTE)  |failed$$' $(BUILD)/$*/routed.$(mode).log;) [ $$failed -eq 0 ]
 
 # EQUIVALENCE
 # The placed netlist against the RTL, with the partition a black box at the top.
@@ -112,13 +127,30 @@ $(BUILD)/%/clock.stamp: FORCE $(BUILD)/%/place.def
 $(BUILD)/%/clock.def: $(BUILD)/%/clock.stamp
 	$(call layout_env,$*) $(call pnr_run,flow/$*/clock.tcl,$(@D)/clock.log)
 
+# ROUTING
+$(BUILD)/%/route.stamp: FORCE $(BUILD)/%/clock.def
+	$(call stamp,$(BUILD)/$*/clock.def flow/$*/route.tcl $(call flow_inputs,$*))
+
+$(BUILD)/%/route.def: $(BUILD)/%/route.stamp
+	$(call layout_env,$*) $(call pnr_run,flow/$*/route.tcl,$(@D)/route.log)
+
+# GDS
+# The routed DEF with the kit's cell and SRAM layouts, and at the top the partition's.
+$(BUILD)/%/final.stamp: FORCE $(BUILD)/%/route.def $$(foreach block,$$(blocks_$$*),$(BUILD)/$$(block)/final.gds)
+	$(call stamp,$(BUILD)/$*/route.def scripts/gds_merge.py $(foreach block,$(blocks_$*),$(BUILD)/$(block)/final.gds))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.stamp
+	$(KLAYOUT) -b -r scripts/gds_merge.py -rd routed=$(BUILD)/$*/route.def -rd out=$@ \
+	    -rd blocks="$(foreach block,$(blocks_$*),$(BUILD)/$(block)/views/$(block).lef:$(BUILD)/$(block)/final.gds)" \
+	    > $(BUILD)/$*/final.log 2>&1
+
 # BLOCK VIEWS
 # The partition's abstract and one timing view per corner, each corner in a session of
 # its own.
 PORT := $(BUILD)/spi4rx_port
 
-$(PORT)/views.stamp: FORCE $(PORT)/place.def
-	$(call stamp,$(PORT)/place.def flow/spi4rx_port/views.tcl $(call flow_inputs,spi4rx_port))
+$(PORT)/views.stamp: FORCE $(PORT)/route.def
+	$(call stamp,$(PORT)/route.def flow/spi4rx_port/views.tcl $(call flow_inputs,spi4rx_port))
 
 $(PORT)/views/spi4rx_port.lef: $(PORT)/views.stamp
 	$(foreach corner,$(CORNERS),$(call layout_env,spi4rx_port) FLOW_CORNER=$(corner) \
@@ -159,6 +191,19 @@ test-check-placed:
 	grep -q "^FAIL  supply pins of u_sram0 reached by their grid" $(BUILD)/tests/placed_bad.log
 	grep -q "^OPEN  supply pins of u_sram1 reached by their grid" $(BUILD)/tests/placed_bad.log
 
+# ROUTED CHECK CASES
+# The placed bad case read as routed: none of its nets has wire, and the router's
+# report holds one short.
+BAD_ROUTED := tests/cases/routed_bad
+.PHONY: test-check-routed
+test-check-routed:
+	@mkdir -p $(BUILD)/tests
+	! FLOW_LEVEL=spi4rx_port FLOW_BUILD=$(BUILD)/tests FLOW_BLOCKS= CHECK_NAME=routed_bad CHECK_STAGE=route \
+	    CHECK_DESIGN=$(BAD_PLACED)/place.def CHECK_SDC=$(BAD_PLACED)/func.sdc CHECK_PENDING=$(BAD_PLACED)/pending \
+	    CHECK_DRC=$(BAD_ROUTED)/route_drc.rpt $(call pnr_run,scripts/check_placed.tcl,$(BUILD)/tests/routed_bad.log)
+	grep -q "^FAIL  every signal net routed" $(BUILD)/tests/routed_bad.log
+	grep -q "^FAIL  router reports no violation (1 in" $(BUILD)/tests/routed_bad.log
+
 # CONTINUOUS INTEGRATION
 # Every step stops the run when it fails. A sign-off verdict of OPEN or PARTIAL passes.
 .PHONY: ci
@@ -197,3 +242,16 @@ pictures: place views
 	QT_QPA_PLATFORM=offscreen DEF_IN=$(BUILD)/spi4rx/place.def PNG_OUT=$(BUILD)/spi4rx/place.png \
 	    BLOCK_LEF=$(BUILD)/spi4rx_port/views/spi4rx_port.lef \
 	    openroad -exit -no_init scripts/picture.tcl > $(BUILD)/spi4rx/picture.log 2>&1
+
+# FLAT TIMING
+# Both levels as one netlist with the parasitics of their sign-off runs, each corner
+# and mode in a session of its own.
+FLAT_CORNERS := slow fast
+SIGNOFF_OUT := $(BUILD)/signoff
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(BUILD)/flat
+	@failed=0; $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),echo "flat $(mode) $(corner):"; \
+	    FLAT_MODE=$(mode) FLAT_CORNER=$(corner) FLAT_TOP=$(SIGNOFF_OUT)/spi4rx FLAT_PORT=$(SIGNOFF_OUT)/spi4rx_port \
+	    $(call pnr_run,scripts/flat_timing.tcl,$(BUILD)/flat/$(mode).$(corner).log) || failed=1; \
+	    grep -E '^(PASS|FAIL|OPEN|MEASURE)  ?|failed$$' $(BUILD)/flat/$(mode).$(corner).log;)) [ $$failed -eq 0 ]

@@ -37,6 +37,15 @@ proc dont_use_cells {} {
     set_dont_use {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdf* sg13g2_dfrbp_2}
 }
 
+# PARASITICS
+# Extraction reaches the timer only through a SPEF, which is kept beside the stage.
+proc extract_for_timing {spef} {
+    global platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
 # STAGES
 proc load_stage {stage} {
     global build

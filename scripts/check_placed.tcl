@@ -6,48 +6,11 @@ set design [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : "$b
 set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/$level.$mode.sdc"}]
 set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+set drc_report [expr {[info exists ::env(CHECK_DRC)] ? $::env(CHECK_DRC) : "$build/route_drc.rpt"}]
+set kind [expr {$stage eq "place" ? "placed" : "routed"}]
 set failures 0
 
-# PENDING ROWS
-# A row is a key and its reason. Keys take * in the name and the item, as sign-off reads them.
-set pending {}
-if {[file exists $pending_file]} {
-    set handle [open $pending_file]
-    foreach line [split [read $handle] "\n"] {
-        set line [string trim $line]
-        if {$line eq "" || [string index $line 0] eq "#"} continue
-        regexp {^(\S+)\s*(.*)$} $line -> key reason
-        lappend pending $key $reason
-    }
-    close $handle
-}
-
-proc pending_reason {key} {
-    foreach {pattern reason} $::pending {
-        if {[string match $pattern $key]} { return [list 1 $reason] }
-    }
-    return [list 0 ""]
-}
-
-# Prints one result. A failed item that a pending row lists is open, not failed.
-proc judge {key passed message} {
-    if {$passed} {
-        puts "PASS  $message"
-        return
-    }
-    lassign [pending_reason $key] listed reason
-    if {$listed} {
-        puts "OPEN  $message ($key: $reason)"
-    } else {
-        puts "FAIL  $message ($key)"
-        incr ::failures
-    }
-}
-
-proc finish {} {
-    puts "$::failures failed"
-    exit [expr {$::failures ? 1 : 0}]
-}
+source scripts/judge.tcl
 
 # DESIGN
 foreach path [list $design $sdc] {
@@ -71,15 +34,23 @@ set units [[ord::get_db_tech] getDbUnitsPerMicron]
 # warnings are caught and counted.
 set sdc_log ""
 set status [catch {tee -quiet -variable sdc_log [list read_sdc $sdc]} message]
-judge "$name:placed:sdc/$mode" [expr {$status == 0}] "$sdc reads in $mode mode[expr {$status ? ": $message" : ""}]"
+judge "$name:$kind:sdc/$mode" [expr {$status == 0}] "$sdc reads in $mode mode[expr {$status ? ": $message" : ""}]"
 set unmatched {}
 foreach line [split $sdc_log "\n"] {
     if {[regexp -nocase {warning.*(not found|does nothing|matches nothing)} $line]} { lappend unmatched [string trim $line] }
 }
-judge "$name:placed:unmatched/$mode" [expr {![llength $unmatched]}] \
+judge "$name:$kind:unmatched/$mode" [expr {![llength $unmatched]}] \
     "every name in the $mode constraints matches[expr {[llength $unmatched] ? ", [llength $unmatched] do not: [lindex $unmatched 0]" : ""}]"
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "place"} {
+    estimate_parasitics -placement
+} else {
+    # A layout that does not extract is timed on estimates, and fails here.
+    set_propagated_clock [all_clocks]
+    set status [catch {extract_for_timing $build/$name.$mode.spef} message]
+    judge "$name:routed:extraction" [expr {$status == 0}] "parasitics extracted[expr {$status ? ": $message" : ""}]"
+    if {$status} { estimate_parasitics -placement }
+}
 
 # UNCONSTRAINED ENDPOINTS
 # The timer also lists an endpoint whose only bound is a set_max_delay from an
@@ -99,7 +70,7 @@ foreach line [split $setup_log "\n"] {
     }
     if {$section ne ""} { lappend open_ends $end }
 }
-judge "$name:placed:unconstrained/$mode" [expr {![llength $open_ends]}] \
+judge "$name:$kind:unconstrained/$mode" [expr {![llength $open_ends]}] \
     "no unconstrained endpoint or unclocked register in $mode mode[expr {[llength $open_ends] ? " ([llength $open_ends], such as [lindex $open_ends 0])" : ""}]"
 
 # SLACK
@@ -116,18 +87,7 @@ foreach {check side} {setup max hold min} {
         puts "NOTE  $text, not judged before the clock tree"
         continue
     }
-    if {$slack >= 0.0} {
-        judge $key 1 $text
-        continue
-    }
-    # A pending row with a figure covers that figure, not a worse one.
-    lassign [pending_reason $key] listed reason
-    if {$listed && [regexp {(-?\d+(?:\.\d+)?)\s*ns} $reason -> figure] && $slack < $figure - 0.0005} {
-        puts "FAIL  $text, worse than the $figure ns listed ($key)"
-        incr failures
-        continue
-    }
-    judge $key 0 $text
+    judge_slack $key $slack $text
 }
 
 # MACROS
@@ -143,7 +103,7 @@ foreach inst $macros {
     set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
     lassign [$inst getOrigin] x y
     set grid [expr {$x % 5 == 0 && $y % 5 == 0}]
-    judge "$name:placed:macro/$macro" [expr {$placed && $inside && $grid}] \
+    judge "$name:$kind:macro/$macro" [expr {$placed && $inside && $grid}] \
         "$macro is placed inside the core on the 5 nm grid"
 }
 foreach first $macros {
@@ -156,7 +116,7 @@ foreach first $macros {
             lappend overlapping [$second getName]
         }
     }
-    judge "$name:placed:macro/[$first getName]" [expr {![llength $overlapping]}] \
+    judge "$name:$kind:macro/[$first getName]" [expr {![llength $overlapping]}] \
         "[$first getName] overlaps no other macro[expr {[llength $overlapping] ? " (overlaps [join $overlapping {, }])" : ""}]"
 }
 set intruders [dict create]
@@ -172,7 +132,7 @@ foreach inst [$block getInsts] {
 }
 foreach macro $macros {
     set found [expr {[dict exists $intruders [$macro getName]] ? [dict get $intruders [$macro getName]] : {}}]
-    judge "$name:placed:macro/[$macro getName]" [expr {![llength $found]}] \
+    judge "$name:$kind:macro/[$macro getName]" [expr {![llength $found]}] \
         "no cell over [$macro getName][expr {[llength $found] ? " ([llength $found], such as [lindex $found 0])" : ""}]"
 }
 
@@ -190,7 +150,7 @@ foreach inst [$block getInsts] {
     }
 }
 dict for {inst pins} $loose {
-    judge "$name:placed:supply/$inst" 0 "supply pins of $inst on a supply net ([join $pins {, }] unconnected)"
+    judge "$name:$kind:supply/$inst" 0 "supply pins of $inst on a supply net ([join $pins {, }] unconnected)"
 }
 if {![dict size $loose]} { puts "PASS  every supply pin on a supply net" }
 
@@ -229,8 +189,30 @@ foreach macro $macros {
         }
         if {!$joined} { lappend missing [$mterm getName] }
     }
-    judge "$name:placed:supply/[$macro getName]" [expr {![llength $missing]}] \
+    judge "$name:$kind:supply/[$macro getName]" [expr {![llength $missing]}] \
         "supply pins of [$macro getName] reached by their grid[expr {[llength $missing] ? " ([join $missing {, }] not)" : ""}]"
+}
+
+# ROUTING
+# Every net with a driver and a load has wire, and the router's last report lists no
+# violation.
+if {$stage ne "place"} {
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} continue
+        if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+    }
+    judge "$name:routed:unrouted" [expr {![llength $unrouted]}] \
+        "every signal net routed[expr {[llength $unrouted] ? " ([llength $unrouted] not, such as [lindex $unrouted 0])" : ""}]"
+    if {![file exists $drc_report]} {
+        puts "FAIL  cannot read the router's report $drc_report"
+        incr failures
+    } else {
+        set handle [open $drc_report]
+        set markers [regexp -all -line {^violation type:} [read $handle]]
+        close $handle
+        judge "$name:routed:drc" [expr {$markers == 0}] "router reports no violation ($markers in $drc_report)"
+    }
 }
 
 finish

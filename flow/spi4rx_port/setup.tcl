@@ -54,3 +54,15 @@ set placement_density 0.68
 # CLOCK TREE
 # Hold into the SRAM pins needs more margin than the logic, at the fast corner.
 set hold_margin 0.1
+
+# Repairs aim past zero, because extraction after the detailed route reads about
+# 0.1 ns worse than the estimates that they work on.
+set setup_margin 0.15
+
+# ROUTING
+# Adjustments taken from a partition of this size: Metal2 stays mostly free for pin
+# access, which halves the detailed route against a flat 0.2.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set top_signal_layer Metal5
+set antenna_margin 10
+set filler_cells {sg13g2_fill_1 sg13g2_fill_2}

@@ -3,7 +3,7 @@ source flow/$level/setup.tcl
 
 # DESIGN
 read_libraries
-read_db $build/place.odb
+read_db $build/route.odb
 
 # CONSTRAINTS
 # The views are timed from a copy of the constraints without set_driving_cell, because
@@ -21,12 +21,14 @@ close $mode
 set copy [open $build/views/$level.func.sdc w]
 puts $copy $text
 close $copy
+set ::clock_tree_built 1
 read_sdc $build/views/$level.func.sdc
+set_propagated_clock [all_clocks]
 # With scan_en held at 0 the chains' scan_out gates are constant and the view has no
 # arcs to scan_out, which leaves the top's chain ports untimed in both modes.
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+extract_for_timing $build/views/$level.$corner.spef
 
 # VIEWS
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib
