@@ -11,14 +11,16 @@ set_case_analysis 0 [get_ports scan_mode]
 # PORT BUDGETS
 # Derived from the top's budgets for one partition constraint set that holds in all
 # four placements:
-#   south ports: top budget 2.25 ns plus 0.25 ns for the top's port buffer and the 25 um strip
+#   south ports: top budget 2.25 ns plus 0.25 ns for the top's wire across the 25 um strip
 #   reg_ group: flop to flop from the AXI end of the top band, 60 % of the period outside
-#   rd_ and sts_ groups: flop to flop with the read scheduler and boundary registers just above, 40 % outside
+#   rd_ and sts_ outputs: flop to flop with the read scheduler and boundary registers just above, 40 % outside
+#   rd_ inputs: launched by the scheduler's own registers just above the partition, 30 % outside
 #   scan ports: 60 % outside, on the clock of the chain that each one serves
 source /opt/signoff/sdc.tcl
 set south_budget [expr {2.25 + 0.25}]
 set register_budget [expr {0.6 * $sys_period}]
 set read_budget [expr {0.4 * $sys_period}]
+set request_budget [expr {0.3 * $sys_period}]
 set rx_scan_budget [expr {0.6 * $rx_period}]
 
 # rx_clk interface
@@ -39,7 +41,7 @@ set_output_delay {*}[at_mean_arrival sys_clk] -min 0.0 $register_outputs
 # sys_clk read port and status
 set read_inputs [get_ports {rd_req rd_region*}]
 set read_outputs [get_ports {rd_ready rd_valid rd_data* rd_first rd_last rd_bytes* rd_sop rd_eop rd_err rd_channel* sts_*}]
-set_input_delay {*}[at_mean_arrival sys_clk] -max $read_budget $read_inputs
+set_input_delay {*}[at_mean_arrival sys_clk] -max $request_budget $read_inputs
 set_input_delay {*}[at_mean_arrival sys_clk] -min 0.0 $read_inputs
 set_output_delay {*}[at_mean_arrival sys_clk] -max $read_budget $read_outputs
 set_output_delay {*}[at_mean_arrival sys_clk] -min 0.0 $read_outputs
