@@ -24,11 +24,15 @@ set request_budget [expr {0.3 * $sys_period}]
 set rx_scan_budget [expr {0.6 * $rx_period}]
 
 # rx_clk interface
+# The top has no register on a receive clock, so its budgets on these ports count
+# from the clock at its port and the partition pin. They count from the pin here as
+# well, so that the capture flops' own clock latency is paid for by hold delay on
+# the inputs rather than taken from the top.
 set rx_inputs [get_ports rx_sample*]
-set_input_delay {*}[at_mean_arrival rx_clk] -max $south_budget $rx_inputs
-set_input_delay {*}[at_mean_arrival rx_clk] -min 0.0 $rx_inputs
-set_output_delay {*}[at_mean_arrival rx_clk] -max $south_budget [get_ports rx_stat*]
-set_output_delay {*}[at_mean_arrival rx_clk] -min 0.0 [get_ports rx_stat*]
+set_input_delay -clock rx_clk -max $south_budget $rx_inputs
+set_input_delay -clock rx_clk -min 0.0 $rx_inputs
+set_output_delay -clock rx_clk -max $south_budget [get_ports rx_stat*]
+set_output_delay -clock rx_clk -min 0.0 [get_ports rx_stat*]
 
 # sys_clk register bus
 set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* reg_strb*}]

@@ -33,8 +33,10 @@ proc read_constraints {} {
     source $platform/setRC.tcl
 }
 
+# Latches and tri-state drivers stay out of the logic, while the delay gates serve
+# hold repair, above all on the receive inputs behind the partition's clock latency.
 proc dont_use_cells {} {
-    set_dont_use {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdf* sg13g2_dfrbp_2}
+    set_dont_use {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdf* sg13g2_dfrbp_2}
 }
 
 # PARASITICS

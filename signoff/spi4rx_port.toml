@@ -80,6 +80,7 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+against = "pin"
 
 [[timing.port]]
 name = ["reg_*", "scan_*"]
