@@ -19,18 +19,18 @@ layouts = [
 ]
 for pair in globals().get("blocks", "").split():
     lef, gds = pair.split(":")
-    lefs.append(lef)
-    layouts.append(gds)
+    lefs.append(os.path.abspath(lef))
+    layouts.append(os.path.abspath(gds))
 
-def_path = globals()["routed"]
+def_path = os.path.abspath(globals()["routed"])
 missing = [path for path in lefs + layouts + [def_path] if not os.path.isfile(path)]
 if missing:
     print("ERROR missing input: " + " ".join(missing))
     sys.exit(1)
 
 # LEF/DEF READER
-# The LEF files are given by absolute path, because a technology file would look for
-# them beside the DEF. Every placed master is taken from its GDS, never from its LEF.
+# Every LEF file is given by its absolute path, because the reader looks for a
+# relative one beside the DEF. Every placed master is taken from its GDS, never from its LEF.
 technology = db.Technology()
 technology.load(os.path.join(platform, "sg13g2.lyt"))
 options = technology.load_layout_options
@@ -58,5 +58,9 @@ if empty:
     print("ERROR cells without layout: " + " ".join(sorted(empty)[:20]))
     sys.exit(1)
 
-layout.write(out)
+# The GDS carries no time stamp, so that an unchanged layout streams to the same bytes
+# and the partition's sign-off run still stands for it.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print(f"wrote {out}: top {top.name}, {layout.cells()} cells")
