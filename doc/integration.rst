@@ -54,8 +54,10 @@ Port budgets
 The block's port budgets are the specification's: 2.25 ns to ``rxN_clk`` on the
 south samples and status, 3.2 ns to ``sys_clk`` on the segment bus and
 ``seg_ready``, and 5.8 ns to ``axi_clk`` on AXI, each counted from the mean clock
-arrival at the block's registers. Every input is driven as by ``sg13g2_buf_4`` and
-every output sees 20 fF.
+arrival at the block's registers. The block has no register of its own on a receive
+clock at the top level, so the south ports count from the clock at the ``rxN_clk``
+pin, and the data may change at that edge (0 ns held). Every input is driven as by
+``sg13g2_buf_4`` and every output sees 20 fF.
 
 Inside the block the partition has one constraint set for all four placements. Its
 south pins get the top's 2.25 ns plus 0.25 ns for the top's wire across the south

@@ -58,6 +58,23 @@ Clocks and modes
      - 1
      - scan shift, every clock at 40 ns
 
+Clock trees
+-----------
+
+Each partition builds its own trees for ``rx_clk`` and ``sys_clk`` from its pins,
+with leaf clusters of at most eight sinks (the kit's fanout limit). The receive tree
+reaches about 7,800 registers over the whole partition and is about 1.5 ns deep.
+The top has no register on a receive clock, so the south ports are timed from the
+clock at the partition pin, and hold delay on the sample inputs pays for the depth
+of the receive tree inside the partition.
+
+At the top the ``sys_clk`` tree is balanced against the partitions' own latency
+(their timing views give it), so the band's registers see about 2.4 ns, as the
+partitions' registers do. ``axi_clk`` serves only ``axi_front`` at the west end, and
+its own tree is done in 0.7 ns. Because the two clocks are timed as one domain,
+delay cells between the ``axi_clk`` port and its tree bring the AXI registers to
+the system clock's latency.
+
 Word format
 ===========
 
@@ -823,15 +840,15 @@ Floorplan
    * - die
      - about 4,250 x 1,640 um (6.97 mm2, 2.6:1)
      -
-   * - port-buffer strip
+   * - south strip
      - 25 um along the south edge
-     - the top's buffers for the south pins
+     - the antenna diodes at the partitions' south pins
    * - partitions
      - about 1,030 x 1,375 um each, in a row on the south edge, 20 um channels,
        port 0 at the west
      - receive path, buffer, registers
    * - top band
-     - about 240 um along the north edge
+     - about 240 um along the north edge (294 um on the trial outline)
      - ``axi_front`` at the west end, ``read_sched`` above each partition, the four
        merge slices under the north pins
 
@@ -842,10 +859,18 @@ partition's 1.268 mm2 of cells need 2.045 mm2 of rows, while the planned outline
 offers about 1.4 mm2 in all. The layout flow therefore places on a trial outline
 that keeps the width set by the 17 lane slices and grows the height: each
 partition is 1,030.08 x 2,426.76 um (642 rows), with the SRAM stack moved up to
-stay under the north pin band. The die grows to 4,250.40 x 2,646.00 um (11.25 mm2),
-above the limit of 7 mm2. The top's own cells (0.767 mm2) need 1.128 mm2 beside the
-partitions at 68%. Each SRAM read register is fixed in the channel row next to its
-read data pin before placement, so nothing lies between the macro and it.
+stay under the north pin band. Each SRAM read register is fixed in the channel row
+next to its read data pin before placement, so nothing lies between the macro and it.
+
+The top's own cells (0.75 mm2 after the scan swap) need about 1.1 mm2 of rows at 68%,
+and all of it must lie in the band. A first route of the top, with the band at 193 um,
+left 8,000 of the top's cells in the channels and in the margins beside the
+partitions, and global routing failed: 5,780 nets had to run down 20 um channels
+past partitions that block every layer. The channels and margins are therefore
+kept free of cells by placement blockages, the band grows to 294 um, and a south
+port that is wired straight to a partition pin gets no buffer of the top (the
+partition buffers it inside). The die grows to 4,250.40 x 2,751.84 um (11.70 mm2),
+above the limit of 7 mm2.
 
 This is open work. The two largest steps back towards the planned outline are a
 smaller form of the tag store (it is now 3,072 flops per port) and a leaner link

@@ -4,7 +4,7 @@ related_clocks = [["sys_clk", "axi_clk"]]
 
 [files]
 synth = "build/spi4rx/synth.v"
-def = "build/spi4rx/final.def"
+def = "build/spi4rx/route.def"
 gds = "build/spi4rx/final.gds"
 
 [[macro]]
@@ -23,6 +23,23 @@ sdc = ["constraints/spi4rx.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/spi4rx.shift.sdc"]
+
+# CROSSINGS
+# The receive clocks and their resets only pass through the top to the partitions,
+# whose own runs judge the crossings inside them.
+[[crossing]]
+scheme = "reset"
+from = ["sys_rst_n"]
+to = ["u_sys_reset.stage1_q"]
+modes = ["func"]
+reason = "reset pin into the system domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset.stage1_q"]
+modes = ["func"]
+reason = "reset pin into the AXI domain's reset synchronizer"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

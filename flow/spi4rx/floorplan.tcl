@@ -24,10 +24,33 @@ foreach name $blocks x $block_sites {
 }
 cut_rows -halo_width_x $block_halo -halo_width_y $block_halo
 
-# SOUTH PINS
-# Each south port lies straight under the partition pin that it feeds.
+# CHANNEL BLOCKAGES
+# From the strip to the band, the rows beside and between the partitions stay empty.
+# Cells there would need wires down the 20 um channels past partitions that block
+# every layer.
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set low [expr {round($block_y * $units)}]
+set high [[[$block findInst [lindex $blocks 0]] getBBox] yMax]
+set edges [list [$core xMin]]
+foreach name $blocks {
+    set box [[$block findInst $name] getBBox]
+    lappend edges [$box xMin] [$box xMax]
+}
+lappend edges [$core xMax]
+foreach {west east} $edges {
+    if {$east > $west} { odb::dbBlockage_create $block $west $low $east $high }
+}
+
+# SOUTH STRIP
+# The global placer keeps out of the strip, so that no cell of the band lands there,
+# while the legalizer may still put the boundary diodes into it.
+set strip [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $low]
+$strip setSoft
+
+# SOUTH PINS
+# Each south port lies straight under the partition pin that it feeds.
 foreach name $blocks {
     set port [string index $name end]
     foreach iterm [[$block findInst $name] getITerms] {
@@ -59,9 +82,8 @@ set band_ports {}
 foreach pattern $band {
     foreach port [lsort -dictionary [get_ports $pattern]] { lappend band_ports [get_full_name $port] }
 }
-place_pin_row $band_ports west $horizontal_pin_layer $band_from [expr {$die_height - 6.0}]
 set scan [concat scan_en scan_mode [bus_bits scan_in 32] [bus_bits scan_out 32]]
-place_pin_row $scan west $horizontal_pin_layer $scan_from $scan_to
+place_pin_row [concat $band_ports $scan] west $horizontal_pin_layer $band_from [expr {$die_height - 6.0}]
 
 # SCAN FLOPS
 swap_scan_flops

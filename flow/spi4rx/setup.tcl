@@ -1,15 +1,18 @@
 # OUTLINE
-# Planned at 4,250 x 1,640 um. The placer counts 0.767 mm2 of the top's own cells after the scan swap
-# and tie insertion, so 68 % needs 1.128 mm2 beside the partitions. With the partitions 2,427 um tall
-# the core grows to 698 rows. The die is 8,855 sites by 700 rows.
+# Planned at 4,250 x 1,640 um. With the partitions 2,427 um tall and the top's own cells
+# (0.75 mm2 after the scan swap) held to the band above them, 68 % needs a band of
+# about 290 um. At that height the merge's wiring left thousands of router violations
+# in the band, so the band is 400 um. The core is 8,855 sites by 754 rows.
 set die_width 4250.40
-set die_height 2646.00
-set core_box {4.80 3.78 4245.60 2642.22}
+set die_height 2857.68
+set core_box {4.80 3.78 4245.60 2853.90}
 set utilization_target 0.68
 
 # PARTITIONS
-# Four partitions in a row from west to east with 20.16 um channels, above a port
-# buffer strip of 22.68 um rows and under a top band of 193 um.
+# Four partitions in a row from west to east with 20.16 um channels, above a strip
+# of 22.68 um rows for the boundary diodes and under a top band of 400 um. The
+# channels and the margins beside the partitions take no cells, so that nothing
+# in the band needs a wire down them.
 set block_y 26.46
 set block_sites {35.04 1085.28 2135.52 3185.76}
 set block_halo 1.0
@@ -21,12 +24,9 @@ set vertical_pin_layer Metal2
 set horizontal_pin_layer Metal3
 
 # PINS
-# West edge: the AXI port, clocks and resets in the top band, scan ports beside
-# partition 0. North edge: the four 128-bit lines of seg_data from west to east, with
+# West edge: the AXI port, clocks, resets and scan ports, all beside the top band. North edge: the four 128-bit lines of seg_data from west to east, with
 # the segment's control between lines 1 and 2.
 set band_from 2457.00
-set scan_from 60.0
-set scan_to 2430.74
 
 # POWER
 set rail_width 0.44
@@ -47,3 +47,16 @@ set placement_density 0.70
 # CLOCK TREE
 # Hold into the SRAM pins needs more margin than the logic, at the fast corner.
 set hold_margin 0.1
+set axi_delay_cell sg13g2_dlygate4sd3_1
+set axi_latency_tolerance 0.15
+set axi_delay_limit 8
+
+# Repairs aim past zero, because extraction after the detailed route reads about
+# 0.1 ns worse than the estimates that they work on.
+set setup_margin 0.15
+
+# ROUTING
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set top_signal_layer TopMetal1
+set antenna_margin 10
+set filler_cells {sg13g2_fill_1 sg13g2_fill_2}
