@@ -34,12 +34,12 @@ set units [[ord::get_db_tech] getDbUnitsPerMicron]
 # warnings are caught and counted.
 set sdc_log ""
 set status [catch {tee -quiet -variable sdc_log [list read_sdc $sdc]} message]
-judge "$name:$kind:sdc/$mode" [expr {$status == 0}] "$sdc reads in $mode mode[expr {$status ? ": $message" : ""}]"
+judge "$name/$kind/sdc/$mode" [expr {$status == 0}] "$sdc reads in $mode mode[expr {$status ? ": $message" : ""}]"
 set unmatched {}
 foreach line [split $sdc_log "\n"] {
     if {[regexp -nocase {warning.*(not found|does nothing|matches nothing)} $line]} { lappend unmatched [string trim $line] }
 }
-judge "$name:$kind:unmatched/$mode" [expr {![llength $unmatched]}] \
+judge "$name/$kind/unmatched/$mode" [expr {![llength $unmatched]}] \
     "every name in the $mode constraints matches[expr {[llength $unmatched] ? ", [llength $unmatched] do not: [lindex $unmatched 0]" : ""}]"
 source $platform/setRC.tcl
 if {$stage eq "place"} {
@@ -48,7 +48,7 @@ if {$stage eq "place"} {
     # A layout that does not extract is timed on estimates, and fails here.
     set_propagated_clock [all_clocks]
     set status [catch {extract_for_timing $build/$name.$mode.spef} message]
-    judge "$name:routed:extraction" [expr {$status == 0}] "parasitics extracted[expr {$status ? ": $message" : ""}]"
+    judge "$name/routed/extraction" [expr {$status == 0}] "parasitics extracted[expr {$status ? ": $message" : ""}]"
     if {$status} { estimate_parasitics -placement }
 }
 
@@ -70,7 +70,7 @@ foreach line [split $setup_log "\n"] {
     }
     if {$section ne ""} { lappend open_ends $end }
 }
-judge "$name:$kind:unconstrained/$mode" [expr {![llength $open_ends]}] \
+judge "$name/$kind/unconstrained/$mode" [expr {![llength $open_ends]}] \
     "no unconstrained endpoint or unclocked register in $mode mode[expr {[llength $open_ends] ? " ([llength $open_ends], such as [lindex $open_ends 0])" : ""}]"
 
 # SLACK
@@ -103,7 +103,7 @@ foreach inst $macros {
     set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
     lassign [$inst getOrigin] x y
     set grid [expr {$x % 5 == 0 && $y % 5 == 0}]
-    judge "$name:$kind:macro/$macro" [expr {$placed && $inside && $grid}] \
+    judge "$name/$kind/macro/$macro" [expr {$placed && $inside && $grid}] \
         "$macro is placed inside the core on the 5 nm grid"
 }
 foreach first $macros {
@@ -116,7 +116,7 @@ foreach first $macros {
             lappend overlapping [$second getName]
         }
     }
-    judge "$name:$kind:macro/[$first getName]" [expr {![llength $overlapping]}] \
+    judge "$name/$kind/macro/[$first getName]" [expr {![llength $overlapping]}] \
         "[$first getName] overlaps no other macro[expr {[llength $overlapping] ? " (overlaps [join $overlapping {, }])" : ""}]"
 }
 set intruders [dict create]
@@ -132,7 +132,7 @@ foreach inst [$block getInsts] {
 }
 foreach macro $macros {
     set found [expr {[dict exists $intruders [$macro getName]] ? [dict get $intruders [$macro getName]] : {}}]
-    judge "$name:$kind:macro/[$macro getName]" [expr {![llength $found]}] \
+    judge "$name/$kind/macro/[$macro getName]" [expr {![llength $found]}] \
         "no cell over [$macro getName][expr {[llength $found] ? " ([llength $found], such as [lindex $found 0])" : ""}]"
 }
 
@@ -150,7 +150,7 @@ foreach inst [$block getInsts] {
     }
 }
 dict for {inst pins} $loose {
-    judge "$name:$kind:supply/$inst" 0 "supply pins of $inst on a supply net ([join $pins {, }] unconnected)"
+    judge "$name/$kind/supply/$inst" 0 "supply pins of $inst on a supply net ([join $pins {, }] unconnected)"
 }
 if {![dict size $loose]} { puts "PASS  every supply pin on a supply net" }
 
@@ -189,7 +189,7 @@ foreach macro $macros {
         }
         if {!$joined} { lappend missing [$mterm getName] }
     }
-    judge "$name:$kind:supply/[$macro getName]" [expr {![llength $missing]}] \
+    judge "$name/$kind/supply/[$macro getName]" [expr {![llength $missing]}] \
         "supply pins of [$macro getName] reached by their grid[expr {[llength $missing] ? " ([join $missing {, }] not)" : ""}]"
 }
 
@@ -202,7 +202,7 @@ if {$stage ne "place"} {
         if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} continue
         if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
     }
-    judge "$name:routed:unrouted" [expr {![llength $unrouted]}] \
+    judge "$name/routed/unrouted" [expr {![llength $unrouted]}] \
         "every signal net routed[expr {[llength $unrouted] ? " ([llength $unrouted] not, such as [lindex $unrouted 0])" : ""}]"
     if {![file exists $drc_report]} {
         puts "FAIL  cannot read the router's report $drc_report"
@@ -211,7 +211,7 @@ if {$stage ne "place"} {
         set handle [open $drc_report]
         set markers [regexp -all -line {^violation type:} [read $handle]]
         close $handle
-        judge "$name:routed:drc" [expr {$markers == 0}] "router reports no violation ($markers in $drc_report)"
+        judge "$name/routed/drc" [expr {$markers == 0}] "router reports no violation ($markers in $drc_report)"
     }
 }
 

@@ -1,5 +1,6 @@
 # PENDING ROWS
-# A row is a key and its reason. Keys take * in the name and the item, as sign-off reads them.
+# A row is a key and its reason. Keys take * as sign-off reads them. The checks of this
+# project use keys without a colon, and the slack keys of sign-off where they judge the same item.
 set pending {}
 if {[file exists $pending_file]} {
     set handle [open $pending_file]
