@@ -1,4 +1,6 @@
 include tools/tools.mk
+include scripts/scan.mk
+include scripts/unit.mk
 
 .SECONDEXPANSION:
 .SECONDARY:
@@ -73,15 +75,15 @@ $(addprefix check-routed-,$(LEVELS)): check-routed-%: $(BUILD)/%/route.def $$(ca
 	    grep -E '^(PASS|FAIL|OPEN|NOTE)  |failed$$' $(BUILD)/$*/routed.$(mode).log;) [ $$failed -eq 0 ]
 
 # EQUIVALENCE
-# The placed netlist against the RTL, with the partition a black box at the top.
+# The routed netlist against the RTL, with the partition a black box at the top.
 clocks_spi4rx_port := rx_clk sys_clk
 clocks_spi4rx := sys_clk axi_clk rx0_clk rx1_clk rx2_clk rx3_clk
 resets_spi4rx_port := rx_rst_n sys_rst_n
 resets_spi4rx := sys_rst_n axi_rst_n rx0_rst_n rx1_rst_n rx2_rst_n rx3_rst_n
 
-$(BUILD)/%/place.v: $(BUILD)/%/place.def ;
+$(BUILD)/%/route.v: $(BUILD)/%/route.def ;
 
-$(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/place.v
+$(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/route.v
 	$(call equiv_run,$*,$<,$(BUILD)/$*/stages,$(BUILD)/$*/equiv,$(clocks_$*),$(resets_$*),$(blocks_$*),$(rtl_$*))
 
 # STAMPS
@@ -209,16 +211,35 @@ test-check-routed:
 .PHONY: ci
 ci:
 	python3 -m pytest model/tests -q
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench \
+	$(MAKE) test-unit unit fourstate latency
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench,coverage \
 	    --out $(BUILD)/signoff/ci_$(level)_bench &&) true
-	$(MAKE) place views
+	$(MAKE) route views
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --early $(BUILD)/$(level)/place.def \
 	    --out $(BUILD)/signoff/ci_$(level)_early &&) true
 	$(MAKE) test-check-floorplan check
 	$(MAKE) test-check-placed check-placed
+	$(MAKE) test-check-routed check-routed
+	$(MAKE) test-scan-flush scan-flush
 	$(MAKE) equiv
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only mutants -j 8 \
 	    --out $(BUILD)/signoff/ci_$(level)_mutants &&) true
+
+# SIGN-OFF
+# Every level to GDS, the sign-off command on each level, partition first, then the
+# project's own checks. A failing step does not stop the next, and the target fails
+# at the end.
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff
+signoff:
+	@failed=0; \
+	$(MAKE) gds views || failed=1; \
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(level) \
+	    || failed=1;) \
+	$(MAKE) flat-timing || failed=1; \
+	$(MAKE) scan-flush || failed=1; \
+	$(MAKE) unit fourstate latency || failed=1; \
+	[ $$failed -eq 0 ]
 
 # PROTOCOL MODELS
 # Outside CI. Each verifier exits 1 on a property failure or deadlock.
