@@ -73,7 +73,9 @@
    "+test=rxclk_stop",
    "+test=offline",
    "+test=status",
-   "+test=voting"
+   "+test=voting",
+   "+test=deskew",
+   "+test=phases"
   ]
  },
  "spec": "doc/plan.rst",
