@@ -257,10 +257,10 @@ model:
 
 # LAYOUT PICTURES
 .PHONY: pictures
-pictures: place views
-	QT_QPA_PLATFORM=offscreen DEF_IN=$(BUILD)/spi4rx_port/place.def PNG_OUT=$(BUILD)/spi4rx_port/place.png \
+pictures: route views
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(BUILD)/spi4rx_port/route.def PNG_OUT=$(BUILD)/spi4rx_port/route.png \
 	    openroad -exit -no_init scripts/picture.tcl > $(BUILD)/spi4rx_port/picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen DEF_IN=$(BUILD)/spi4rx/place.def PNG_OUT=$(BUILD)/spi4rx/place.png \
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(BUILD)/spi4rx/route.def PNG_OUT=$(BUILD)/spi4rx/route.png \
 	    BLOCK_LEF=$(BUILD)/spi4rx_port/views/spi4rx_port.lef \
 	    openroad -exit -no_init scripts/picture.tcl > $(BUILD)/spi4rx/picture.log 2>&1
 

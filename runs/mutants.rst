@@ -32,6 +32,16 @@ control logic, and a mutant is caught when a bench run fails or hangs.
      - 17 caught
      - 16 caught
      - 17
+   * - spi4rx
+     - twelve runs, every port checked (b27c929)
+     - 29 caught
+     - 16 caught
+     - 5
+   * - spi4rx_port
+     - twelve runs, every port checked (b27c929)
+     - 29 caught
+     - 18 caught
+     - 3
 
 The ``voting`` run gives every voting bin an exact count per window and checks each
 lane's locked point; with the forced-phase check in ``rxclk_stop`` it caught five
@@ -51,3 +61,27 @@ deskew queue's write offset, one capture flop and the engines' peak search. The
 bench checks configuration and status in detail only on port 0, and its new
 voting run drives one port. Checks of the same kind on every port are the next
 work; ``spi4rx:mutants`` stands in the pending list until then.
+
+With configuration, voting, deskew and phase checks on every port (commit b27c929),
+the top's draw catches twelve more mutants: the register bank's byte strobes, the
+engines' threshold and peak search and a later turn's lane, lane lock, alignment's
+freshness limit on a 9-bit marker run, the deskew queue's write offset at a fill of
+25, a capture flop at one phase, a pointer synchronizer stage past a read count of
+256 and a tag length. Each was also seen to fail in a copy of the RTL mutated by
+hand. Five survive, none with a test written:
+
+* The link's pointer synchronizer reset stuck at its online term: the receive side
+  comes online only after the system side has held A low for 20 cycles, by which
+  time the counters it synchronizes have been 0 for 18 cycles. Argued equivalent.
+* The register bank's error answer on port 3 taken one cycle later: it is decoded
+  from the same held address, and no accepted write changes its own refusal. Argued
+  equivalent.
+* Port 2's read data one cycle late: it differs only when a status bit from the
+  receive clock changes in exactly that cycle, which the specification leaves free.
+* A tag entry's line write enable stuck at 1: the address equals that entry while
+  the enable is low only in a receive reset or offline, and the line is written
+  again before it is committed. Argued equivalent.
+* The alignment's freshness check stuck at 1: it matters only when a slip follows
+  a training's markers within about ten cycles while a load is blocked, which no
+  bench run times. This is a weakness of the bench, listed as such.
+

@@ -45,3 +45,35 @@ views. The first routes failed, each for a reason that the next floorplan remove
        middle 80 % of one slice's staging spans x 950 to 4,000 um), so every
        output bit's sources cross the centre
      - fences for the registers of each merge slice under its 128 north pins
+   * - G: fences
+     - global route failed (GRT-0116)
+     - fenced to the upper 180 um of the band, slice 0 held its registers at 84 %,
+       and the free logic was squeezed into the 114 um below
+     - fences taken out again
+   * - H: band of 400 um (commit ddbae3a)
+     - routed, no router violation, no antenna violation
+     - (none)
+     - (none)
+
+The placer spreads the merge with the band at 400 um too, but the lower density
+leaves the router room: the first start ended with 14,345 violations and the
+fifth with none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run H)
+     - value
+   * - setup WNS, slow corner, extracted
+     - +0.34 ns
+   * - clock stage WNS
+     - +0.21 ns
+   * - AXI clock latency against the system clock
+     - 2 delay cells, 0.09 ns below it
+   * - hold buffers inserted
+     - 1,191 (the flow's estimate, slow corner)
+   * - boundary diodes
+     - 3,456, one for each partition input and each top gate that a partition drives
+
+Hold at the fast corner and the whole sign-off are in the sign-off runs.
+

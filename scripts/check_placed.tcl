@@ -30,6 +30,8 @@ set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # CONSTRAINTS
+# Behind a clock tree the port budgets count from the tree's mean arrival.
+if {$stage ne "place"} { set ::clock_tree_built 1 }
 # The timer warns, and goes on, where an object in the SDC matches nothing, so the
 # warnings are caught and counted.
 set sdc_log ""
@@ -55,7 +57,8 @@ if {$stage eq "place"} {
 # UNCONSTRAINED ENDPOINTS
 # The timer also lists an endpoint whose only bound is a set_max_delay from an
 # unclocked port, such as a reset synchronizer's first stage. Such an endpoint has a
-# slack, so it is taken as constrained.
+# slack, so it is taken as constrained. An input that drives nothing (a reserved bit
+# of the register bus) starts no path and is left out.
 tee -quiet -variable setup_log { check_setup -verbose -unconstrained_endpoints -no_clock }
 set open_ends {}
 set section ""
@@ -63,6 +66,8 @@ foreach line [split $setup_log "\n"] {
     if {[regexp {unconstrained endpoint} $line]} { set section endpoint; continue }
     if {[regexp {unclocked register} $line]} { set section register; continue }
     if {![regexp {^\s+(\S+)\s*$} $line -> end]} { set section ""; continue }
+    set bterm [$block findBTerm $end]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ([$bterm getNet] eq "NULL" || [[$bterm getNet] getITermCount] == 0)} continue
     if {$section eq "endpoint"} {
         set object [expr {[string first / $end] >= 0 ? [get_pins -quiet $end] : [get_ports -quiet $end]}]
         set slack [expr {[llength $object] == 1 ? [get_property $object slack_max] : "INF"}]
