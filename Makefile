@@ -237,6 +237,7 @@ signoff:
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(level) \
 	    || failed=1;) \
 	$(MAKE) flat-timing || failed=1; \
+	$(MAKE) measures || failed=1; \
 	$(MAKE) scan-flush || failed=1; \
 	$(MAKE) unit fourstate latency || failed=1; \
 	[ $$failed -eq 0 ]
@@ -276,3 +277,35 @@ flat-timing:
 	    FLAT_MODE=$(mode) FLAT_CORNER=$(corner) FLAT_TOP=$(SIGNOFF_OUT)/spi4rx FLAT_PORT=$(SIGNOFF_OUT)/spi4rx_port \
 	    $(call pnr_run,scripts/flat_timing.tcl,$(BUILD)/flat/$(mode).$(corner).log) || failed=1; \
 	    grep -E '^(PASS|FAIL|OPEN|MEASURE)  ?|failed$$' $(BUILD)/flat/$(mode).$(corner).log;)) [ $$failed -eq 0 ]
+
+# FLAT TIMING CASE
+# The top's own parasitics swapped for the partition's: the nets do not match, and
+# the check must say so.
+BAD_FLAT := $(BUILD)/tests/flat_bad
+.PHONY: test-flat-timing
+test-flat-timing:
+	@rm -rf $(BAD_FLAT) && mkdir -p $(BAD_FLAT)/layout $(BAD_FLAT)/parasitics
+	cp $(SIGNOFF_OUT)/spi4rx/layout/final.v $(BAD_FLAT)/layout/
+	cp $(SIGNOFF_OUT)/spi4rx_port/parasitics/slow_1p08V_125C.spef $(BAD_FLAT)/parasitics/
+	! FLAT_MODE=func FLAT_CORNER=slow FLAT_TOP=$(BAD_FLAT) FLAT_PORT=$(SIGNOFF_OUT)/spi4rx_port \
+	    $(call pnr_run,scripts/flat_timing.tcl,$(BAD_FLAT)/flat.log)
+	grep -q "^FAIL  every SPEF net found in the flat netlist" $(BAD_FLAT)/flat.log
+
+# MEASURES
+# Targets that the sign-off command does not judge: the IR-drop split between the
+# levels, utilization and area, and clock latency across the hierarchy.
+.PHONY: measures test-measures
+measures:
+	python3 scripts/measures.py --signoff $(SIGNOFF_OUT) --flat $(BUILD)/flat
+
+BAD_MEASURES := $(BUILD)/tests/measures_bad
+test-measures:
+	@rm -rf $(BAD_MEASURES) && mkdir -p $(BAD_MEASURES)/spi4rx_port $(BAD_MEASURES)/spi4rx
+	echo '{"verdict": "FAIL", "figures": {"ir_drop_pct": 2.5}}' > $(BAD_MEASURES)/spi4rx_port/report.json
+	echo '{"verdict": "FAIL", "figures": {"ir_drop_pct": 0.8}}' > $(BAD_MEASURES)/spi4rx/report.json
+	! python3 scripts/measures.py --signoff $(BAD_MEASURES) --flat $(BAD_MEASURES) --pending /dev/null \
+	    > $(BAD_MEASURES)/measures.txt
+	grep -q "^FAIL  static IR drop of both levels 3.30 %, limit 3.0 %" $(BAD_MEASURES)/measures.txt
+	grep -q "^FAIL  spi4rx: no utilisation_pct in its sign-off report" $(BAD_MEASURES)/measures.txt
+	grep -q "^FAIL  no clock latency across both levels" $(BAD_MEASURES)/measures.txt
+
