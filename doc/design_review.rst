@@ -5,7 +5,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through
 it: ordinary traffic, limits, errors and mode changes, and the budgets. Rows S1 and
 S2 come from a second reading of the corrected plan. Rows M1 to M8 are counterexamples from the protocol models. Rows F1 to F5 are faults that
-the testbenches found in the RTL, now fixed in the RTL and the plan.
+the testbenches found in the RTL, now fixed in the RTL and the plan. Rows L1 to L4
+come from the first routed layouts and changed the floorplan or the clocking.
 
 Each row gives the failing case, its severity, the fix and the runs that cover it.
 Runs of the top-level testbench (``tb/spi4rx_tb.sv``) are named by their
@@ -258,3 +259,28 @@ not been run or does not pass.
      - Words of a cycle are handled in slot order against the tables.
      - ``make model`` (``model/murphi/link.m`` for M1 to M6, ``pack.m`` for M7 and M8): the model with the rule passes and a variant without it fails; ``rx_back_tb +test=slots``
      - covered: holds; passing
+   * - L1
+     - The top's own cells (0.75 mm2) did not fit the 193 um band, spread into the 20 um channels and the margins beside the partitions, and 5,780 nets had to run down channels where 542 tracks pass (global route failed).
+     - Serious
+     - Placement blockages over the channels and margins, a soft one over the south strip, no top buffer on the south ports, scan pins beside the band, and a band of 400 um (die 4,250.40 x 2,857.68 um).
+     - top route runs A to H (``runs/top_route.rst``); ``make check`` holds the band and die
+     - fixed: the top routes with no violation; the die stays above the 7 mm2 limit (open under area)
+   * - L2
+     - The top has no register on a receive clock, so its south budgets count from the clock at the pin, while the partition counted them from its registers' mean arrival 1.5 ns later: the sample inputs met hold in the partition and missed it by 1.48 ns at the top.
+     - Serious
+     - The partition times its south ports from the ``rx_clk`` pin too, and hold repair pays for its receive tree with delay cells on the inputs (1,828 cells).
+     - routed check of both levels (``make check-routed``); sign-off ``slack`` at both levels; flat timing
+     - fixed in the flow and the constraints; judged by the sign-off runs
+   * - L3
+     - ``axi_clk`` and ``sys_clk`` are timed as one domain, but the AXI tree reached its registers at 0.7 ns and the system tree at 2.4 ns, so the partitions' register-bus answers missed setup at the AXI registers by 0.25 ns.
+     - Serious
+     - Delay cells between the ``axi_clk`` port and its tree bring the AXI registers to the system clock's latency.
+     - top clock stage (``flow/spi4rx/clock.tcl``); sign-off ``slack`` at the top; flat timing
+     - fixed: the top meets setup on extracted wires
+   * - L4
+     - The read requests had 60 % of the period inside the partition for about fifteen levels of logic to the issue register, and missed setup by 0.24 ns after the clock tree.
+     - Moderate
+     - The requests leave the read scheduler's own registers right above the partition, so their budget outside is 30 % of the period.
+     - partition clock and route stages (``runs/partition_route.rst``); sign-off ``slack``
+     - fixed in the constraints; the requests' paths meet timing
+
