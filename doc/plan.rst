@@ -842,13 +842,14 @@ Floorplan
      -
    * - south strip
      - 25 um along the south edge
-     - the antenna diodes at the partitions' south pins
+     - the top's buffers for the south pins and the antenna diodes at the partitions'
+       south pins
    * - partitions
      - about 1,030 x 1,375 um each, in a row on the south edge, 20 um channels,
        port 0 at the west
      - receive path, buffer, registers
    * - top band
-     - about 240 um along the north edge (294 um on the trial outline)
+     - about 240 um along the north edge (400 um on the trial outline)
      - ``axi_front`` at the west end, ``read_sched`` above each partition, the four
        merge slices under the north pins
 
@@ -867,10 +868,11 @@ and all of it must lie in the band. A first route of the top, with the band at 1
 left 8,000 of the top's cells in the channels and in the margins beside the
 partitions, and global routing failed: 5,780 nets had to run down 20 um channels
 past partitions that block every layer. The channels and margins are therefore
-kept free of cells by placement blockages, the band grows to 294 um, and a south
-port that is wired straight to a partition pin gets no buffer of the top (the
-partition buffers it inside). The die grows to 4,250.40 x 2,751.84 um (11.70 mm2),
-above the limit of 7 mm2.
+kept free of cells by placement blockages, a soft blockage keeps the band's cells
+out of the south strip while the port buffers and diodes may still go there, and
+the band grows to 400 um, because at 294 um the merge's wiring left thousands of
+router violations in the band's centre. The die grows to 4,250.40 x 2,857.68 um
+(12.15 mm2), above the limit of 7 mm2.
 
 This is open work. The two largest steps back towards the planned outline are a
 smaller form of the tag store (it is now 3,072 flops per port) and a leaner link

@@ -303,7 +303,8 @@ proc port_net {name} {
 }
 
 # Links the flops in order from scan_in[index] to scan_out[index]. The last flop
-# reaches the port through an AND with scan_en, so scan_out stays low in functional mode.
+# reaches the port through an AND with scan_en, so scan_out stays low in functional
+# mode, and a buffer, which later repairs may split along a long way to the pin.
 proc stitch_chain {order index} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -317,14 +318,20 @@ proc stitch_chain {order index} {
     }
     set sink [port_net "scan_out\[$index\]"]
     drop_tie_driver $sink
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
     set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] "scan_out_gate_$index"]
     [$gate findITerm A] connect $source
     [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
-    [$gate findITerm X] connect $sink
+    [$gate findITerm X] connect $gated
     $gate setDoNotTouch 1
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $sink
     set last [$block findInst [lindex $order end]]
-    $gate setLocation {*}[$last getLocation]
-    $gate setPlacementStatus PLACED
+    foreach inst [list $gate $buffer] {
+        $inst setLocation {*}[$last getLocation]
+        $inst setPlacementStatus PLACED
+    }
     utl::report "Chain $index: [llength $order] flops"
 }
 

@@ -82,7 +82,7 @@ judge "$name/$kind/unconstrained/$mode" [expr {![llength $open_ends]}] \
 # Hold is repaired with the clock tree, so before it the hold slack is only shown.
 foreach {check side} {setup max hold min} {
     set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-    set key "$name:slack:$check/$mode/$corner"
+    set key "$name:slack:$check/$mode/$corner_name"
     set text [format "%s slack %.3f ns in %s mode at the %s corner" $check $slack $mode $corner]
     if {$slack > 1e6} {
         puts "PASS  no $check path in $mode mode"

@@ -41,6 +41,24 @@ to = ["u_axi_reset.stage1_q"]
 modes = ["func"]
 reason = "reset pin into the AXI domain's reset synchronizer"
 
+[[crossing]]
+scheme = "other"
+from = ["sys_rst_n", "rx0_rst_n", "rx1_rst_n", "rx2_rst_n", "rx3_rst_n"]
+to = ["u_port*.sys_rst_n", "u_port*.rx_rst_n"]
+modes = ["func"]
+reason = "each partition takes its reset pins raw into its own reset synchronizers, which its own run checks"
+
+# UNUSED PORTS
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR and never EXOKAY, so bit 0 of each response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is ignored"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -45,7 +45,7 @@ foreach {west east} $edges {
 
 # SOUTH STRIP
 # The global placer keeps out of the strip, so that no cell of the band lands there,
-# while the legalizer may still put the boundary diodes into it.
+# while the legalizer may still put the port buffers and boundary diodes into it.
 set strip [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $low]
 $strip setSoft
 

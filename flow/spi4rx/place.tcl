@@ -28,18 +28,6 @@ foreach name [macro_instances] {
 }
 global_connect
 
-# SOUTH PORTS
-# A south port is wired straight to the partition pin above it and gets no buffer:
-# the partition buffers it inside, and the south strip keeps its rows for the
-# boundary diodes.
-set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![regexp {^rx\d_(sample|stat)} [$bterm getName]]} continue
-    set loads [$net getITerms]
-    if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} { $net setDoNotTouch 1 }
-}
-
 # REPAIR
 estimate_parasitics -placement
 buffer_ports

@@ -10,7 +10,7 @@ set utilization_target 0.68
 
 # PARTITIONS
 # Four partitions in a row from west to east with 20.16 um channels, above a strip
-# of 22.68 um rows for the boundary diodes and under a top band of 400 um. The
+# of 22.68 um rows for the port buffers and boundary diodes and under a top band of 400 um. The
 # channels and the margins beside the partitions take no cells, so that nothing
 # in the band needs a wire down them.
 set block_y 26.46

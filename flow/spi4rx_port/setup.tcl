@@ -52,8 +52,9 @@ set chain_band 15.12
 set placement_density 0.68
 
 # CLOCK TREE
-# Hold into the SRAM pins needs more margin than the logic, at the fast corner.
-set hold_margin 0.1
+# Hold into the SRAM pins needs more margin than the logic, at the fast corner, which
+# the flow does not load: 0.1 ns left one SRAM data pin 0.02 ns short there.
+set hold_margin 0.15
 
 # Repairs aim past zero, because extraction after the detailed route reads about
 # 0.1 ns worse than the estimates that they work on.
