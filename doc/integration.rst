@@ -19,21 +19,27 @@ view always matches the RTL and scripts of its commit.
    * - view
      - target
      - where
-   * - partition abstract and timing views, one corner each
+   * - block and partition GDS
+     - ``make gds``
+     - ``build/<level>/final.gds``
+   * - partition abstract and timing views, one corner each in a session of its own
      - ``make views``
      - ``build/spi4rx_port/views/``
-   * - netlists after synthesis and placement
-     - ``make place``
-     - ``build/<level>/synth.v``, ``build/<level>/place.v``
-   * - placed layout
-     - ``make place``
-     - ``build/<level>/place.def``
+   * - netlists after synthesis and routing
+     - ``make route``
+     - ``build/<level>/synth.v``, ``build/<level>/route.v``
+   * - routed layout and its parasitics (the flow's extraction)
+     - ``make route``
+     - ``build/<level>/route.def``, ``build/<level>/route.spef``
+   * - parasitics at each corner (the sign-off extraction)
+     - ``make signoff``
+     - ``build/signoff/<level>/parasitics/``
    * - constraints by mode
      - committed
      - ``constraints/<level>.func.sdc``, ``constraints/<level>.shift.sdc``
 
-The block GDS, its abstract and Liberty views, and SPEF come after routing, which is
-not part of the flow yet.
+An abstract and a timing model of the whole block for the chip top are not written
+yet.
 
 Clocks and resets
 =================
@@ -78,7 +84,9 @@ functional mode.
 Open at this hand-off
 =====================
 
-* The design as built does not fit the planned outline. The flow places it on a
-  larger trial outline, and the die exceeds the 7 mm2 limit. The design plan gives
-  the area by unit and the work that remains.
-* The block is placed, not routed. Timing is from placement with estimated wires.
+* The design as built does not fit the planned outline. The flow lays it out on a
+  larger trial outline, and the die (12.15 mm2) exceeds the 7 mm2 limit. The
+  design plan gives the area by unit and the work that remains.
+* The design is routed and run through the whole sign-off command at both levels,
+  and is not signed off. The README lists what is open.
+* The block's own abstract and timing model are not written yet.

@@ -2,8 +2,11 @@ Runs
 ====
 
 Slack is setup slack at the slow corner in ns; "est." marks the synthesis estimate
-with ideal clocks and wires by fan-out. Area is cell area without SRAMs. No run has
-reached global routing yet, so overflow and DRC counts do not apply.
+with ideal clocks and wires by fan-out. Routed figures are the flow's own, on
+extracted wires at the slow corner; the sign-off runs' figures are in the README.
+Area is the placer's design area: cell area without SRAMs up to placement, and with
+the SRAMs or partitions from routing on. Overflow is global routing's, DRC the
+detailed router's violation count.
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +134,94 @@ reached global routing yet, so overflow and DRC counts do not apply.
      - ci_second
    * - mutant draws
      - 766913f
+     - both
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants
+   * - first partition route
+     - 1028192
+     - spi4rx_port
+     - detailed routing
+     - -0.17
+     - -3.73
+     - not read
+     - 150 tracks
+     - 0
+     - 1,738,798
+     - partition_route
+   * - read requests at 30 %
+     - 213fdcd
+     - spi4rx_port
+     - detailed routing
+     - -0.06
+     - -0.23
+     - not read
+     - about 90 tracks
+     - 0
+     - 1,756,766
+     - partition_route
+   * - receive ports timed from the pin
+     - b7021df
+     - spi4rx_port
+     - detailed routing
+     - -0.10
+     - -0.24
+     - met at slow
+     - about 90 tracks
+     - 0
+     - 1,786,253
+     - partition_route
+   * - top routes A to G
+     - 1028192 to ddbae3a
+     - spi4rx
+     - global or detailed routing failed
+     - n/a
+     - n/a
+     - n/a
+     - up to 2.2 million tracks
+     - up to 50,587
+     - n/a
+     - top_route
+   * - top route H, band of 400 um
+     - ddbae3a
+     - spi4rx
+     - detailed routing
+     - +0.34
+     - 0
+     - not read
+     - none over free tracks
+     - 0
+     - 10,865,719
+     - top_route
+   * - scan outputs and south ports buffered
+     - 641d09b
+     - spi4rx_port
+     - detailed routing
+     - -0.16
+     - -0.68
+     - met at slow
+     - about 90 tracks
+     - 0
+     - 1,798,228
+     - partition_route
+   * - scan outputs and south ports buffered
+     - 641d09b
+     - spi4rx
+     - detailed routing
+     - +0.20
+     - 0
+     - met at slow
+     - none over free tracks
+     - 0
+     - 10,892,796
+     - top_route
+   * - bench at twelve runs
+     - b27c929
      - both
      - RTL simulation
      - n/a
