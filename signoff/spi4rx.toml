@@ -60,10 +60,10 @@ names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "registers are 32-bit words, so the byte offset within a word is ignored"
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement"
+reason = "scan chains are stitched after global placement, and at the top the partitions take their scan inputs from the scan ports, which the RTL leaves unread"
 
 # SCAN PORTS IN FUNCTIONAL MODE
 # Every input needs a delay in func too, where scan_en holds the chains off.
