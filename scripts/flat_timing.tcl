@@ -71,7 +71,7 @@ foreach {check side} $checks {
 # CLOCK ARRIVALS
 # Latency at every register clock pin across both levels, for the skew and insertion
 # delay that neither level's own run sees.
-foreach clock [lsort [get_full_name [all_clocks]]] {
+foreach clock [lsort [lmap clock_object [all_clocks] { get_name $clock_object }]] {
     set top_arrivals {}
     set port_arrivals {}
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
@@ -83,7 +83,7 @@ foreach clock [lsort [get_full_name [all_clocks]]] {
     foreach {where arrivals} [list top $top_arrivals partitions $port_arrivals] {
         if {![llength $arrivals]} continue
         set sorted [lsort -real $arrivals]
-        puts [format "MEASURE %s %s %s: %d register clock pins, insertion %.3f to %.3f ns, skew %.3f ns" \
+        puts [format "MEASURE %s %s %s %s: %d register clock pins, insertion %.3f to %.3f ns, skew %.3f ns" \
             $mode $corner $clock $where [llength $sorted] [lindex $sorted 0] [lindex $sorted end] \
             [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
     }
