@@ -69,8 +69,9 @@ foreach {check side} $checks {
 }
 
 # CLOCK ARRIVALS
-# Latency at every register clock pin across both levels, for the skew and insertion
-# delay that neither level's own run sees.
+# Latency at every register clock pin across both levels, which neither level's own
+# run sees. The spread is the latest less the earliest pin, behind clock gates too,
+# so it bounds the skew between any two registers from above.
 foreach clock [lsort [lmap clock_object [all_clocks] { get_name $clock_object }]] {
     set top_arrivals {}
     set port_arrivals {}
@@ -83,13 +84,13 @@ foreach clock [lsort [lmap clock_object [all_clocks] { get_name $clock_object }]
     foreach {where arrivals} [list top $top_arrivals partitions $port_arrivals] {
         if {![llength $arrivals]} continue
         set sorted [lsort -real $arrivals]
-        puts [format "MEASURE %s %s %s %s: %d register clock pins, insertion %.3f to %.3f ns, skew %.3f ns" \
+        puts [format "MEASURE %s %s %s %s: %d register clock pins, latency %.3f to %.3f ns, spread %.3f ns" \
             $mode $corner $clock $where [llength $sorted] [lindex $sorted 0] [lindex $sorted end] \
             [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
     }
     set all [lsort -real [concat $top_arrivals $port_arrivals]]
     if {[llength $top_arrivals] && [llength $port_arrivals]} {
-        puts [format "MEASURE %s %s %s: across both levels, insertion %.3f to %.3f ns, skew %.3f ns" \
+        puts [format "MEASURE %s %s %s: across both levels, latency %.3f to %.3f ns, spread %.3f ns" \
             $mode $corner $clock [lindex $all 0] [lindex $all end] [expr {[lindex $all end] - [lindex $all 0]}]]
     }
 }
