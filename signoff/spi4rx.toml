@@ -24,6 +24,13 @@ sdc = ["constraints/spi4rx.func.sdc"]
 name = "shift"
 sdc = ["constraints/spi4rx.shift.sdc"]
 
+# DECKS
+# The partition's own run checks its GDS with the extra rules, clean. On the whole
+# top they ran for over an hour without an end, so the top is checked with the
+# kit's main rules, as at a release.
+[decks]
+extra_rules = false
+
 # CROSSINGS
 # The receive clocks and their resets only pass through the top to the partitions,
 # whose own runs judge the crossings inside them.
