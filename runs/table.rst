@@ -231,3 +231,26 @@ detailed router's violation count.
      - n/a
      - n/a
      - mutants
+   * - partition sign-off, recorded
+     - 641d09b layout, 564b99e configuration
+     - spi4rx_port
+     - whole sign-off, SIGNOFF OPEN
+     - -0.078
+     - -0.105
+     - +0.017 at the fast corner
+     - n/a
+     - 0 (router, DRC)
+     - 1,413,162 cells
+     - signoff_first
+   * - flat timing
+     - 641d09b
+     - both
+     - flat STA on the sign-off extractions
+     - -0.356
+     - not read
+     - -0.135 at the fast corner
+     - n/a
+     - n/a
+     - n/a
+     - signoff_first
+
