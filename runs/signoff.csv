@@ -1,4 +1,20 @@
 name,figure,value
+spi4rx,bench_cycles,4809
+spi4rx,bench_rx_words_per_cycle,4
+spi4rx,bench_seg_per_cycle,1
+spi4rx,cell_area_um2,893768
+spi4rx,core_area_um2,1.20868e+07
+spi4rx,die_area_um2,1.21463e+07
+spi4rx,excepted_endpoints,1348
+spi4rx,exceptions,10
+spi4rx,hold_slack_ns,-0.085167
+spi4rx,max_delays_ns,59.29
+spi4rx,period_ns,6.43
+spi4rx,power_mw,436.189
+spi4rx,setup_slack_ns,-0.008687
+spi4rx,synth_cells,22875
+spi4rx,timed_endpoints,42846
+spi4rx,wire_length_um,5.09255e+06
 spi4rx_port,bench_cycles,4809
 spi4rx_port,bench_rx_words_per_cycle,4
 spi4rx_port,bench_seg_per_cycle,1
