@@ -253,4 +253,15 @@ detailed router's violation count.
      - n/a
      - n/a
      - signoff_first
+   * - top sign-off, recorded
+     - 641d09b layout, bdaec5d configuration
+     - spi4rx
+     - whole sign-off, SIGNOFF OPEN
+     - -0.009
+     - -0.009
+     - -0.085 at the fast corner
+     - n/a
+     - 0 (router, main DRC rules)
+     - 893,768 cells of the top
+     - signoff_first
 
