@@ -7,8 +7,9 @@ set out $::env(SYNTH_OUT)
 set_thread_count $::env(THREADS)
 
 # LIBRARIES
-# The standard cells come first, because the first Liberty file sets the units.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The standard cells come first, because the first Liberty file sets the units. They
+# are the platform's Liberty, which sign-off times with.
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
