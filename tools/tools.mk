@@ -10,6 +10,9 @@ EQUIV_TOOL := eqcheck
 # synthesis: $(call synth_run,log)
 synth_run = THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1
 
+# layout steps that need the place and route program's own commands
+export FLOW_HOOKS := tools/layout_hooks.tcl
+
 # layout session: $(call pnr_run,script,log)
 pnr_run = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
 
