@@ -5,8 +5,9 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through
 it: ordinary traffic, limits, errors and mode changes, and the budgets. Rows S1 and
 S2 come from a second reading of the corrected plan. Rows M1 to M8 are counterexamples from the protocol models. Rows F1 to F5 are faults that
-the testbenches found in the RTL, now fixed in the RTL and the plan. Rows L1 to L4
-come from the first routed layouts and changed the floorplan or the clocking.
+the testbenches found in the RTL, now fixed in the RTL and the plan. Rows L1 to L5
+come from the routed layouts and changed the floorplan, the clocking or a pipeline
+stage.
 
 Each row gives the failing case, its severity, the fix and the runs that cover it.
 Runs of the top-level testbench (``tb/spi4rx_tb.sv``) are named by their
@@ -283,4 +284,10 @@ not been run or does not pass.
      - The requests leave the read scheduler's own registers right above the partition, so their budget outside is 30 % of the period.
      - partition clock and route stages (``runs/partition_route.rst``); sign-off ``slack``
      - fixed in the constraints; the requests' paths meet timing
+   * - L5
+     - Timed with the Liberty and wire capacitance that sign-off uses, burst packing missed setup by 0.36 ns after routing: the channel lookup (four 8-bit compares against 16 regions) and the region select shared one cycle.
+     - Moderate
+     - The lookup moves into the decode stage (edge 8), whose path from the lane slices had 2.9 ns to spare, and is registered with the word. No edge is added and the latency stays at 12.
+     - unit benches, ``make latency``, sign-off ``bench``, ``equiv`` and ``slack`` (``runs/timing_correlation.rst``)
+     - fixed in the RTL; see the record for the slack
 

@@ -299,8 +299,8 @@ its deepest aligned level.
    * - 7
      - registered queue output
    * - 8
-     - word assembly and control decode at the partition centre, no wire
-       register
+     - word assembly, control decode and the channel's region lookup at the
+       partition centre, no wire register
    * - 9
      - pair register in the SRAM channel
    * - 10
@@ -346,8 +346,9 @@ always exists.
 Lines, tags and segments
 ========================
 
-``burst_pack`` compares the ADR of each payload control word with the channels of
-the enabled regions, and the lowest-numbered match serves the burst. The region is
+The ADR of each control word is compared with the channels of the enabled regions
+in the decode stage, and the lowest-numbered match serves the burst; ``burst_pack``
+gets the match with the word one cycle later. The region is
 latched for the burst. A burst whose channel no region serves is dropped and
 counted. ``burst_pack`` works on at most three regions per cycle, since only the
 pattern C D C D opens two bursts with data in one cycle.

@@ -13,12 +13,12 @@ module burst_pack
   input  logic [3:0]                    dec_data,
   input  logic [3:0][15:0]              dec_word,
   input  logic [3:0]                    dec_dip_err,
+  input  logic [3:0]                    dec_hit,
+  input  logic [3:0][$clog2(REGIONS)-1:0] dec_region,
 
   // REGION CONFIGURATION
   input  logic [REGIONS-1:0][7:0]       region_base,
   input  logic [REGIONS-1:0][7:0]       region_size_m1,
-  input  logic [REGIONS-1:0][7:0]       region_channel,
-  input  logic [REGIONS-1:0]            region_enable,
   input  logic [REGIONS-1:0][PTR_W-1:0] rd_count_sync,
 
   // SRAM PAIR WRITES
@@ -89,14 +89,8 @@ module burst_pack
       slot_eops[slot] = dec_word[slot][14:13];
       slot_sop[slot] = dec_word[slot][12];
       slot_dip[slot] = dec_ctl[slot] && dec_dip_err[slot];
-      slot_hit[slot] = 1'b0;
-      slot_region[slot] = '0;
-      for (int region = REGIONS - 1; region >= 0; region--) begin
-        if (region_enable[region] && region_channel[region] == dec_word[slot][11:4]) begin
-          slot_hit[slot] = 1'b1;
-          slot_region[slot] = region_t'(region);
-        end
-      end
+      slot_hit[slot] = dec_hit[slot];
+      slot_region[slot] = dec_region[slot];
       slot_open[slot] = slot_pctl[slot] && slot_hit[slot];
     end
   end

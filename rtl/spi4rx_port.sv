@@ -88,6 +88,8 @@ module spi4rx_port
   logic [3:0]                    dec_data;
   logic [3:0][15:0]              dec_word;
   logic [3:0]                    dec_dip_err;
+  logic [3:0]                    dec_hit;
+  logic [3:0][3:0]               dec_region;
 
   logic                          rx_online;
   logic [REGIONS-1:0][PTR_W-1:0] rx_rd_count;
@@ -133,11 +135,15 @@ module spi4rx_port
     .rx_clk      (rx_clk),
     .rx_rst      (rx_rst),
     .lane_bits   (lane_bits),
-    .aligned     (aligned),
-    .dec_ctl     (dec_ctl),
-    .dec_data    (dec_data),
-    .dec_word    (dec_word),
-    .dec_dip_err (dec_dip_err)
+    .aligned        (aligned),
+    .region_channel (rx_region_channel),
+    .region_enable  (rx_region_enable),
+    .dec_ctl        (dec_ctl),
+    .dec_data       (dec_data),
+    .dec_word       (dec_word),
+    .dec_dip_err    (dec_dip_err),
+    .dec_hit        (dec_hit),
+    .dec_region     (dec_region)
   );
 
   burst_pack u_pack (
@@ -148,10 +154,10 @@ module spi4rx_port
     .dec_data       (dec_data),
     .dec_word       (dec_word),
     .dec_dip_err    (dec_dip_err),
+    .dec_hit        (dec_hit),
+    .dec_region     (dec_region),
     .region_base    (rx_region_base),
     .region_size_m1 (rx_region_size_m1),
-    .region_channel (rx_region_channel),
-    .region_enable  (rx_region_enable),
     .rd_count_sync  (rx_rd_count),
     .wr_en          (wr_en),
     .wr_addr        (wr_addr),

@@ -6,10 +6,14 @@ module word_decode
   input  logic                  rx_rst,
   input  logic [16:0][3:0]      lane_bits,
   input  logic                  aligned,
+  input  logic [REGIONS-1:0][7:0] region_channel,
+  input  logic [REGIONS-1:0]    region_enable,
   output logic [3:0]            dec_ctl,       // control word
   output logic [3:0]            dec_data,      // payload data word
   output logic [3:0][15:0]      dec_word,
-  output logic [3:0]            dec_dip_err    // on control words only
+  output logic [3:0]            dec_dip_err,   // on control words only
+  output logic [3:0]            dec_hit,       // an enabled region serves the channel field
+  output logic [3:0][$clog2(REGIONS)-1:0] dec_region  // lowest such region
 );
 
   localparam logic [15:0] TRAINING_CTL = 16'h0FFF;
@@ -68,6 +72,26 @@ module word_decode
     parity_next = parity;
   end
 
+  // CHANNEL LOOKUP
+  // The channel field is matched against the regions here, so that burst packing
+  // gets the region one cycle later with the word. The carve changes only while
+  // the port is offline.
+  logic [3:0]                    hit;
+  logic [3:0][$clog2(REGIONS)-1:0] region_of;
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      hit[slot] = 1'b0;
+      region_of[slot] = '0;
+      for (int region = REGIONS - 1; region >= 0; region--) begin
+        if (region_enable[region] && region_channel[region] == word[slot][11:4]) begin
+          hit[slot] = 1'b1;
+          region_of[slot] = ($clog2(REGIONS))'(region);
+        end
+      end
+    end
+  end
+
   // OUTPUT REGISTERS
   always_ff @(posedge rx_clk) begin
     if (rx_rst || !aligned) begin
@@ -87,6 +111,8 @@ module word_decode
 
   always_ff @(posedge rx_clk) begin
     dec_word <= word;
+    dec_hit <= hit;
+    dec_region <= region_of;
   end
 
 endmodule

@@ -27,6 +27,8 @@ module rx_back_tb;
   logic [3:0]                    dec_data;
   logic [3:0][15:0]              dec_word;
   logic [3:0]                    dec_dip_err;
+  logic [3:0]                    dec_hit;
+  logic [3:0][3:0]               dec_region;
   logic [REGIONS-1:0][7:0]       region_base;
   logic [REGIONS-1:0][7:0]       region_size_m1;
   logic [REGIONS-1:0][7:0]       region_channel;
@@ -59,11 +61,15 @@ module rx_back_tb;
     .rx_clk      (rx_clk),
     .rx_rst      (rx_rst),
     .lane_bits   (lane_bits),
-    .aligned     (aligned),
-    .dec_ctl     (dec_ctl),
-    .dec_data    (dec_data),
-    .dec_word    (dec_word),
-    .dec_dip_err (dec_dip_err)
+    .aligned        (aligned),
+    .region_channel (region_channel),
+    .region_enable  (region_enable),
+    .dec_ctl        (dec_ctl),
+    .dec_data       (dec_data),
+    .dec_word       (dec_word),
+    .dec_dip_err    (dec_dip_err),
+    .dec_hit        (dec_hit),
+    .dec_region     (dec_region)
   );
 
   burst_pack u_pack (
@@ -74,10 +80,10 @@ module rx_back_tb;
     .dec_data       (dec_data),
     .dec_word       (dec_word),
     .dec_dip_err    (dec_dip_err),
+    .dec_hit        (dec_hit),
+    .dec_region     (dec_region),
     .region_base    (region_base),
     .region_size_m1 (region_size_m1),
-    .region_channel (region_channel),
-    .region_enable  (region_enable),
     .rd_count_sync  (rd_count_sync),
     .wr_en          (wr_en),
     .wr_addr        (wr_addr),
