@@ -45,7 +45,7 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
 $(addprefix floorplan-,$(LEVELS)): floorplan-%: $(BUILD)/%/floorplan.def
 $(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/place.def
 $(addprefix clock-,$(LEVELS)): clock-%: $(BUILD)/%/clock.def
-$(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/route.def
+$(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/eco.def
 $(addprefix gds-,$(LEVELS)): gds-%: $(BUILD)/%/final.gds
 views-spi4rx_port: $(BUILD)/spi4rx_port/views/spi4rx_port.lef
 $(addprefix check-,$(LEVELS)): check-%: $(BUILD)/%/place.def $$(call views,$$*)
@@ -66,11 +66,12 @@ $(addprefix check-placed-,$(LEVELS)): check-placed-%: $(BUILD)/%/place.def $$(ca
 	    grep -E '^(PASS|FAIL|OPEN|NOTE)  |failed$$' $(BUILD)/$*/placed.$(mode).log;) [ $$failed -eq 0 ]
 
 # ROUTED DESIGN CHECK
-# The placed checks again on the routed database with extracted wires, hold judged,
-# and every net routed with no violation left in the router's report.
-$(addprefix check-routed-,$(LEVELS)): check-routed-%: $(BUILD)/%/route.def $$(call views,$$*)
+# The placed checks again on the routed database after its ECO, with extracted wires,
+# hold judged, and every net routed with no violation left in the router's report.
+$(addprefix check-routed-,$(LEVELS)): check-routed-%: $(BUILD)/%/eco.def $$(call views,$$*)
 	@failed=0; $(foreach mode,$(MODES),echo "$* $(mode) mode:"; \
-	    $(call layout_env,$*) CHECK_MODE=$(mode) CHECK_STAGE=route CHECK_DESIGN=$(BUILD)/$*/route.odb \
+	    $(call layout_env,$*) CHECK_MODE=$(mode) CHECK_STAGE=route CHECK_DESIGN=$(BUILD)/$*/eco.odb \
+	    CHECK_DRC=$(BUILD)/$*/eco_drc.rpt \
 	    $(call pnr_run,scripts/check_placed.tcl,$(BUILD)/$*/routed.$(mode).log) || failed=1; \
 	    grep -E '^(PASS|FAIL|OPEN|NOTE)  |failed$$' $(BUILD)/$*/routed.$(mode).log;) [ $$failed -eq 0 ]
 
@@ -81,9 +82,9 @@ clocks_spi4rx := sys_clk axi_clk rx0_clk rx1_clk rx2_clk rx3_clk
 resets_spi4rx_port := rx_rst_n sys_rst_n
 resets_spi4rx := sys_rst_n axi_rst_n rx0_rst_n rx1_rst_n rx2_rst_n rx3_rst_n
 
-$(BUILD)/%/route.v: $(BUILD)/%/route.def ;
+$(BUILD)/%/eco.v: $(BUILD)/%/eco.def ;
 
-$(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/route.v
+$(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/eco.v
 	$(call equiv_run,$*,$<,$(BUILD)/$*/stages,$(BUILD)/$*/equiv,$(clocks_$*),$(resets_$*),$(blocks_$*),$(rtl_$*))
 
 # STAMPS
@@ -107,7 +108,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 
 # FLOORPLAN
 layout_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BLOCKS="$(blocks_$(1))"
-flow_inputs = flow/common.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).common.sdc tools/tools.mk
+flow_inputs = flow/common.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).common.sdc tools/tools.mk $(FLOW_HOOKS)
 
 $(BUILD)/%/floorplan.stamp: FORCE $(BUILD)/%/synth.v $$(call views,$$*)
 	$(call stamp,$(BUILD)/$*/synth.v $(call views,$*) flow/$*/floorplan.tcl $(call flow_inputs,$*))
@@ -136,13 +137,21 @@ $(BUILD)/%/route.stamp: FORCE $(BUILD)/%/clock.def
 $(BUILD)/%/route.def: $(BUILD)/%/route.stamp
 	$(call layout_env,$*) $(call pnr_run,flow/$*/route.tcl,$(@D)/route.log)
 
+# ECO
+# Timing repaired on extracted wires of the routed database.
+$(BUILD)/%/eco.stamp: FORCE $(BUILD)/%/route.def
+	$(call stamp,$(BUILD)/$*/route.def flow/$*/eco.tcl $(call flow_inputs,$*))
+
+$(BUILD)/%/eco.def: $(BUILD)/%/eco.stamp
+	$(call layout_env,$*) $(call pnr_run,flow/$*/eco.tcl,$(@D)/eco.log)
+
 # GDS
 # The routed DEF with the kit's cell and SRAM layouts, and at the top the partition's.
-$(BUILD)/%/final.stamp: FORCE $(BUILD)/%/route.def $$(foreach block,$$(blocks_$$*),$(BUILD)/$$(block)/final.gds)
-	$(call stamp,$(BUILD)/$*/route.def scripts/gds_merge.py $(foreach block,$(blocks_$*),$(BUILD)/$(block)/final.gds))
+$(BUILD)/%/final.stamp: FORCE $(BUILD)/%/eco.def $$(foreach block,$$(blocks_$$*),$(BUILD)/$$(block)/final.gds)
+	$(call stamp,$(BUILD)/$*/eco.def scripts/gds_merge.py $(foreach block,$(blocks_$*),$(BUILD)/$(block)/final.gds))
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.stamp
-	$(KLAYOUT) -b -r scripts/gds_merge.py -rd routed=$(BUILD)/$*/route.def -rd out=$@ \
+	$(KLAYOUT) -b -r scripts/gds_merge.py -rd routed=$(BUILD)/$*/eco.def -rd out=$@ \
 	    -rd blocks="$(foreach block,$(blocks_$*),$(BUILD)/$(block)/views/$(block).lef:$(BUILD)/$(block)/final.gds)" \
 	    > $(BUILD)/$*/final.log 2>&1
 
@@ -151,8 +160,8 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.stamp
 # its own.
 PORT := $(BUILD)/spi4rx_port
 
-$(PORT)/views.stamp: FORCE $(PORT)/route.def
-	$(call stamp,$(PORT)/route.def flow/spi4rx_port/views.tcl $(call flow_inputs,spi4rx_port))
+$(PORT)/views.stamp: FORCE $(PORT)/eco.def
+	$(call stamp,$(PORT)/eco.def flow/spi4rx_port/views.tcl $(call flow_inputs,spi4rx_port))
 
 $(PORT)/views/spi4rx_port.lef: $(PORT)/views.stamp
 	$(foreach corner,$(CORNERS),$(call layout_env,spi4rx_port) FLOW_CORNER=$(corner) \
@@ -259,9 +268,9 @@ model:
 # LAYOUT PICTURES
 .PHONY: pictures
 pictures: route views
-	QT_QPA_PLATFORM=offscreen DEF_IN=$(BUILD)/spi4rx_port/route.def PNG_OUT=$(BUILD)/spi4rx_port/route.png \
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(BUILD)/spi4rx_port/eco.def PNG_OUT=$(BUILD)/spi4rx_port/route.png \
 	    openroad -exit -no_init scripts/picture.tcl > $(BUILD)/spi4rx_port/picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen DEF_IN=$(BUILD)/spi4rx/route.def PNG_OUT=$(BUILD)/spi4rx/route.png \
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(BUILD)/spi4rx/eco.def PNG_OUT=$(BUILD)/spi4rx/route.png \
 	    BLOCK_LEF=$(BUILD)/spi4rx_port/views/spi4rx_port.lef \
 	    openroad -exit -no_init scripts/picture.tcl > $(BUILD)/spi4rx/picture.log 2>&1
 

@@ -3,23 +3,44 @@ set build $::env(FLOW_BUILD)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_cell RM_IHPSG13_2P_256x32_c2_bm_bist
-set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
-set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set sram_corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+# Steps that need the layout program's own commands come from the tools folder.
+source $::env(FLOW_HOOKS)
+# The layout is timed at the slow and fast corners together, so that hold is repaired
+# where it is tightest. A partition's timing view is written one corner a session.
+set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+set corners [expr {[info exists ::env(FLOW_CORNER)] ? [list $::env(FLOW_CORNER)] : {slow fast}}]
+set corner [lindex $corners 0]
+set corner_name [dict get $corner_names $corner]
 
 # LIBRARIES
+# The standard cells are timed with the platform's Liberty, which is what sign-off
+# reads. The kit's own later revision reads about 5 % slower on long paths.
+proc corner_option {corner} {
+    global corners
+    expr {[llength $corners] > 1 ? [list -corner $corner] : {}}
+}
+
 proc read_libraries {} {
-    global kit platform sram_cell corner corner_name sram_corner_name
+    global kit platform sram_cell corners corner_names sram_corner_names
     # Sign-off reads the layout with the platform's LEF, whose via rules differ from the
     # kit's, so the layout is built on it too.
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $platform/lef/sg13g2_stdcell.lef
     read_lef $kit/sg13g2_sram/lef/$sram_cell.lef
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name.lib
-    read_liberty $kit/sg13g2_sram/lib/${sram_cell}_$sram_corner_name.lib
     foreach block $::env(FLOW_BLOCKS) {
         read_lef $::env(FLOW_BLOCK_VIEWS)/$block/views/$block.lef
-        read_liberty $::env(FLOW_BLOCK_VIEWS)/$block/views/${block}_$corner.lib
+    }
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        set option [corner_option $corner]
+        read_liberty {*}$option $platform/lib/sg13g2_stdcell_[dict get $corner_names $corner].lib
+        read_liberty {*}$option $kit/sg13g2_sram/lib/${sram_cell}_[dict get $sram_corner_names $corner].lib
+        foreach block $::env(FLOW_BLOCKS) {
+            read_liberty {*}$option $::env(FLOW_BLOCK_VIEWS)/$block/views/${block}_$corner.lib
+        }
     }
 }
 
@@ -27,10 +48,37 @@ proc read_libraries {} {
 # The flow times the functional mode with scan_en left free, so that shift paths get
 # their hold repair too; sign-off holds scan_en by case analysis in each mode.
 proc read_constraints {} {
-    global level platform
+    global level
     read_sdc constraints/$level.func.sdc
     unset_case_analysis [get_ports scan_en]
-    source $platform/setRC.tcl
+    read_wire_rc
+}
+
+# WIRES
+# Sign-off extracts the slow corner with 12 % more wire capacitance and the fast corner
+# with 12 % less, so the estimates and the flow's own extraction are scaled the same
+# way. The cuts keep the technology LEF's resistance (20 ohm from Via1 to Via4), as in
+# sign-off's extraction, where the platform's script sets a tenth of it.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc read_wire_rc {} {
+    global platform corners capacitance_scale
+    set file [open $platform/setRC.tcl]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach corner $corners {
+        set scale [dict get $capacitance_scale $corner]
+        foreach line $lines {
+            set words [regexp -all -inline {\S+} $line]
+            if {[lindex $words 0] ni {set_layer_rc set_wire_rc} || "-via" in $words} continue
+            set index [lsearch $words -capacitance]
+            if {$index >= 0} {
+                incr index
+                lset words $index [expr {[lindex $words $index] * $scale}]
+            }
+            {*}$words {*}[corner_option $corner]
+        }
+    }
 }
 
 # Latches and tri-state drivers stay out of the logic, while the delay gates serve
@@ -42,10 +90,15 @@ proc dont_use_cells {} {
 # PARASITICS
 # Extraction reaches the timer only through a SPEF, which is kept beside the stage.
 proc extract_for_timing {spef} {
-    global platform
+    global platform corners capacitance_scale
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
-    read_spef $spef
+    foreach corner $corners {
+        set scaled [file rootname $spef].$corner.spef
+        set scale [dict get $capacitance_scale $corner]
+        exec sed "0,/^\\*C_UNIT /s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $spef > $scaled
+        read_spef {*}[corner_option $corner] $scaled
+    }
 }
 
 # STAGES
@@ -353,12 +406,71 @@ proc stitch_clock {clock chains first band} {
     }
 }
 
+# ECO
+# After the detailed route, timing is repaired on extracted wires in rounds, each
+# routed and extracted again, and a round that loses slack is undone. That repair's
+# own extraction lacks sign-off's extra capacitance at the slow corner, so a last
+# round works on the flow's scaled extraction, where weak drivers of long wires are
+# strengthened as well. The router then finishes the touched nets and reports what
+# is left.
+proc repair_routed {} {
+    global build platform signal_layers top_signal_layer eco_setup_margin eco_hold_margin filler_cells
+    set route_options [list -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer -droute_end_iter 64 -or_seed 1]
+    set_routing_layers -signal $signal_layers -clock $signal_layers
+    repair_on_extracted_wires $eco_setup_margin $eco_hold_margin [list -ext_model_file $platform/rcx_patterns.rules] $route_options
+    extract_for_timing $build/eco_round.spef
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0.05
+    strengthen_failing_paths 0.4
+    repair_timing -hold -hold_margin 0.05
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $filler_cells
+    global_connect
+    detailed_route -output_drc $build/eco_drc.rpt {*}$route_options -verbose 1
+    check_antennas
+}
+
+# Drivers on failing paths whose output slew is over a limit: a cell with a stronger
+# size of its own takes it, and one without (many of the kit's gates come in one size)
+# gets a buffer after it. Returns the number of changes.
+proc strengthen_failing_paths {slew_limit} {
+    set db [ord::get_db]
+    set done {}
+    foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -sort_by_slack] {
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            set name [get_full_name $pin]
+            if {[string first / $name] < 0 || [get_property $pin direction] ne "output" || $name in $done} continue
+            if {[get_property $pin slew_max] < $slew_limit} continue
+            lappend done $name
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            if {![regexp {^(sg13g2_.*_)(\d+)$} $master -> stem size]} continue
+            set stronger ""
+            foreach bigger {2 4 8 16} {
+                if {$bigger > $size && [$db findMaster $stem$bigger] ne "NULL"} { set stronger $stem$bigger; break }
+            }
+            if {$stronger ne ""} {
+                replace_cell $cell $stronger
+            } else {
+                insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects $pin]] \
+                    -buffer_name eco_buffer -net_name eco_net
+            }
+        }
+    }
+    utl::report "Strengthened [llength $done] drivers on failing paths"
+    llength $done
+}
+
 # REPORTS
 proc report_stage {stage} {
     global build
     set report $build/$stage.rpt
     tee -file $report { report_design_area }
     tee -append -file $report { report_worst_slack -max }
+    tee -append -file $report { report_worst_slack -min }
     tee -append -file $report { report_tns }
     tee -append -file $report { report_checks -path_delay max -group_path_count 5 -format end }
     tee -append -file $report { report_checks -path_delay max -fields {slew cap fanout} }

@@ -43,7 +43,7 @@ foreach line [split $sdc_log "\n"] {
 }
 judge "$name/$kind/unmatched/$mode" [expr {![llength $unmatched]}] \
     "every name in the $mode constraints matches[expr {[llength $unmatched] ? ", [llength $unmatched] do not: [lindex $unmatched 0]" : ""}]"
-source $platform/setRC.tcl
+read_wire_rc
 if {$stage eq "place"} {
     estimate_parasitics -placement
 } else {
@@ -79,20 +79,23 @@ judge "$name/$kind/unconstrained/$mode" [expr {![llength $open_ends]}] \
     "no unconstrained endpoint or unclocked register in $mode mode[expr {[llength $open_ends] ? " ([llength $open_ends], such as [lindex $open_ends 0])" : ""}]"
 
 # SLACK
-# Hold is repaired with the clock tree, so before it the hold slack is only shown.
-foreach {check side} {setup max hold min} {
-    set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-    set key "$name:slack:$check/$mode/$corner_name"
-    set text [format "%s slack %.3f ns in %s mode at the %s corner" $check $slack $mode $corner]
-    if {$slack > 1e6} {
-        puts "PASS  no $check path in $mode mode"
-        continue
+# Each corner of the session is judged on its own. Hold is repaired with the clock
+# tree, so before it the hold slack is only shown.
+foreach slack_corner $corners {
+    foreach {check side} {setup max hold min} {
+        set slack [worst_slack -$side -corner $slack_corner]
+        set key "$name:slack:$check/$mode/[dict get $corner_names $slack_corner]"
+        set text [format "%s slack %.3f ns in %s mode at the %s corner" $check $slack $mode $slack_corner]
+        if {$slack > 1e6} {
+            puts "PASS  no $check path in $mode mode at the $slack_corner corner"
+            continue
+        }
+        if {$check eq "hold" && $stage eq "place"} {
+            puts "NOTE  $text, not judged before the clock tree"
+            continue
+        }
+        judge_slack $key $slack $text
     }
-    if {$check eq "hold" && $stage eq "place"} {
-        puts "NOTE  $text, not judged before the clock tree"
-        continue
-    }
-    judge_slack $key $slack $text
 }
 
 # MACROS

@@ -1,6 +1,7 @@
 # Timing of the top and its four partitions as one netlist, with the parasitics that
 # sign-off extracted at each level. One corner and one mode per session.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_cell RM_IHPSG13_2P_256x32_c2_bm_bist
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -26,7 +27,8 @@ foreach path $inputs {
 if {$failures} finish
 
 # DESIGN
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name.lib
+# The standard cells are timed with the Liberty that sign-off reads at each level.
+read_liberty $platform/lib/sg13g2_stdcell_$corner_name.lib
 read_liberty $kit/sg13g2_sram/lib/${sram_cell}_$sram_corner_name.lib
 read_verilog $port_dir/layout/final.v
 read_verilog $top_dir/layout/final.v

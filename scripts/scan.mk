@@ -3,7 +3,7 @@
 # is taken when there is one. The top's run reads the partition's netlist as well.
 SCAN := $(or $(BUILD),build)/scan
 SCAN_THREADS := 3
-scan_netlist = $(firstword $(wildcard $(or $(BUILD),build)/$(1)/route.v) $(or $(BUILD),build)/$(1)/place.v)
+scan_netlist = $(firstword $(wildcard $(or $(BUILD),build)/$(1)/eco.v) $(or $(BUILD),build)/$(1)/place.v)
 
 SCAN_NETLIST_spi4rx_port ?= $(call scan_netlist,spi4rx_port)
 SCAN_NETLIST_spi4rx ?= $(call scan_netlist,spi4rx)

@@ -4,7 +4,7 @@ related_clocks = [["sys_clk", "axi_clk"]]
 
 [files]
 synth = "build/spi4rx/synth.v"
-def = "build/spi4rx/route.def"
+def = "build/spi4rx/eco.def"
 gds = "build/spi4rx/final.gds"
 
 [[macro]]

@@ -3,7 +3,7 @@ design = "designs/spi4rx_port.json"
 
 [files]
 synth = "build/spi4rx_port/synth.v"
-def = "build/spi4rx_port/route.def"
+def = "build/spi4rx_port/eco.def"
 gds = "build/spi4rx_port/final.gds"
 
 [[macro]]

@@ -29,9 +29,12 @@ foreach name [macro_instances] {
 global_connect
 
 # REPAIR
+# The mode constraints hold scan_mode at 0, and the repair leaves the net of a held
+# port unbuffered unless told. That net runs from the west edge to all four
+# partitions.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design_held_ports
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

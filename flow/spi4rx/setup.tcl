@@ -45,7 +45,7 @@ set chain_band 15.12
 set placement_density 0.70
 
 # CLOCK TREE
-# Hold into the SRAM pins needs more margin than the logic, at the fast corner.
+# Hold is repaired at the slow and fast corners together.
 set hold_margin 0.1
 set axi_delay_cell sg13g2_dlygate4sd3_1
 set axi_latency_tolerance 0.15
@@ -60,3 +60,9 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 set top_signal_layer TopMetal1
 set antenna_margin 10
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2}
+
+# ECO
+# The repair after the detailed route times its own extraction, which reads long
+# wires better than sign-off.
+set eco_setup_margin 0.3
+set eco_hold_margin 0.05

@@ -3,7 +3,7 @@ source flow/$level/setup.tcl
 
 # DESIGN
 read_libraries
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # CONSTRAINTS
 # The views are timed from a copy of the constraints without set_driving_cell, because
@@ -27,7 +27,7 @@ set_propagated_clock [all_clocks]
 # With scan_en held at 0 the chains' scan_out gates are constant and the view has no
 # arcs to scan_out, which leaves the top's chain ports untimed in both modes.
 unset_case_analysis [get_ports scan_en]
-source $platform/setRC.tcl
+read_wire_rc
 extract_for_timing $build/views/$level.$corner.spef
 
 # VIEWS
