@@ -84,7 +84,13 @@ judge "$name/$kind/unconstrained/$mode" [expr {![llength $open_ends]}] \
 foreach slack_corner $corners {
     foreach {check side} {setup max hold min} {
         set slack [worst_slack -$side -corner $slack_corner]
-        set key "$name:slack:$check/$mode/[dict get $corner_names $slack_corner]"
+        # The routed figures carry sign-off's keys. Placement, before the clock tree, has
+        # keys of its own.
+        if {$stage eq "place"} {
+            set key "$name/placed/slack/$check/$mode/[dict get $corner_names $slack_corner]"
+        } else {
+            set key "$name:slack:$check/$mode/[dict get $corner_names $slack_corner]"
+        }
         set text [format "%s slack %.3f ns in %s mode at the %s corner" $check $slack $mode $slack_corner]
         if {$slack > 1e6} {
             puts "PASS  no $check path in $mode mode at the $slack_corner corner"
