@@ -264,4 +264,69 @@ detailed router's violation count.
      - 0 (router, main DRC rules)
      - 893,768 cells of the top
      - signoff_first
-
+   * - library and wires matched to sign-off
+     - 440ca66 (flow uncommitted)
+     - spi4rx_port
+     - detailed route
+     - -0.36
+     - -64.4
+     - not read
+     - 0
+     - 0
+     - 1,811,221
+     - timing_correlation
+   * - channel lookup in the decode stage
+     - d2a2903
+     - spi4rx_port
+     - detailed route
+     - -0.47
+     - -1.8
+     - +0.05
+     - 0
+     - 0
+     - n/a
+     - timing_correlation
+   * - ECO on extracted wires
+     - 546d354
+     - spi4rx_port
+     - ECO
+     - +0.05
+     - 0
+     - +0.11
+     - 0
+     - 0
+     - n/a
+     - timing_correlation
+   * - ECO on extracted wires
+     - 546d354
+     - spi4rx
+     - ECO
+     - +0.05
+     - 0
+     - +0.07
+     - 0
+     - 0
+     - n/a
+     - timing_correlation
+   * - partition sign-off, recorded
+     - 546d354 layout, 13144cd configuration
+     - spi4rx_port
+     - whole sign-off, SIGNOFF OPEN
+     - +0.056
+     - 0
+     - +0.110 at the fast corner
+     - n/a
+     - 0 (router, DRC)
+     - 1,396,600 cells
+     - timing_correlation
+   * - flat timing
+     - 546d354 layout
+     - both
+     - flat STA on the sign-off extractions
+     - -0.985
+     - not read
+     - +0.068 at the fast corner
+     - n/a
+     - n/a
+     - n/a
+     - timing_correlation

@@ -68,3 +68,45 @@ Repair on global routes reads the long wires of the tag store's read mux and the
 merge differently from the extraction after the detailed route. A stage after
 routing now repairs on extracted wires: rounds of repair, each routed and
 extracted again, and then one round timed on the flow's scaled extraction.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - partition setup / hold (ns)
+     - top setup / hold (ns)
+     - note
+   * - 641d09b, sign-off
+     - -0.078 / +0.017
+     - -0.009 / -0.085
+     - flat -0.356 setup, -0.135 hold
+   * - new library and wires, flow extraction
+     - -0.36 / n/a
+     - global route overflow
+     - scan_mode freed around the repair
+   * - lookup in the decode stage, before the ECO
+     - -0.47 / +0.05
+     - -0.46 / 0.00
+     - tag store read and merge outputs
+   * - 546d354 after the ECO, flow extraction
+     - +0.05 / +0.11
+     - +0.05 / +0.07
+     - no router or antenna violation
+   * - 546d354 layout, sign-off
+     - +0.056 / +0.110
+     - quick checks pass
+     - partition SIGNOFF OPEN (electrical)
+
+Two things failed along the way. Putting back the two port buffers that the routed
+stage's repair takes out of the partition's register-bus inputs changed its views
+enough that the top's placement fell apart (-6.4 ns after the clock tree on the
+status outputs, and a global route overflow in the south strip), so the two ports
+stay listed. Flat timing on the new extractions finds the south inputs -0.98 ns
+short: the partition's hold repair at the fast corner puts up to 3.9 ns of delay
+cells (slow corner) between ``rx_sample`` and the capture flops, which the
+partition's own run accepts because it times these inputs from its ``rx_clk`` pin,
+while flat timing counts the 2.25 ns budget from the mean arrival of the receive
+tree. Flat hold passes at the fast corner (+0.068 ns).
