@@ -330,3 +330,14 @@ detailed router's violation count.
      - n/a
      - n/a
      - timing_correlation
+   * - top sign-off, recorded
+     - 546d354 layout, 5b5894c configuration
+     - spi4rx
+     - whole sign-off, SIGNOFF OPEN
+     - +0.137
+     - 0
+     - +0.074
+     - n/a
+     - 0 (router, main DRC rules)
+     - 902,970 cells of the top
+     - timing_correlation

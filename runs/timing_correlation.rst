@@ -97,8 +97,8 @@ Results
      - no router or antenna violation
    * - 546d354 layout, sign-off
      - +0.056 / +0.110
-     - quick checks pass
-     - partition SIGNOFF OPEN (electrical)
+     - +0.137 / +0.074
+     - both SIGNOFF OPEN (partition: electrical; top: levels, area goal)
 
 Two things failed along the way. Putting back the two port buffers that the routed
 stage's repair takes out of the partition's register-bus inputs changed its views
