@@ -18,16 +18,16 @@ spi4rx,wire_length_um,4.54965e+06
 spi4rx_port,bench_cycles,4809
 spi4rx_port,bench_rx_words_per_cycle,4
 spi4rx_port,bench_seg_per_cycle,1
-spi4rx_port,cell_area_um2,1.41316e+06
+spi4rx_port,cell_area_um2,1.39662e+06
 spi4rx_port,core_area_um2,2.46875e+06
 spi4rx_port,die_area_um2,2.49976e+06
-spi4rx_port,excepted_endpoints,12592
+spi4rx_port,excepted_endpoints,12590
 spi4rx_port,exceptions,12
-spi4rx_port,hold_slack_ns,0.016578
+spi4rx_port,hold_slack_ns,0.109599
 spi4rx_port,max_delays_ns,46.43
 spi4rx_port,period_ns,6.43
-spi4rx_port,power_mw,96.6063
-spi4rx_port,setup_slack_ns,-0.078334
-spi4rx_port,synth_cells,71745
-spi4rx_port,timed_endpoints,41911
-spi4rx_port,wire_length_um,5.54151e+06
+spi4rx_port,power_mw,101.126
+spi4rx_port,setup_slack_ns,0.055986
+spi4rx_port,synth_cells,72622
+spi4rx_port,timed_endpoints,41990
+spi4rx_port,wire_length_um,5.43973e+06
