@@ -8,6 +8,11 @@ source constraints/spi4rx.common.sdc
 # reset synchronizers are not bypassed.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
+# Inside each partition the last flop of a chain reaches scan_out through an AND with
+# scan_en, so in this mode every partition's scan_out is 0. The partition's timing
+# view has no function for that AND, and without this its chain outputs would be
+# timed to the top's scan_out pins as if they carried data.
+set_case_analysis 0 [get_pins u_port*/scan_out*]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

@@ -72,7 +72,7 @@ for {set line 0} {$line < 4} {incr line} {
     lappend lines $bits
 }
 set north [concat [lindex $lines 0] [lindex $lines 1] $control [lindex $lines 2] [lindex $lines 3]]
-place_pin_row $north north $vertical_pin_layer 40.0 [expr {$die_width - 40.0}]
+place_pin_row $north north $vertical_pin_layer $north_from $north_to
 
 # WEST PINS
 set band [concat sys_clk axi_clk sys_rst_n axi_rst_n rx0_rst_n rx1_rst_n rx2_rst_n rx3_rst_n \

@@ -24,9 +24,14 @@ set vertical_pin_layer Metal2
 set horizontal_pin_layer Metal3
 
 # PINS
-# West edge: the AXI port, clocks, resets and scan ports, all beside the top band. North edge: the four 128-bit lines of seg_data from west to east, with
-# the segment's control between lines 1 and 2.
+# West edge: the AXI port, clocks, resets and scan ports, all beside the top band.
+# North edge: the four 128-bit lines of seg_data from west to east, with the
+# segment's control between lines 1 and 2, over the two middle partitions, where the
+# merge sits. Spread over the whole edge, the outer pins were up to 1.2 mm beyond the
+# merge and their paths missed setup by 0.09 ns (layout of 191619d).
 set band_from 1663.20
+set north_from 1362.72
+set north_to 3997.92
 
 # POWER
 set rail_width 0.44
