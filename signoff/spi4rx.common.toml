@@ -1,4 +1,3 @@
-design = "designs/spi4rx.json"
 related_clocks = [["sys_clk", "axi_clk"]]
 
 [[mode]]

@@ -1,4 +1,6 @@
 include = ["signoff/spi4rx.limits.toml", "signoff/spi4rx.common.toml"]
+design = "designs/spi4rx.json"
+
 [files]
 synth = "build/spi4rx/synth.v"
 def = "build/spi4rx/eco.def"

@@ -1,4 +1,5 @@
 include = ["signoff/spi4rx.limits.toml", "signoff/spi4rx.common.toml"]
+design = "designs/spi4rx.json"
 patience = 6
 
 [files]
