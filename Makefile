@@ -241,7 +241,7 @@ ci:
 	$(MAKE) route views
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --early $(BUILD)/$(level)/place.def \
 	    --out $(BUILD)/signoff/ci_$(level)_early &&) true
-	$(MAKE) test-check-floorplan check
+	$(MAKE) test-check-floorplan check test-eco-compare
 	$(MAKE) test-check-placed check-placed
 	$(MAKE) test-check-routed check-routed
 	$(MAKE) test-scan-flush scan-flush
@@ -250,21 +250,30 @@ ci:
 	    --out $(BUILD)/signoff/ci_$(level)_mutants &&) true
 
 # SIGN-OFF
-# Every level to GDS, the sign-off command on each level, partition first, then the
-# project's own checks. A failing step does not stop the next, and the target fails
-# at the end.
+# Every level to GDS, the starved-window ECO on the partition and the top's GDS on
+# it, the sign-off command on both partitions side by side and then on both tops,
+# then the project's own checks on the frozen and the ECO'd block. A failing step
+# does not stop the next, and the target fails at the end.
 # SIGNOFF_ARGS=--record keeps the figures of a release run in runs/.
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 7
 SIGNOFF_ARGS ?=
+SIGNOFF_PAIRS := "spi4rx_port spi4rx_port_eco" "spi4rx spi4rx_eco"
 .PHONY: signoff
 signoff:
-	@failed=0; \
-	$(MAKE) gds views || failed=1; \
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(level) \
-	    || failed=1;) \
-	$(MAKE) flat-timing || failed=1; \
+	@failed=0; mkdir -p $(BUILD)/signoff; \
+	$(MAKE) gds views eco eco-equiv eco-compare eco-top || failed=1; \
+	for pair in $(SIGNOFF_PAIRS); do \
+	    pids=; \
+	    for level in $$pair; do \
+	        signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level \
+	            > $(BUILD)/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || failed=1; done; \
+	    for level in $$pair; do cat $(BUILD)/signoff/$$level.log; done; \
+	done; \
+	$(MAKE) flat-timing flat-timing-eco || failed=1; \
 	$(MAKE) measures || failed=1; \
-	$(MAKE) scan-flush || failed=1; \
+	$(MAKE) scan-flush eco-scan-flush || failed=1; \
 	$(MAKE) unit fourstate latency || failed=1; \
 	[ $$failed -eq 0 ]
 
@@ -299,13 +308,16 @@ pictures: route views
 # and mode in a session of its own.
 FLAT_CORNERS := slow fast
 SIGNOFF_OUT := $(BUILD)/signoff
+FLAT_OUT ?= $(BUILD)/flat
+FLAT_TOP_RUN ?= $(SIGNOFF_OUT)/spi4rx
+FLAT_PORT_RUN ?= $(SIGNOFF_OUT)/spi4rx_port
 .PHONY: flat-timing
 flat-timing:
-	@mkdir -p $(BUILD)/flat
+	@mkdir -p $(FLAT_OUT)
 	@failed=0; $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),echo "flat $(mode) $(corner):"; \
-	    FLAT_MODE=$(mode) FLAT_CORNER=$(corner) FLAT_TOP=$(SIGNOFF_OUT)/spi4rx FLAT_PORT=$(SIGNOFF_OUT)/spi4rx_port \
-	    $(call pnr_run,scripts/flat_timing.tcl,$(BUILD)/flat/$(mode).$(corner).log) || failed=1; \
-	    grep -E '^(PASS|FAIL|OPEN|MEASURE)  ?|failed$$' $(BUILD)/flat/$(mode).$(corner).log;)) [ $$failed -eq 0 ]
+	    FLAT_MODE=$(mode) FLAT_CORNER=$(corner) FLAT_TOP=$(FLAT_TOP_RUN) FLAT_PORT=$(FLAT_PORT_RUN) \
+	    $(call pnr_run,scripts/flat_timing.tcl,$(FLAT_OUT)/$(mode).$(corner).log) || failed=1; \
+	    grep -E '^(PASS|FAIL|OPEN|MEASURE)  ?|failed$$' $(FLAT_OUT)/$(mode).$(corner).log;)) [ $$failed -eq 0 ]
 
 # FLAT TIMING CASE
 # The top's own parasitics swapped for the partition's: the nets do not match, and
@@ -326,6 +338,7 @@ test-flat-timing:
 .PHONY: measures test-measures
 measures:
 	python3 scripts/measures.py --signoff $(SIGNOFF_OUT) --flat $(BUILD)/flat
+	python3 scripts/measures.py --signoff $(SIGNOFF_OUT) --flat $(BUILD)/flat_eco --suffix _eco
 
 BAD_MEASURES := $(BUILD)/tests/measures_bad
 test-measures:
@@ -338,3 +351,4 @@ test-measures:
 	grep -q "^FAIL  spi4rx: no utilisation_pct in its sign-off report" $(BAD_MEASURES)/measures.txt
 	grep -q "^FAIL  no clock latency across both levels" $(BAD_MEASURES)/measures.txt
 
+include eco/eco.mk

@@ -7,7 +7,9 @@ it: ordinary traffic, limits, errors and mode changes, and the budgets. Rows S1 
 S2 come from a second reading of the corrected plan. Rows M1 to M8 are counterexamples from the protocol models. Rows F1 to F5 are faults that
 the testbenches found in the RTL, now fixed in the RTL and the plan. Rows L1 to L5
 come from the routed layouts and changed the floorplan, the clocking or a pipeline
-stage. Rows A1 to A5 come from a review of the area changes of the partition.
+stage. Rows A1 to A5 come from a review of the area changes of the partition, and
+rows E1 to E10 from a review of the plan of the starved-window ECO, before its
+scripts were written.
 
 Each row gives the failing case, its severity, the fix and the runs that cover it.
 Runs of the top-level testbench (``tb/spi4rx_tb.sv``) are named by their
@@ -345,3 +347,102 @@ not been run or does not pass.
      - The receive side reads REGION and THRESH in place and only within a receive session, and carve writes wait until A has been low for 20 cycles. Line tags are 7 bits: an even start macro in one bit, a 6-bit code for eop, err, bytes and the segment length, and sop derived on the read side with one flag per region. Burst packing computes line placement for the three frames of a cycle, takes each region's last line from base and size, and its room flags from one sum per region.
      - ``spi4rx_port_tb +test=config_edges`` with ``config_hold_check`` (fails on a bank without the write wait), ``port_regs_tb``, ``port_link_tb``, ``port_read_tb``, ``rx_back_tb +test=starts`` and the other ``rx_back_tb`` runs, model tests of the tag code, the derived sop, the start walk and the write wait, ``+test=config``, ``+test=resets``, ``+test=workload``, the four-state run, ``make latency``, partition synthesis
      - open: unit benches and the top-level testbench at seed 1 pass, and the partition's mutants pass; the worst receive path in synthesis is now ``room_q`` with a larger estimated miss (see ``runs/area_structural.rst``), the layout is not rebuilt, the equivalence check has not run and the die stays above 7 mm2
+   * - E1
+     - Two whole syntheses of the partition, frozen and patched, differ in about 42,000
+       gates and in the input cones of 9,162 of 10,035 registers (tag store, link, lane
+       front and burst packing, not only the engines), so a change found by comparing
+       them never stays within the engines.
+     - Serious
+     - The change is built as a delta from the RTL difference. Synthesis builds the new
+       window total (``vote_total``) alone, and ``scripts/eco_delta.py`` ties its inputs
+       to the ``bin_count`` registers found by name, adds ``window_starved`` with its
+       load multiplexer and gates the D pins of ``step_valid``, ``step_fwd`` and
+       ``step_back``. Nothing is removed.
+     - ``make eco-equiv`` (the routed ECO netlist against the patched RTL), sign-off
+       ``equiv`` and ``rtl`` of ``signoff/spi4rx_port_eco.toml``
+     - fixed: the equivalence check passes on the ECO of the frozen layout
+   * - E2
+     - Two bin nets already had 8 sinks and 667 of the 2,050 ``scan_en`` branches held
+       8, so joining the new cone and flops to the nearest net broke the fanout limit
+       of 8, which a setup and hold repair does not mend.
+     - Moderate
+     - A new sink joins a net or branch only while it keeps 8 sinks or fewer. Otherwise
+       a buffer takes the new sinks, and one old sink as well if the net has no room.
+       The repair round keeps every held cell in place.
+     - the ECO script's count of slew, capacitance and fanout faults on the
+       extraction, sign-off ``electrical`` of the ECO configuration
+     - fixed: 0 faults after the ECO, 49 buffers on full nets
+   * - E3
+     - The comparison left every start cell with a rewired pin out of the moved count,
+       so a request flop with its D pin rewired and moved by one site still gave 0 %.
+     - Moderate
+     - Every kept start cell counts a move when its place or orientation changes,
+       rewired or not. The set of changed cells only decides which additions are
+       allowed.
+     - ``make test-eco-compare`` (case ``rewired_moved`` must fail)
+     - fixed
+   * - E4
+     - The frozen basis moved under the plan: the RTL, the benches that the bench patch
+       edits and a layout script changed after the partition that the plan measured, so
+       the bench patch no longer applied and ``make`` would rebuild a frozen database
+       that was never signed off.
+     - Moderate
+     - Both patches are cut against the RTL of the freeze (69f437d) and the benches of
+       the frozen layout. ``eco/frozen.sha256`` holds their sums, and the patched copies
+       are not made when a file differs.
+     - ``make eco-src``, which stopped on a copy of ``vote_decide.sv`` with one added
+       line
+     - fixed
+   * - E5
+     - The ECO was to start only from a frozen database that had passed sign-off, and
+       no whole run of the partition had passed.
+     - Moderate
+     - The ECO starts from the frozen routed partition of the layout of the freeze,
+       whose whole sign-off run is recorded, and its configuration adds no pending row.
+     - whole sign-off runs of ``spi4rx_port`` and ``spi4rx_port_eco``
+     - see the README's status table
+   * - E6
+     - A drift of half a bit or more during a starved run moves the edge past the point
+       while updates are withheld. A bit is then sampled twice or missed without a wrap,
+       and the first decided window steps toward the wrong side of the eye. Words carry
+       DIP-4 errors until the next training sequence realigns the lanes.
+     - Moderate
+     - The limit and its outcome are stated in the plan's section on the ECO. The rule
+       itself comes from the late change and is not altered.
+     - none: the case of a lane whose edges move 5 phases during a zero-payload run,
+       with a DIP-4 error, realignment and clean packets afterwards, is not in the
+       bench
+     - open: not tested
+   * - E7
+     - Two waits of ``+test=voting`` were shorter than the window schedule: an edge
+       that starts late in a lane's window is decided after one revisit and a window,
+       and three decided windows can take more than three revisits.
+     - Minor
+     - The checks after the starved windows wait a revisit, a window and 100 cycles.
+     - ``+test=voting`` on the patched RTL
+     - covered and passing at seed 1; other seeds not run
+   * - E8
+     - The bench time of sign-off's 12 runs was close to the design's 40 s before the
+       longer voting run.
+     - Minor
+     - The patched bench is measured by sign-off's bench check of the ECO
+       configuration.
+     - sign-off ``bench`` of ``signoff/spi4rx_port_eco.toml``
+     - see ``runs/late_change_eco.rst``
+   * - E9
+     - With role edges at phases 0, 2 and 3 only, a mutant that left bin 5 out of the
+       total, or bin 6 out of the high-count OR, passed every sign-off run.
+     - Minor
+     - Lane L of port p takes role (L + L / 4 + p) mod 4 at phase (p + 2 (L / 4)) mod 8,
+       so the four ports together cover all eight bins in both the sum and the OR.
+     - ``+test=voting``, ``edge_vote_tb``
+     - covered and passing at seed 1
+   * - E10
+     - The goal on moved cells counted 2 % of every placed cell, fillers included
+       (5,731 against about 1,800).
+     - Minor
+     - The goal is 2 % of the 75,367 standard cells of the start database, fillers and
+       SRAMs aside (1,507). It stands in the ECO's own configuration, since the locked
+       limits hold no goal on moved cells.
+     - sign-off ``goals`` of the ECO configuration, ``make eco-compare``
+     - fixed

@@ -292,7 +292,9 @@ All registers are in each port's ``port_regs``. Offsets are byte offsets (the
      - [16:0]
      - RO
      - 0
-     - phase lock per lane
+     - phase lock per lane. A lane that sees only idles or long unscrambled runs
+       after a receive reset stays unlocked, because windows of fewer than 32
+       transitions are withheld.
    * - 0x0C
      - ERRORS
      - [0] DIP-4, [1] slip, [2] overflow, [3] abort, [4] dropped burst

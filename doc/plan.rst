@@ -182,9 +182,12 @@ Edge voting
 An engine counts transitions per phase over a window of 256 receive cycles. A
 transition at (k, p) is a sample that differs from the sample before it in time,
 where the sample before (0, 0) is the previous cycle's sample 31. Bin p counts the
-transitions at phase p (8 bins of 11 bits, saturating). At the end of each window
-the engine takes the following steps, then clears all bins:
+transitions at phase p (8 bins of 11 bits, which never saturate). At the end of each
+window the engine takes the following steps, then clears all bins:
 
+#. T is the window total, the sum of the eight bins. A window with T below 32 is
+   starved and its update is withheld: the engine requests nothing and leaves the
+   lane's point and lock as they were.
 #. e is the bin with the highest count (the lowest index among equals).
 #. c is the lane's current point and o = (c + 4) mod 8 is the bin where the edge
    should be.
@@ -194,11 +197,16 @@ the engine takes the following steps, then clears all bins:
 
 The margin of one eighth plus one is the hysteresis. An edge spread evenly over two
 bins never moves the point back and forth. The compare and the step request sit in
-``vote_decide`` alone, so that a later rule (for example no update from a window
-with fewer than 32 transitions) changes that module only.
+``vote_decide``. The window total needs the bins themselves, so it is formed in
+``edge_vote`` (``vote_total``) and reaches ``vote_decide`` as one bit.
 
-A lane is phase-locked after a window that requested no step. A window that
-requests a step, a reset and a forced phase clear the lock.
+A lane is phase-locked after a decided window that requested no step. A decided
+window that requests a step, a reset and a forced phase clear the lock, and a
+withheld window leaves it as it was. After a receive reset a lane therefore locks at
+its first decided window that requests no step, however many starved windows come
+before it. The starved-window rule came as a late change to the signed-off
+partition, and the section Starved-window ECO gives its reasons and its
+implementation.
 
 With ``ENGINES`` below 17, engine j serves lanes j, j + ENGINES and so on, one lane
 per window. Its sample select is a register that changes once per window, and a
@@ -1145,6 +1153,180 @@ drive the north pins from there.
 The top routes signals up to TopMetal1, and TopMetal2 carries power only. The static
 IR-drop limit of 3% is shared as 2.0% in the partition and 1.0% in the top, since
 the drops add.
+
+Starved-window ECO
+==================
+
+Long unscrambled payload runs from the framers leave some lanes with almost no
+transitions. Without a floor, two transitions in a bin next to the point's expected
+bin beat a threshold of 1 and step the point. From this change on, a window with a
+total below 32 is withheld, as Edge voting states. We take the change into the
+routed partition as an ECO, so the frozen RTL, benches and layout scripts still
+rebuild the frozen database, and ``make eco`` applies the patches in ``eco/`` to
+copies under ``build/eco/src``.
+
+Rule
+----
+
+* Transitions are counted exactly as the bins count them, over the engine's window
+  of 256 cycles (259 for the first window after a receive reset).
+* A bin holds at most 1,036 in the first window, so T is exact.
+* Nothing carries over. The bins clear at the end of every window, starved or not,
+  so two windows of 20 transitions never add up to a decision.
+* A starved lane spends its turn. The round robin does not change, and the lane's
+  next chance comes one revisit later (1,280 cycles with ``ENGINES = 4``).
+* While FORCE is set the lane behaves as before. After FORCE clears, the lane stays
+  unlocked until its first decided window that requests no step.
+* A reset in any cycle restarts the bins and clears ``window_done`` and the request
+  registers, so a window that is open when the reset asserts is never decided.
+
+.. list-table:: Outcome of one window
+   :header-rows: 1
+
+   * - window
+     - ``step_valid``
+     - point and bit slip
+     - lock
+   * - T >= 32, no step requested
+     - 1
+     - kept
+     - set
+   * - T >= 32, step requested
+     - 1
+     - one step, with the wrap of Lane bit recovery
+     - cleared
+   * - T <= 31
+     - 0
+     - kept, 4 bits
+     - kept
+   * - any, FORCE set
+     - ignored
+     - steps toward FORCED_PHASE
+     - cleared
+
+A lane of random data has about 512 transitions in a window, so 32 withholds only
+runs with fewer than one bit change in 32 bits.
+
+The requirements give no drift rate, and we claim no bound on how far a lane drifts
+during a starved run. A drift below half a bit (4 phases) is corrected afterwards at
+one phase per revisit. A drift of half a bit or more moves the edge past the point
+while the update is withheld. A bit is then sampled twice, or missed, without a wrap,
+the lane runs one bit late or early, and the first decided window steps it toward
+the wrong side of the eye. Words then carry DIP-4 errors until the next training
+sequence realigns the lanes.
+
+RTL change
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - module
+     - change
+   * - ``starved``
+     - ``vote_total`` (new)
+     - no bin holds 32 or more (OR of bits [10:5] of every bin) and the sum of bits
+       [4:0] of the eight bins is below 32
+   * - ``window_starved``
+     - ``edge_vote``
+     - new register, loaded with ``starved`` when the window closes, like
+       ``opposite_count``. It has no reset, because a reset clears ``window_done``,
+       which it is read under.
+   * - ``starved`` in, ``decided`` out
+     - ``vote_decide``
+     - ``decided = !starved``, and ``moved`` is gated by it
+   * - ``step_valid``
+     - ``edge_vote``
+     - ``window_done[2] && decided``
+
+``step_fwd`` and ``step_back`` keep their text and are 0 for a withheld window
+through ``moved``. No port of ``edge_vote``, ``lane_front`` or ``spi4rx_port``
+changes.
+
+Netlist delta
+-------------
+
+Two whole syntheses of the partition differ in thousands of gates and most registers'
+input cones, so the change is built as a delta. Synthesis with the frozen settings
+builds ``vote_total`` alone (121 cells). ``scripts/eco_delta.py`` adds it to every
+engine with its inputs on the ``bin_count`` registers found by name, adds
+``window_starved`` with a load multiplexer on the window start register
+(``u_lanes.g_vote.start_delay[1]``), and puts a gate ``!window_starved && D`` in
+front of the D pin of ``step_valid``, ``step_fwd`` and ``step_back``. Nothing is
+removed. The same delta is written into the frozen synthesized netlist, which the
+ECO's sign-off proves the layout against, and as the list of new cells for the
+layout.
+
+Layout
+------
+
+``eco/starved_windows.tcl`` works on the frozen routed database
+(``build/spi4rx_port/eco.odb``):
+
+* Each engine's new cells go into free sites of a box of 200 x 200 um centred on its
+  request registers. Only the fillers inside the boxes are removed, and every other
+  cell is locked while the new cells are legalized. The script stops if the new cells
+  need more than half of the free sites or one lands outside the boxes.
+* A new sink joins a net, or the nearest branch of its buffer tree, only while that
+  keeps 8 sinks or fewer (the kit's fanout limit). Otherwise a buffer takes the new
+  sinks, and one old sink as well if the net has no room for it.
+* ``window_starved`` is a scan flop on the clock leaf of its engine's ``step_valid``
+  when that leaf has room, else on the nearest engine leaf with room, with SCE on an
+  engine's ``scan_en`` branch with room. It goes into the chain in front of the
+  engine flop nearest the box centre. No clock buffer is added.
+* Only the touched nets are routed again. The router may shift other wires to make
+  way, and these are counted as rerouted.
+* The timing through the new cells and the slew, capacitance and fanout faults are
+  judged on the extraction. A repair round with every held cell and untouched net
+  under dont_touch runs only where a path through the new cells misses or a new
+  fault appears.
+
+Outline, pins and macros stay unchanged, and at most 2 % of the standard cells
+outside the changed logic may move. ``scripts/eco_compare.py`` measures this on the
+two DEFs: it matches cells by name, leaves fillers and SRAMs out, counts a move for
+any kept start cell whose place or orientation changed (rewired cells included),
+fails on a removed start cell and on a resized cell that has an untouched net, and
+checks the outline, the macros, and every pin's shape, layer, edge and order.
+
+Testbenches
+-----------
+
+The testbench patch ``eco/starved_bench.patch`` extends ``+test=voting`` and patches
+the engine and port unit benches, with no check removed:
+
+* After a receive reset with every lane quiet, no lane may lock (empty windows).
+* Exact patterns of 31 and 32 transitions per 256 cycles, in one bin, in two bins
+  (16 and 15, 31 and 1) and through the OR of the high bits, on every lane of every
+  port. Lane L of port p takes role (L + L / 4 + p) mod 4 at phase
+  (p + 2 (L / 4)) mod 8, so every engine meets withheld and decided windows and the
+  four ports cover all eight bins. A lane of 31 must keep point 4 unlocked. A lane of
+  32 must step from 4 toward the phase opposite its edge, or lock there.
+* Under live traffic, zero payload on channel 0 leaves lanes 4 to 11 with a few
+  transitions a window. Their edges then move two phases later, and points and locks
+  must hold until random payload returns, when the lanes must step toward the new
+  edges. Packets must arrive intact with no DIP-4 or slip error.
+* ``edge_vote_tb`` expects ``step_valid`` only for totals of 32 or more, and adds
+  windows of 31 and 32 in each bin, with a neighbour and over all bins.
+* ``spi4rx_port_tb`` follows its traffic with training patterns for a revisit and a
+  window, because idles alone leave some lanes starved.
+
+``make eco-bench-frozen`` runs the patched benches on the frozen RTL, where the
+engine bench and the voting run must fail.
+
+Sign-off
+--------
+
+``signoff/spi4rx_port_eco.toml`` includes ``spi4rx_port_eco.limits.toml``, which
+equals the partition's limits. It points at the patched copies
+(``designs/spi4rx_port_eco.json``), the netlist with the delta, and the ECO's DEF
+and GDS. Its [frozen] table keeps ports, pins, pin order and outline against the
+frozen DEF, and its goal bounds ``cells_moved`` at 1,735, 2 % of the 86,792
+standard cells of the start database, fillers and SRAMs aside. Placement, netlist,
+logic and the clock tree change by design.
+
+The top's views, its sign-off, flat timing and the top's scan flush are still built
+on the frozen partition. Pins are unchanged, so the top's floorplan holds.
 
 Test and scan
 =============

@@ -396,3 +396,15 @@ detailed router's violation count.
      - 0
      - 1,745,513 with SRAMs
      - outline_aspect
+   * - starved-window ECO
+     - 3ea0e56 and the patches in eco/
+     - spi4rx_port_eco
+     - ECO routed, GDS and views; sign-off lock, design, bench, frozen, slack and
+       electrical
+     - -0.01
+     - -0.01
+     - +0.11
+     - n/a
+     - 0
+     - 1,751,656
+     - late_change_eco

@@ -53,13 +53,14 @@ def main():
     parser.add_argument("--signoff", default="build/signoff", help="folder of the levels' sign-off runs")
     parser.add_argument("--flat", default="build/flat", help="folder of the flat timing logs")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--suffix", default="", help="suffix of the runs' names, _eco for the ECO's runs")
     args = parser.parse_args()
     judge = Judge(read_pending(args.pending))
 
     # SIGN-OFF REPORTS
     reports = {}
     for level in IR_SHARE:
-        path = os.path.join(args.signoff, level, "report.json")
+        path = os.path.join(args.signoff, level + args.suffix, "report.json")
         if not os.path.isfile(path):
             judge.missing(f"cannot read {path}")
             continue

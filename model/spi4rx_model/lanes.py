@@ -7,6 +7,7 @@ SAMPLES = 32                # samples per lane and cycle
 WINDOW = 256                # cycles per voting window
 BIN_MAX = (1 << 11) - 1
 RESET_POINT = 4
+MIN_TRANSITIONS = 32        # fewest transitions of a decided window, with the starved-window rule
 
 ENGINES = 4
 
@@ -77,8 +78,11 @@ def transitions(samples, prev31):
     return counts
 
 
-def vote_decide(counts, point):
-    """Step request of one window: +1, -1 or 0."""
+def vote_decide(counts, point, min_transitions=0):
+    """Step request of one window: +1, -1 or 0, or None for a window of fewer than
+    min_transitions transitions, whose update is withheld."""
+    if sum(counts) < min_transitions:
+        return None
     edge = max(range(PHASES), key=lambda p: (counts[p], -p))
     expected = (point + 4) % PHASES
     threshold = counts[expected] + (counts[expected] >> 3) + 1
@@ -96,6 +100,7 @@ class EdgeVote:
     bins: list = field(default_factory=lambda: [0] * PHASES)
     cycles: int = 0
     locked: bool = False
+    min_transitions: int = 0    # MIN_TRANSITIONS applies the starved-window rule
 
     def cycle(self, samples, prev31, point, forced=False):
         """Count one cycle; at a window end return the step request."""
@@ -106,8 +111,13 @@ class EdgeVote:
             if forced:
                 self.locked = False
             return 0
-        step = vote_decide(self.bins, point)
-        self.locked = step == 0 and not forced
+        step = vote_decide(self.bins, point, self.min_transitions)
+        if step is None:
+            step = 0
+            if forced:
+                self.locked = False
+        else:
+            self.locked = step == 0 and not forced
         self.bins = [0] * PHASES
         self.cycles = 0
         return step
@@ -116,9 +126,9 @@ class EdgeVote:
 class LaneReceiver:
     """One lane with an engine of its own: bits out per cycle."""
 
-    def __init__(self):
+    def __init__(self, min_transitions=0):
         self.track = PhaseTrack()
-        self.vote = EdgeVote()
+        self.vote = EdgeVote(min_transitions=min_transitions)
         self.pending = 0
         self.forced = None
 
@@ -133,9 +143,9 @@ class LaneReceiver:
         return bits
 
 
-def recover(cycles, lanes=LANES):
+def recover(cycles, lanes=LANES, min_transitions=0):
     """Recovered bit streams of all lanes from per-cycle lists of lane samples."""
-    receivers = [LaneReceiver() for _ in range(lanes)]
+    receivers = [LaneReceiver(min_transitions) for _ in range(lanes)]
     streams = [[] for _ in range(lanes)]
     points = []
     for lane_values in cycles:

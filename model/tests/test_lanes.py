@@ -82,6 +82,102 @@ def test_vote_hysteresis_boundary():
     assert ln.vote_decide(counts, 4) == 1
 
 
+def test_starved_windows_are_withheld():
+    for counts in ([0, 0, 31, 0, 0, 0, 0, 0], [0, 0, 16, 15, 0, 0, 0, 0]):
+        assert ln.vote_decide(counts, 4) == 1
+        assert ln.vote_decide(counts, 4, ln.MIN_TRANSITIONS) is None
+    for counts in ([0, 0, 32, 0, 0, 0, 0, 0], [0, 0, 31, 1, 0, 0, 0, 0], [4] * 8):
+        assert ln.vote_decide(counts, 4, ln.MIN_TRANSITIONS) == ln.vote_decide(counts, 4)
+    assert ln.vote_decide([0] * 8, 4, ln.MIN_TRANSITIONS) is None
+
+
+def window(counts):
+    """One window of samples with counts[p] transitions at phase p, in bit time 0."""
+    level = 0
+    words = []
+    for cycle in range(ln.WINDOW):
+        word = 0
+        for index in range(ln.SAMPLES):
+            if index < ln.PHASES and counts[index] > cycle:
+                level ^= 1
+            word |= level << index
+        words.append(word)
+    return words
+
+
+def vote_window(vote, counts, point=4, forced=False):
+    prev31 = 0
+    for word in window(counts):
+        step = vote.cycle(word, prev31, point, forced)
+        prev31 = word >> 31 & 1
+    assert vote.bins == [0] * ln.PHASES
+    return step
+
+
+def test_engine_window_counts_exactly():
+    vote = ln.EdgeVote()
+    counts = [3, 0, 31, 2, 0, 7, 0, 1]
+    prev31 = 0
+    for word in window(counts)[:-1]:
+        vote.cycle(word, prev31, 4)
+        prev31 = word >> 31 & 1
+    assert vote.bins == counts
+
+
+def test_withheld_window_keeps_the_lock():
+    vote = ln.EdgeVote(locked=True, min_transitions=ln.MIN_TRANSITIONS)
+    assert vote_window(vote, [0, 0, 31, 0, 0, 0, 0, 0]) == 0
+    assert vote.locked
+    assert vote_window(vote, [0, 0, 16, 15, 0, 0, 0, 0]) == 0
+    assert vote.locked
+    assert vote_window(vote, [0, 0, 32, 0, 0, 0, 0, 0]) == 1
+    assert not vote.locked
+    frozen = ln.EdgeVote(locked=True)
+    assert vote_window(frozen, [0, 0, 31, 0, 0, 0, 0, 0]) == 1
+    assert not frozen.locked
+
+
+def test_withheld_window_keeps_a_lane_unlocked():
+    vote = ln.EdgeVote(min_transitions=ln.MIN_TRANSITIONS)
+    assert vote_window(vote, [20, 0, 0, 0, 0, 0, 0, 0]) == 0
+    assert not vote.locked
+    assert vote_window(vote, [31, 1, 0, 0, 0, 0, 0, 0]) == 0
+    assert vote.locked
+
+
+def test_forced_lane_stays_unlocked_in_a_starved_window():
+    vote = ln.EdgeVote(locked=True, min_transitions=ln.MIN_TRANSITIONS)
+    assert vote_window(vote, [0] * 8, forced=True) == 0
+    assert not vote.locked
+
+
+def test_starved_windows_never_add_up():
+    vote = ln.EdgeVote(min_transitions=ln.MIN_TRANSITIONS)
+    for _ in range(3):
+        assert vote_window(vote, [0, 0, 20, 0, 0, 0, 0, 0]) == 0
+        assert not vote.locked
+
+
+def test_sparse_run_keeps_the_point():
+    """A run with one bit set in 256, whose edges move two phases later, steps a lane
+    under the frozen rule and leaves it alone under the starved-window rule."""
+    bits = random_bits(4 * 1100, seed=9)
+    sparse = [int(index % 256 == 0) for index in range(4 * 1100)]
+    stream = bits[:4 * 600] + sparse + bits[4 * 600:]
+    lanes = [stream] * 17
+
+    def drift(cycle, lane):
+        return 2 if 700 <= cycle < 1700 else 0
+
+    cycles = tx.samples(lanes, [2] * 17, len(stream) // 4, drift=drift, seed=3)
+    _, _, frozen_points = ln.recover(cycles, lanes=1)
+    _, receivers, points = ln.recover(cycles, lanes=1, min_transitions=ln.MIN_TRANSITIONS)
+    run = range(800, 1700)
+    assert {points[cycle][0] for cycle in run} == {6}
+    assert {frozen_points[cycle][0] for cycle in run} != {6}
+    assert receivers[0].vote.locked
+
+
 def test_engine_converges_and_locks():
     bits = random_bits(4 * 1200, seed=9)
     lanes = [bits] * 17
