@@ -352,3 +352,4 @@ test-measures:
 	grep -q "^FAIL  no clock latency across both levels" $(BAD_MEASURES)/measures.txt
 
 include eco/eco.mk
+include scripts/handoff.mk

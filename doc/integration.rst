@@ -1,92 +1,422 @@
-===================
+=================
 Integration notes
-===================
+=================
 
-``spi4rx`` is delivered as one hard block for the chip top. It contains four copies
-of the hardened partition ``spi4rx_port`` and the top band that merges their
-buffers onto the segment bus. This note lists what the chip integration receives,
-what it must provide, and what is not finished yet.
+``spi4rx`` goes to the chip top as one hard block of 5,360.64 x 2,060.10 um
+(``flow/spi4rx/setup.tcl``, OUTLINE). Four copies of the partition ``spi4rx_port``
+(1,307.52 x 1,632.96 um each) stand in a row along the south edge, port 0 at the
+west, and the top band under the north edge merges their buffers onto the segment
+bus. The hand-off carries the starved-window ECO. Its GDS, models and constraints
+are those of the routed top with the ECO'd partition in all four places, and the
+top's own routing is the one made on the frozen partition, whose outline and pins
+the ECO keeps.
 
-Hand-off views
-==============
+Pins
+====
 
-``make`` builds every view from a clean checkout. Nothing below is committed, so a
-view always matches the RTL and scripts of its commit.
+Every signal pin lies on the die edge. The counts and layers below are read from
+the abstract of the hand-off (``block/spi4rx.lef``), the order from
+``flow/spi4rx/floorplan.tcl`` (SOUTH PINS, NORTH PINS, WEST PINS).
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - target
-     - where
-   * - block and partition GDS
-     - ``make gds``
-     - ``build/<level>/final.gds``
-   * - partition abstract and timing views, one corner each in a session of its own
-     - ``make views``
-     - ``build/spi4rx_port/views/``
-   * - netlists after synthesis and routing
-     - ``make route``
-     - ``build/<level>/synth.v``, ``build/<level>/route.v``
-   * - routed layout and its parasitics (the flow's extraction)
-     - ``make route``
-     - ``build/<level>/route.def``, ``build/<level>/route.spef``
-   * - parasitics at each corner (the sign-off extraction)
-     - ``make signoff``
-     - ``build/signoff/<level>/parasitics/``
-   * - constraints by mode
-     - committed
-     - ``constraints/<level>.func.sdc``, ``constraints/<level>.shift.sdc``
+   * - edge
+     - ports
+     - layer
+     - place
+   * - south (2,212 pins)
+     - ``rxN_sample[543:0]``, ``rxN_stat[7:0]`` and ``rxN_clk`` for N = 0 to 3
+     - Metal2
+     - each pin straight under the partition pin that it feeds, so port N's pins lie
+       under ``u_portN`` in lane order 0 to 7, 16, 8 to 15 from west to east, with
+       ``rxN_stat`` and ``rxN_clk`` in the middle of lane 16
+   * - north (534 pins)
+     - ``seg_data[511:0]``, ``seg_valid``, ``seg_ready``, ``seg_port``,
+       ``seg_channel``, ``seg_sop``, ``seg_eop``, ``seg_bytes``, ``seg_err``
+     - Metal2
+     - evenly from x = 1,362.72 to 3,997.92 um over the two middle partitions, lines 0
+       and 1 of ``seg_data`` (bits 511 to 256) at the west, then the segment control,
+       then lines 2 and 3
+   * - west (180 pins)
+     - ``sys_clk``, ``axi_clk``, ``sys_rst_n``, ``axi_rst_n``, ``rx0_rst_n`` to
+       ``rx3_rst_n``, every ``axi_`` port, ``scan_en``, ``scan_mode``,
+       ``scan_in[31:0]``, ``scan_out[31:0]``
+     - Metal3
+     - evenly from y = 1,663.20 to 2,054.10 um beside the top band, in that order
+       from south to north
+   * - east
+     - none
+     -
+     -
 
-An abstract and a timing model of the whole block for the chip top are not written
-yet.
+The abstract blocks every layer from Metal1 to TopMetal2 over the whole block, so
+the chip top routes nothing across it. Its signal pins carry antenna areas.
 
-Clocks and resets
-=================
+Clocks
+======
 
-* ``sys_clk`` and ``axi_clk`` come from one source, with ``axi_clk`` at half the
-  rate and rising edges aligned. The block times them as one domain, so the chip
-  must deliver them with their skew inside the block's clock uncertainty.
-* Each ``rxN_clk`` is the recovered clock of its port and is asynchronous to every
-  other clock.
-* Every reset pin is asynchronous and must be held low for at least 8 cycles of its
-  own clock; a receive reset counts only while its clock runs.
-* The consumer of the segment bus must be reset by ``sys_rst_n`` together with the
-  block, because a system reset leaves open packets without a terminator.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - relation
+     - uncertainty, setup / hold
+   * - ``sys_clk``
+     - 6.43 ns (155.52 MHz)
+     - 40 ns
+     - reference of the read side and the top band
+     - 0.19 / 0.05 ns
+   * - ``axi_clk``
+     - 12.86 ns (77.76 MHz)
+     - 40 ns
+     - half the rate of ``sys_clk`` from the same source, rising edges aligned,
+       timed with it as one domain
+     - 0.39 / 0.05 ns
+   * - ``rx0_clk`` to ``rx3_clk``
+     - 6.43 ns
+     - 40 ns
+     - forwarded with port N's data, asynchronous to each other and to ``sys_clk``
+     - 0.19 / 0.05 ns
+
+Periods and relations are those of the plan (Clocks and modes), uncertainties and
+the derates of 0.95 early and 1.05 late on cells and wires come from
+``constraints/spi4rx.common.sdc`` (CLOCKS, OCV). Crossings between a receive clock
+and ``sys_clk`` are two-flop synchronizers or data held still behind one, and stay
+inside the partitions. The top has no register on a receive clock.
 
 Port budgets
 ============
 
-The block's port budgets are the specification's: 2.25 ns to ``rxN_clk`` on the
-south samples and status, 3.2 ns to ``sys_clk`` on the segment bus and
-``seg_ready``, and 5.8 ns to ``axi_clk`` on AXI, each counted from the mean clock
-arrival at the block's registers. The block has no register of its own on a receive
-clock at the top level, so the south ports count from the clock at the ``rxN_clk``
-pin, and the data may change at that edge (0 ns held). Every input is driven as by
-``sg13g2_buf_4`` and every output sees 20 fF.
+Block
+-----
 
-Inside the block the partition has one constraint set for all four placements. Its
-south pins get the top's 2.25 ns plus 0.25 ns for the top's wire across the south
-strip. The register bus gets 60 % of the period outside the partition and the read
-port 40 %, because the read scheduler sits directly above the partition. The read
-requests (``rd_req`` and ``rd_region``) get 25 %, since they leave the scheduler's
-own registers and the partition decodes them before its issue register.
+The budgets below are the external share of the period at the block's pins
+(``constraints/spi4rx.func.sdc``, PORT BUDGETS). Every input is driven as by
+``sg13g2_buf_4`` and every output sees 20 fF (``constraints/spi4rx.common.sdc``,
+PORT DRIVERS AND LOADS). All minimum delays are 0 ns, so an input may change at the
+clock edge itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - clock
+     - budget outside
+     - share of period
+     - counted from
+   * - ``rxN_sample`` in, ``rxN_stat`` out
+     - ``rxN_clk``
+     - 2.25 ns
+     - 35.0 %
+     - the edge at the ``rxN_clk`` pin
+   * - ``seg_ready`` in, every ``seg_`` output
+     - ``sys_clk``
+     - 3.2 ns
+     - 49.8 %
+     - the mean clock arrival at the block's registers
+   * - ``axi_`` inputs and outputs
+     - ``axi_clk``
+     - 5.8 ns
+     - 45.1 %
+     - the mean clock arrival
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - 1.286 ns (2.572 ns on ``axi_clk``)
+     - 20 %
+     - the mean clock arrival
+
+The south ports count from the clock pin because the receive clock arrives with the
+data and no register of the top runs on it. The scan ports carry no data in func,
+and the 20 % leaves the rest of the period to the wire, since the partitions'
+chains start up to 3.3 mm from the west edge. In shift every port has 10.0 ns
+outside at 40 ns (``constraints/spi4rx.shift.sdc``). The written constraint files
+of the hand-off name the register whose clock arrival stands for the mean
+(``-reference_pin``), as measured on this layout's slow extraction.
+
+Partition
+---------
+
+One constraint set serves all four placements of the partition
+(``constraints/spi4rx_port.func.sdc``, PORT BUDGETS). The south ports are the only
+ones that the block shares with the outside. There the partition's outside is the
+block's outside plus the top's wire across the south strip. Every other partition
+port meets a register of the top band, so its period is split between the band's
+side and the partition's by the distance that each side covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - clock
+     - budget outside
+     - share of period
+     - reason
+   * - ``rx_sample`` in, ``rx_stat`` out
+     - ``rx_clk``
+     - 2.50 ns
+     - 38.9 %
+     - the block's 2.25 ns and 0.25 ns for the top's wire from the edge to the
+       partition, which stands 26.46 um above it (``flow/spi4rx/setup.tcl``,
+       PARTITIONS), counted from the ``rx_clk`` pin so that hold delay on the inputs
+       pays for the partition's own clock latency
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_strb`` in,
+       ``reg_ack``, ``reg_slverr``, ``reg_rdata`` out
+     - ``sys_clk``
+     - 3.858 ns
+     - 60 %
+     - flop to flop with ``axi_front`` at the west end of the band, about 4 mm from
+       ``u_port3`` (x = 4,018.08 um, ``flow/spi4rx/setup.tcl``, PARTITIONS)
+   * - ``rd_ready``, ``rd_valid``, ``rd_data``, ``rd_first``, ``rd_last``,
+       ``rd_bytes``, ``rd_sop``, ``rd_eop``, ``rd_err``, ``rd_channel`` and every
+       ``sts_`` output
+     - ``sys_clk``
+     - 2.572 ns
+     - 40 %
+     - flop to flop with the read scheduler and the boundary registers just above
+       the partition
+   * - ``rd_req``, ``rd_region`` in
+     - ``sys_clk``
+     - 1.608 ns
+     - 25 %
+     - launched by the scheduler's own registers just above, and decoded inside
+       before the issue register. At 30 % the routed top left 0.52 ns on these
+       paths and the partition missed by 0.35 ns
+   * - ``scan_in[4:0]``, ``scan_out[4:0]``
+     - ``rx_clk``
+     - 3.858 ns
+     - 60 %
+     - the top's wire from the west edge, on the chain's own clock
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``sys_clk``
+     - 3.858 ns
+     - 60 %
+     - as for the other chains
+
+In shift every partition port has 10.0 ns outside at 40 ns
+(``constraints/spi4rx_port.shift.sdc``). The partition bounds its crossings between
+``rx_clk`` and ``sys_clk`` to one period of the destination, without a hold check.
+
+Resets
+======
+
+Every reset pin is asynchronous, active low and feeds only the first stage of its
+domain's reset synchronizer, here or inside a partition. The constraints bound the
+wire to one period of the domain and check no hold
+(``constraints/spi4rx.common.sdc``, RESETS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - bound on the wire
+   * - ``sys_rst_n``
+     - 8 ``sys_clk`` cycles
+     - 6.43 ns
+   * - ``axi_rst_n``
+     - 8 ``axi_clk`` cycles
+     - 12.86 ns
+   * - ``rx0_rst_n`` to ``rx3_rst_n``
+     - 8 cycles of ``rxN_clk`` while it runs
+     - 6.43 ns
+
+The plan counts 4 cycles for a reset to take effect and specifies 8 for every reset
+(Resets). A receive reset has no effect while its clock is stopped. A system reset
+leaves packets open on the segment bus without a terminator, so the consumer of
+``seg_`` must be reset by ``sys_rst_n`` together with the block.
 
 Scan
 ====
 
-The block has 32 scan chains on ``scan_in[31:0]`` and ``scan_out[31:0]``: six in
-each partition (five on the receive clock, one on the system clock) and eight in the
-top band. No chain mixes clocks. In shift mode ``scan_en`` and ``scan_mode`` are high
-and every clock runs at 40 ns. ``scan_out`` is gated by ``scan_en``, so it is low in
-functional mode.
+The block has 32 scan chains, and no chain mixes clocks
+(``constraints/spi4rx.common.sdc``, SCAN CHAINS).
 
-Open at this hand-off
-=====================
+.. list-table::
+   :header-rows: 1
 
-* The design as built does not fit the planned outline. The flow lays it out on a
-  larger trial outline, and the die (12.15 mm2) exceeds the 7 mm2 limit. The
-  design plan gives the area by unit and the work that remains.
-* The design is routed and run through the whole sign-off command at both levels,
-  and is not signed off. The README lists what is open.
-* The block's own abstract and timing model are not written yet.
+   * - chains
+     - clock
+     - where
+   * - 6N to 6N + 4
+     - ``rxN_clk``
+     - partition N
+   * - 6N + 5
+     - ``sys_clk``
+     - partition N
+   * - 24 to 30
+     - ``sys_clk``
+     - top band
+   * - 31
+     - ``axi_clk``
+     - top band
+
+In shift ``scan_en`` and ``scan_mode`` are high and every clock runs at 40 ns. In
+func both are low, and every ``scan_out`` reads 0, because the last flop of each
+chain reaches its pin through an AND with ``scan_en``.
+
+Power
+=====
+
+The block has one supply domain with the nets ``VDD`` and ``VSS``. Its models are
+written at the corners of ``flow/common.tcl``: slow at 1.08 V and 125 C, typical at
+1.20 V and 25 C, fast at 1.32 V and -40 C (the SRAMs' fast view at -55 C).
+
+The top's grid (``flow/spi4rx/floorplan.tcl``, POWER GRID, with the widths of
+``flow/spi4rx/setup.tcl``, POWER) has Metal1 rails of 0.44 um along the rows,
+TopMetal1 straps of 2.2 um from south to north and TopMetal2 straps of 5.0 um from
+west to east, both at a pitch of 75.6 um. The TopMetal2 straps run to the block's
+edge and are its supply pins. The abstract has 28 straps of each net across the
+whole width. Signals use Metal2 to TopMetal1, and TopMetal2 carries power only.
+
+Each partition's supply pins are its TopMetal1 straps (2.2 um at 75.6 um), which the
+top's TopMetal2 straps join where they cross them. Inside, Metal1 rails meet the
+TopMetal1 straps, Metal5 straps run across them halfway between two rails, and a
+finer set of Metal5 straps (2.2 um at 20 um) crosses each SRAM to reach its Metal4
+supply pins (``flow/spi4rx_port/floorplan.tcl``, POWER GRID). The partition routes
+signals on Metal1 to Metal5.
+
+The static IR-drop limit of 3 % is shared as 2.0 % in the partition and 1.0 % in the
+top, because the drops add (plan, Floorplan, Top), so the 3 % holds from the
+block's supply pins to every cell. For the measured drops see the README's status
+table.
+
+What the chip top provides
+==========================
+
+* ``sys_clk`` and ``axi_clk`` from one source, ``axi_clk`` at half the rate with
+  rising edges aligned at the pins. The block times them as one domain, so their skew
+  at the pins must stay inside the block's hold uncertainty (Clocks).
+* Each ``rxN_clk`` with its port's samples, held to the south budgets above.
+* Input drivers no weaker and output loads no heavier than the budgets assume.
+* Every external path within the budgets above, in both modes.
+* Resets of at least the lengths above, and the segment consumer reset by
+  ``sys_rst_n``.
+* ``scan_en`` and ``scan_mode`` low in normal operation.
+* ``VDD`` and ``VSS`` on the TopMetal2 straps at the west and east edges, with a
+  grid whose own drop comes on top of the block's limit. Nothing is routed over the
+  block.
+
+Hand-off files
+==============
+
+``make handoff`` copies every file into ``build/handoff`` and writes ``MANIFEST``,
+one line per file with its sha256 and size in bytes. It stops with an error, before
+anything is copied, when a source is missing or empty, and ends with
+``make check-handoff``. The check takes the ports from the routed netlist and fails
+when a port is missing from the abstract or the slow model, when a corner's model
+is missing, or when a constraint file sources another file. ``make test-handoff``
+shows it failing on a copy of the top's views with ``seg_data[100]`` taken out of
+the slow model, ``scan_in[7]`` out of the abstract, no fast model and a constraint
+file that sources the original.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - made by
+   * - ``block/spi4rx.gds``
+     - the routed top merged with the ECO'd partition's GDS
+     - ``make eco-top``
+   * - ``block/spi4rx.lef``
+     - the block's abstract
+     - ``make handoff-views``
+   * - ``block/spi4rx_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - the block's timing model at each corner
+     - ``make handoff-views``
+   * - ``block/spi4rx_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - the top's own nets at each corner
+     - ``make handoff-views``
+   * - ``block/spi4rx.func.sdc``, ``block/spi4rx.shift.sdc``
+     - the block's constraints in each mode
+     - ``make handoff-views``
+   * - ``block/spi4rx.v``
+     - the routed top netlist, partitions as cells
+     - ``make route``
+   * - ``partition/spi4rx_port.gds``
+     - the ECO'd partition
+     - ``make eco``
+   * - ``partition/spi4rx_port.lef``, ``_slow.lib``, ``_typ.lib``, ``_fast.lib``,
+       ``_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - the ECO'd partition's abstract, models and parasitics
+     - ``make eco``
+   * - ``partition/spi4rx_port.v``
+     - the ECO'd partition's netlist
+     - ``make eco-layout``
+   * - ``partition/spi4rx_port.func.sdc``, ``partition/spi4rx_port.shift.sdc``
+     - the partition's constraints in each mode
+     - ``make handoff-views``
+   * - ``eco/eco.odb``, ``eco/eco.def``
+     - the ECO database of the partition
+     - ``make eco-layout``
+   * - ``eco/starved_rtl.patch``, ``eco/starved_bench.patch``
+     - the RTL and bench patches of the ECO
+     - committed in ``eco/``
+
+Each view is written in a session of its own with one corner's libraries loaded,
+because with several loaded the fast model takes the slow clock-to-output and hides
+hold misses at the chip top. The top's models time the partitions by the ECO's
+views. They are written from a copy of the func constraints without
+``set_driving_cell``, since the chip top drives the pins through its own cells,
+and with ``scan_en`` and the partitions' ``scan_out`` pins left free, so that the
+models keep the arcs of the scan ports. The constraint files are written by the
+timer from the constraints as read in each mode, with every variable and procedure
+resolved, and source nothing. The SPEF files hold the flow's extraction with the
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one
+(``flow/common.tcl``, WIRES), so their ``*C_UNIT`` line carries the scale.
+
+Runs
+====
+
+We built the hand-off in this checkout with ``THREADS=4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - ``make handoff``
+     - 26 files and the MANIFEST, 1.3 GB, the check passes at both levels (2,926
+       ports of the block, 822 of the partition)
+     - 2 min 05 s
+   * - in it, ``make eco-top`` (the GDS merge)
+     - ``block/spi4rx.gds`` of 187.6 MB, 322 cells
+     - about 20 s
+   * - in it, the top's views at slow, typical and fast
+     - models of 10.1 MB each, SPEF of 100.6 MB each, abstract of 1.4 MB
+     - 40 s, 20 s, 20 s
+   * - in it, the partition's constraint files
+     - 0.39 MB (func) and 0.48 MB (shift)
+     - 17 s
+   * - ``make test-handoff``
+     - the check fails with each of its four lines on the bad copy
+     - 3 s
+   * - the four written constraint files read back on their layouts
+     - no warning, 6 clocks at the top and 2 in the partition
+     -
+   * - ``scripts/check_placed.tcl`` on ``build/spi4rx/eco.odb`` with the ECO'd
+       partition's views, both modes
+     - every line passes, setup +0.088 ns (slow) and hold +0.093 ns (fast) in
+       func, the same as with the frozen partition's views
+     - 24 s, 17 s
+
+The clock-to-output of ``seg_valid`` in the three models reads 3.62, 2.32 and 1.58 ns
+at the smallest slew and load, and the logs show one corner's Liberty in each
+session.
+
+The ECO's outputs in ``build/`` were older than the checkout, and ``eco/eco.mk``
+decides by file times, so make would have made the ECO again from the patches. We
+checked that the patched copy, the cone's synthesis and the delta come out equal to
+those in ``build/``, and ran both targets with make's ``-o`` on
+``build/eco/src/patched``, ``build/eco/cone/synth.v``, ``build/eco/delta.tcl`` and
+``build/spi4rx_port_eco/synth.v``, ``eco.def`` and ``views/spi4rx_port.lef``. Nothing
+that existed was made again.
+
+Not run for this hand-off: the sign-off command on the top with the ECO'd partition
+(``signoff/spi4rx_eco.toml``), flat timing on the ECO runs, DRC and LVS of
+``block/spi4rx.gds``, and an equivalence check of the top with the ECO'd partition.
+For the sign-off figures see the README's status table.
