@@ -71,3 +71,14 @@ set filler_cells {sg13g2_fill_1 sg13g2_fill_2}
 # wires better than sign-off.
 set eco_setup_margin 0.3
 set eco_hold_margin 0.05
+
+# CONSTRAINTS
+# The functional constraints hold the partitions' scan_out pins at 0. A constant net
+# gets no port buffer and no slew or load repair, and the chains' shift paths need
+# both, so the flow frees these pins and drops only their setup checks in this mode.
+rename read_constraints read_mode_constraints
+proc read_constraints {} {
+    read_mode_constraints
+    unset_case_analysis [get_pins u_port*/scan_out*]
+    set_false_path -setup -through [get_pins u_port*/scan_out*]
+}
