@@ -328,7 +328,7 @@ not been run or does not pass.
      - Moderate
      - ``constraints/spi4rx.flat.sdc`` bounds the REGION and THRESH registers of each ``u_portN/u_regs`` to ``rxN_clk`` at two receive periods with clock latency ignored and hold not checked, as the partition's constraints do.
      - timing session on the flat netlists of the last layout, whose register bank has the same names: the path from ``u_port0/u_regs.region_base[0]`` has a required time of 12.86 ns with the new constraints and 6.43 ns with the old; flat timing of a layout of this RTL
-     - open: the layout of this RTL has not been built, so flat timing has not run on it
+     - fixed: flat timing of the final layout passes with these bounds (setup +0.079 ns, hold +0.056 ns, ``runs/signoff_final.rst``)
    * - A3
      - A REGION write issued right after the CONTROL write that clears ENABLE waits for A's 20-cycle low hold. An ``axi_rst_n`` in that wait withdraws ``reg_req``, and a bank that only held back the start of the access lost the write, against the rule that an access the port has seen completes in the port.
      - Minor
@@ -340,13 +340,13 @@ not been run or does not pass.
      - Minor
      - The saving is taken from a synthesis of the whole partition against the same run of the previous RTL: 193,700 um2 and 1,825 registers less, about 220,000 um2 after the scan swap. The plan restates the partition at about 1.08 mm2 of cells and derives the outline and die that follow (1,305 x 1,631 um, 11.0 mm2).
      - ``make synth-spi4rx_port`` on both RTL versions (``runs/area_structural.rst``); floorplan check of a new outline
-     - open: the floorplan is not rebuilt, and the die stays above 7 mm2
+     - open: the outline was derived again and the layout rebuilt (1,307.52 x 1,632.96 um partitions), and the die stays at 11.04 mm2, above 7 mm2
    * - A5
      - The partition's 1.301 mm2 of cells needed a 2.51 mm2 core at 62 %, which made a die of 12.74 mm2 against the limit of 7 mm2. A receive-side copy of the configuration (416 flops), a registered last line per region (128 flops), line tags of 12 bits (3,072 flops) and line placement for all 16 regions in burst packing were the largest parts that no function needed.
      - Serious
      - The receive side reads REGION and THRESH in place and only within a receive session, and carve writes wait until A has been low for 20 cycles. Line tags are 7 bits: an even start macro in one bit, a 6-bit code for eop, err, bytes and the segment length, and sop derived on the read side with one flag per region. Burst packing computes line placement for the three frames of a cycle, takes each region's last line from base and size, and its room flags from one sum per region.
      - ``spi4rx_port_tb +test=config_edges`` with ``config_hold_check`` (fails on a bank without the write wait), ``port_regs_tb``, ``port_link_tb``, ``port_read_tb``, ``rx_back_tb +test=starts`` and the other ``rx_back_tb`` runs, model tests of the tag code, the derived sop, the start walk and the write wait, ``+test=config``, ``+test=resets``, ``+test=workload``, the four-state run, ``make latency``, partition synthesis
-     - open: unit benches and the top-level testbench at seed 1 pass, and the partition's mutants pass; the worst receive path in synthesis is now ``room_q`` with a larger estimated miss (see ``runs/area_structural.rst``), the layout is not rebuilt, the equivalence check has not run and the die stays above 7 mm2
+     - open on area only: the partition of this RTL is routed and its whole sign-off run passes (``runs/signoff_final.rst``, equivalence, mutants and timing included); the die stays at 11.04 mm2, above 7 mm2
    * - E1
      - Two whole syntheses of the partition, frozen and patched, differ in about 42,000
        gates and in the input cones of 9,162 of 10,035 registers (tag store, link, lane

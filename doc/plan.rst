@@ -1148,7 +1148,10 @@ straight under the partition pin that it feeds. Each partition's read bus leaves
 north edge in the east half of the partition, goes north into that port's
 ``read_sched`` and then into the merge. The placer gathers the merge slices in the
 middle 3.4 mm of the band, where the four read buses meet, and the output registers
-drive the north pins from there.
+drive the north pins from there. The north pins span the two middle partitions
+(1,362.72 to 3,997.92 um), inside the merge. Spread over the whole edge, the outer
+pins lay up to 1.2 mm beyond the merge and their paths missed setup by 0.09 ns
+(``runs/top_setup.rst``).
 
 The top routes signals up to TopMetal1, and TopMetal2 carries power only. The static
 IR-drop limit of 3% is shared as 2.0% in the partition and 1.0% in the top, since

@@ -2,32 +2,64 @@ name,figure,value
 spi4rx,bench_cycles,4809
 spi4rx,bench_rx_words_per_cycle,4
 spi4rx,bench_seg_per_cycle,1
-spi4rx,cell_area_um2,902971
-spi4rx,core_area_um2,1.20868e+07
-spi4rx,die_area_um2,1.21463e+07
+spi4rx,cell_area_um2,901833
+spi4rx,core_area_um2,1.09832e+07
+spi4rx,die_area_um2,1.10435e+07
 spi4rx,excepted_endpoints,1348
-spi4rx,exceptions,10
-spi4rx,hold_slack_ns,0.074251
+spi4rx,exceptions,11
+spi4rx,hold_slack_ns,0.074173
 spi4rx,max_delays_ns,59.29
 spi4rx,period_ns,6.43
-spi4rx,power_mw,451.061
-spi4rx,setup_slack_ns,0.13693
+spi4rx,power_mw,406.162
+spi4rx,setup_slack_ns,0.096085
 spi4rx,synth_cells,22684
-spi4rx,timed_endpoints,42846
-spi4rx,wire_length_um,4.54965e+06
+spi4rx,timed_endpoints,42822
+spi4rx,wire_length_um,4.82936e+06
+spi4rx_eco,bench_cycles,4809
+spi4rx_eco,bench_rx_words_per_cycle,4
+spi4rx_eco,bench_seg_per_cycle,1
+spi4rx_eco,cell_area_um2,901833
+spi4rx_eco,core_area_um2,1.09832e+07
+spi4rx_eco,die_area_um2,1.10435e+07
+spi4rx_eco,excepted_endpoints,1348
+spi4rx_eco,exceptions,11
+spi4rx_eco,hold_slack_ns,0.074173
+spi4rx_eco,max_delays_ns,59.29
+spi4rx_eco,period_ns,6.43
+spi4rx_eco,power_mw,406.916
+spi4rx_eco,setup_slack_ns,0.096085
+spi4rx_eco,synth_cells,22684
+spi4rx_eco,timed_endpoints,42822
+spi4rx_eco,wire_length_um,4.82936e+06
 spi4rx_port,bench_cycles,4809
 spi4rx_port,bench_rx_words_per_cycle,4
 spi4rx_port,bench_seg_per_cycle,1
-spi4rx_port,cell_area_um2,1.39662e+06
-spi4rx_port,core_area_um2,2.46875e+06
-spi4rx_port,die_area_um2,2.49976e+06
-spi4rx_port,excepted_endpoints,12590
-spi4rx_port,exceptions,12
-spi4rx_port,hold_slack_ns,0.109599
-spi4rx_port,max_delays_ns,46.43
+spi4rx_port,cell_area_um2,1.1661e+06
+spi4rx_port,core_area_um2,2.10964e+06
+spi4rx_port,die_area_um2,2.13513e+06
+spi4rx_port,excepted_endpoints,12878
+spi4rx_port,exceptions,14
+spi4rx_port,hold_slack_ns,0.082904
+spi4rx_port,max_delays_ns,139.29
 spi4rx_port,period_ns,6.43
-spi4rx_port,power_mw,101.126
-spi4rx_port,setup_slack_ns,0.055986
-spi4rx_port,synth_cells,72622
-spi4rx_port,timed_endpoints,41990
-spi4rx_port,wire_length_um,5.43973e+06
+spi4rx_port,power_mw,89.9433
+spi4rx_port,setup_slack_ns,0.198627
+spi4rx_port,synth_cells,58515
+spi4rx_port,timed_endpoints,35471
+spi4rx_port,wire_length_um,4.21951e+06
+spi4rx_port_eco,bench_cycles,4809
+spi4rx_port_eco,bench_rx_words_per_cycle,4
+spi4rx_port_eco,bench_seg_per_cycle,1
+spi4rx_port_eco,cell_area_um2,1.17246e+06
+spi4rx_port_eco,core_area_um2,2.10964e+06
+spi4rx_port_eco,die_area_um2,2.13513e+06
+spi4rx_port_eco,excepted_endpoints,12878
+spi4rx_port_eco,exceptions,14
+spi4rx_port_eco,hold_slack_ns,0.082904
+spi4rx_port_eco,max_delays_ns,139.29
+spi4rx_port_eco,period_ns,6.43
+spi4rx_port_eco,power_mw,90.1318
+spi4rx_port_eco,setup_slack_ns,0.19857
+spi4rx_port_eco,synth_cells,59023
+spi4rx_port_eco,timed_endpoints,35487
+spi4rx_port_eco,wire_length_um,4.30759e+06

@@ -396,15 +396,58 @@ detailed router's violation count.
      - 0
      - 1,745,513 with SRAMs
      - outline_aspect
-   * - starved-window ECO
-     - 3ea0e56 and the patches in eco/
-     - spi4rx_port_eco
-     - ECO routed, GDS and views; sign-off lock, design, bench, frozen, slack and
-       electrical
-     - -0.01
-     - -0.01
-     - +0.11
+   * - top, north pins over the merge
+     - 87a85df
+     - spi4rx
+     - whole sign-off, stopped after electrical failed on scan_out nets
+     - +0.088 (flow)
+     - 0
+     - +0.093 (flow)
+     - 0 after repair
+     - 0
+     - 9,440,211 with partitions
+     - top_setup
+   * - final partition, make signoff on a fresh clone
+     - 850d8f3
+     - spi4rx_port
+     - whole sign-off, SIGNOFF PASS
+     - +0.199
+     - 0
+     - +0.083
      - n/a
      - 0
-     - 1,751,656
-     - late_change_eco
+     - 1,166,104 of cells
+     - signoff_final
+   * - starved-window ECO, make signoff on a fresh clone
+     - 850d8f3 and the patches in eco/
+     - spi4rx_port_eco
+     - whole sign-off, SIGNOFF PASS
+     - +0.199
+     - 0
+     - +0.083
+     - n/a
+     - 0
+     - 1,172,456 of cells
+     - late_change_eco, signoff_final
+   * - final top, whole sign-off after make signoff's partitions
+     - 775a79a
+     - spi4rx, spi4rx_eco
+     - whole sign-off, OPEN (spi4rx) and FAIL (spi4rx_eco) on die area alone
+     - +0.096
+     - 0
+     - +0.074
+     - n/a
+     - 0
+     - 901,830 of top cells
+     - signoff_final
+   * - flat timing of the final block
+     - 775a79a
+     - both, frozen and ECO'd
+     - flat STA on the sign-off extractions
+     - +0.079
+     - 0
+     - +0.056 at the fast corner
+     - n/a
+     - n/a
+     - n/a
+     - signoff_final

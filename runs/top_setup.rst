@@ -78,4 +78,22 @@ Result
 
 The top layout from floorplan to the routed database took 2 min 18 s on 8 threads.
 The worst setup path is now inside the merge (``move_valid`` to ``stay_line``,
-+0.09 ns). The whole sign-off run of this layout is in ``runs/signoff_final.rst``.
++0.09 ns).
+
+Electrical, after the first fix
+-------------------------------
+
+The whole sign-off run of the 87a85df layout passed slack but failed electrical::
+
+    fail capacitance/shift/slow_1p08V_125C: 6 pins over; worst u_port3/scan_out[3] 379.7 fF (at most 300)
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst load_slew26876/A 2.596 ns (at most 2.507)
+    fail port_buffers: 12 ports meet logic with no buffer or pad between: scan_out[0], scan_out[10], ...
+
+The flow read the same functional constraints, so the partitions' ``scan_out`` nets
+were constant to it: the port buffers skipped them and repair left their load and
+slew alone, although shift mode drives them. From 775a79a the top's flow frees
+these pins and drops only their setup checks in functional mode, and the sign-off
+constraints keep the constant. A timing session on the relaid top in shift mode
+found no slew, capacitance or fanout violator, and every ``scan_out`` port is driven
+by a buffer. The flow's routed check gives setup +0.083 ns and hold +0.077 ns (fast
+corner). The whole sign-off runs of this layout are in ``runs/signoff_final.rst``.
