@@ -78,6 +78,38 @@ latency:
 	@$(foreach run,$(LATENCY_FRONT) $(LATENCY_BACK),$(call unit_run,$(run),$(LATENCY_OUT));) true
 	@$(call latency_judge,$(call unit_dir,$(LATENCY_FRONT),$(LATENCY_OUT))/sim.log,$(LATENCY_BACK_LOGS),$(LATENCY_PENDING))
 
+# SEED SWEEP
+# Outside CI and make signoff. Every unit run and the system bench's runs of the
+# sign-off bench check, with phases and marker_wrap also alone, at each seed of
+# SWEEP_SEEDS, from the tree in SWEEP_SRC: the frozen one by default, the patched one
+# with SWEEP_SRC=build/eco/src after make eco-src. Each run is judged by the bench's
+# own verdict line, and a run without one fails. The failures that it finds are rows
+# F6 and F7 of the design review, so the target fails while they stand.
+SWEEP_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
+SWEEP_SRC ?= .
+SWEEP_JOBS ?= 4
+SWEEP := $(abspath $(UNIT))/sweep/$(if $(filter .,$(SWEEP_SRC)),frozen,$(notdir $(SWEEP_SRC)))
+SWEEP_SYSTEM = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/spi4rx.json"))["bench"]["plusargs"]))') \
+    +test=phases +test=marker_wrap
+sweep_unit = $(foreach seed,$(SWEEP_SEEDS),$(patsubst %:1,%:$(seed),$(UNIT_RUNS)))
+sweep_unit_job = $(call unit_dir,$(1),$(SWEEP)/unit) $(call unit_bench,$(1)) $(call unit_list,$(call unit_bench,$(1))) \
+    $(call unit_seed,$(1)) $(addprefix +test=,$(call unit_test,$(1)))
+sweep_system_job = $(SWEEP)/system/$(subst +,_,$(subst +test=,,$(2))).$(1) spi4rx_tb $(SWEEP)/system.f $(1) $(2)
+
+.PHONY: seed-sweep
+seed-sweep:
+	@rm -rf $(SWEEP) && mkdir -p $(SWEEP)
+	@cd $(SWEEP_SRC) && $(call eco_system_list,$(SWEEP)/system.f)
+	@{ $(foreach run,$(sweep_unit),echo "$(call sweep_unit_job,$(run))";) \
+	   $(foreach seed,$(SWEEP_SEEDS),$(foreach run,$(SWEEP_SYSTEM),echo "$(call sweep_system_job,$(seed),$(run))";)) \
+	 } | sed 's/ *$$//' > $(SWEEP)/jobs.txt
+	@cd $(SWEEP_SRC) && THREADS=1 xargs -P $(SWEEP_JOBS) -L 1 $(CURDIR)/tools/unit_sim.sh \
+	    < $(SWEEP)/jobs.txt > $(SWEEP)/verdicts.txt 2>&1 || true
+	@sort -o $(SWEEP)/verdicts.txt $(SWEEP)/verdicts.txt; grep '^FAIL' $(SWEEP)/verdicts.txt || true
+	@total=$$(grep -c . $(SWEEP)/jobs.txt); passed=$$(grep -c '^PASS ' $(SWEEP)/verdicts.txt); \
+	echo "seed-sweep: $(SWEEP_SRC), seeds $(SWEEP_SEEDS): $$total runs, $$passed passed, $$((total - passed)) failed or without verdict"; \
+	[ $$passed -eq $$total ]
+
 # BROKEN COPIES
 # The link bench runs on a copy of the link whose commit pointers chase their count
 # only while offline, so no pointer crosses in traffic. It runs once into its own
