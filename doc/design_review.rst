@@ -5,7 +5,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through
 it: ordinary traffic, limits, errors and mode changes, and the budgets. Rows S1 and
 S2 come from a second reading of the corrected plan. Rows M1 to M8 are counterexamples from the protocol models. Rows F1 to F5 are faults that
-the testbenches found in the RTL, now fixed in the RTL and the plan. Rows L1 to L5
+the testbenches found in the RTL, now fixed in the RTL and the plan; rows F6 to F10 are
+open faults that the top-level testbench finds at some seeds (``make seed-sweep``). Rows L1 to L5
 come from the routed layouts and changed the floorplan, the clocking or a pipeline
 stage. Rows A1 to A5 come from a review of the area changes of the partition, and
 rows E1 to E10 from a review of the plan of the starved-window ECO, before its
@@ -15,7 +16,8 @@ Each row gives the failing case, its severity, the fix and the runs that cover i
 Runs of the top-level testbench (``tb/spi4rx_tb.sv``) are named by their
 ``+test=`` argument alone. Unit benches under ``tests/unit/`` are named with their
 bench. The status gives the result of the latest runs of the top-level testbench
-at seeds 1 to 3 and of the unit benches. A row is open when part of its check has
+and of the unit benches at seed 1, and of ``make seed-sweep`` at seeds 1 to 12 where
+the row names it. A row is open when part of its check has
 not been run or does not pass.
 
 .. list-table::
@@ -224,8 +226,57 @@ not been run or does not pass.
      - A packet sent right after a training sequence can carry a run of 10 ones after a run of 11 zeros on one lane about 20 bits past its real marker, while the other lanes are still armed. The lane takes it for a second marker, its age restarts, the marker gaps no longer agree and the port reloads its pointers with that lane misplaced (``+test=phases+marker_wrap``, seed 2, port 2, lane 13).
      - Moderate
      - None yet. The plan does not require idle words after a training, so ordinary traffic can meet the case. A marker could be accepted only within the training's own control words.
-     - ``+test=marker_wrap`` (fails at seed 2, passes at seed 1)
-     - open
+     - ``+test=marker_wrap`` and ``+test=phases``; ``make seed-sweep`` at seeds 1 to 12
+       fails ``marker_wrap`` at seeds 2, 3, 5, 8, 10 and 11 and ``phases`` at seeds 2, 6
+       and 9, on the frozen and on the patched RTL alike; at seeds 13 to 24
+       ``marker_wrap`` fails at 8 and ``phases`` at 4
+     - open: fails at 14 and 7 of 24 seeds
+   * - F7
+     - After a receive reset with the receive clock stopped, port 2 restarts and is
+       brought up again with traffic right behind the training. At some seeds the
+       lanes are aligned with a delta of 11 bits where every other alignment of the run
+       takes 10, so one lane stands a bit off. At seed 9 a slip follows (ERRORS 0x12)
+       and the port aligns again, so PHASE_L's pending still reads 1 where the bench
+       expects 0 (it clears within 200 cycles), and channel 1 loses packets; at seed 21 words carry DIP-4 errors until the next
+       training. The pattern points to F6's false marker, which has not been shown.
+     - Moderate
+     - None yet; the RTL is frozen. F6's fix, if it is the same cause, would cover it.
+     - ``+test=rxclk_stop``; ``make seed-sweep`` fails it at seed 9 of 1 to 12 (frozen and
+       patched RTL), and at seed 21 of 13 to 24. The patched bench's ``+test=voting``,
+       whose starved-window cases reset port 3's receive side, fails the same way at
+       seeds 14 and 18 (port 3 aligns with a delta of 11 and slips)
+     - open: fails at 2 of 24 seeds, and the patched ``voting`` at 2 of 24
+   * - F8
+     - ``+test=latency+wander``: at seeds 13 and 14 a packet on a port other than the
+       wandering one (port 1 channel 3; port 3 channels 8, 9 and 13) ends with seg_err 1
+       where the bench expects 0. Each port reports DIP-4 errors during the wander at
+       every seed, and the only slip is port 2's, as at seed 1, so the extra error
+       comes from where a DIP-4 error falls. Whether the RTL or the bench's account
+       of the damaged packets is wrong has not been found.
+     - Moderate
+     - None yet.
+     - ``make seed-sweep`` at seeds 13 to 24
+     - open: fails at 2 of 24 seeds
+   * - F9
+     - ``+test=offline+open_offline``: at seed 14 port 3 aligns with a delta of 11 and
+       slips, as in F7, then reports a status of 11 and cuts three packets with
+       seg_err. At seed 19 port 2 channel 4 ends packet 90 after 1 byte without
+       seg_err and the following packets do not match, with no alignment out of the
+       ordinary; its cause has not been found.
+     - Moderate
+     - None yet.
+     - ``make seed-sweep`` at seeds 13 to 24
+     - open: fails at 2 of 24 seeds
+   * - F10
+     - ``+test=workload`` at seed 14 measures 3.977 words per receive cycle on the worst
+       port where the target is 4.0: the transmitter model sent idle words inside the
+       throughput window. Every port aligned once, and dropped bursts occur at every
+       seed of this run, so neither explains it; the cause has not been found.
+     - Moderate
+     - None yet.
+     - ``make seed-sweep`` at seeds 13 to 24; the sign-off ``bench`` figure (seed 1) is
+       4.000 at both levels
+     - open: fails at 1 of 24 seeds
    * - M1
      - A published pointer cleared on entering offline jumps while the other side still samples it.
      - Serious

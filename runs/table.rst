@@ -451,3 +451,14 @@ detailed router's violation count.
      - n/a
      - n/a
      - signoff_final
+   * - seed sweep of the benches, frozen and patched trees, seeds 1 to 24
+     - 89a60db
+     - RTL, both levels' benches
+     - simulation; 2,496 runs, 2,404 passed (review rows F6 to F10)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - seed_sweep

@@ -84,7 +84,7 @@ latency:
 # SWEEP_SEEDS, from the tree in SWEEP_SRC: the frozen one by default, the patched one
 # with SWEEP_SRC=build/eco/src after make eco-src. Each run is judged by the bench's
 # own verdict line, and a run without one fails. The failures that it finds are rows
-# F6 and F7 of the design review, so the target fails while they stand.
+# F6 to F10 of the design review, so the target fails while they stand.
 SWEEP_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
 SWEEP_SRC ?= .
 SWEEP_JOBS ?= 4

@@ -1,0 +1,81 @@
+Seed sweep of the benches
+=========================
+
+Sign-off's bench check and ``make unit`` run every bench at seed 1, and the patched
+benches of the ECO ran at seed 1 only. ``make seed-sweep`` (89a60db, outside CI and
+``make signoff``) runs each of the 38 unit runs and the 14 system-bench runs (the 12
+of the sign-off bench check, and ``phases`` and ``marker_wrap`` alone) at each seed
+of ``SWEEP_SEEDS``, on the frozen tree or, with ``SWEEP_SRC=build/eco/src``, on the
+patched one. Each run is judged by its bench's verdict line. The sweeps ran on the
+RTL of the freeze (69f437d) and its ECO patches, one simulator thread a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree, seeds
+     - runs
+     - passed
+     - failed
+   * - frozen, 1 to 12
+     - 624
+     - 606
+     - 18
+   * - patched, 1 to 12
+     - 624
+     - 606
+     - 18, the same runs and seeds
+   * - frozen, 13 to 24
+     - 624
+     - 597
+     - 27
+   * - patched, 13 to 24
+     - 624
+     - 595
+     - 29: the frozen tree's 27, and ``voting`` at seeds 14 and 18
+
+Every unit run passes at every seed, the patched ``edge_vote_tb`` and
+``spi4rx_port_tb`` with the starved-window cases included. The system bench's
+``voting`` run, which carries the ECO's cases on the patched tree, passes at seeds 1
+to 12 and fails at 14 and 18. The failures are all in the system bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - failing seeds of 1 to 24
+     - review row
+   * - ``marker_wrap``
+     - 2, 3, 5, 8, 10, 11, 13, 15, 16, 17, 19, 20, 22, 23
+     - F6
+   * - ``phases``
+     - 2, 6, 9, 15, 17, 18, 20
+     - F6
+   * - ``phases+marker_wrap`` (the sign-off run)
+     - 2, 3, 5, 6, 8, 9, 10, 11, 13, 15, 16, 17, 18, 19, 20, 22, 23
+     - F6
+   * - ``rxclk_stop``
+     - 9, 21
+     - F7
+   * - ``voting``, patched tree only
+     - 14, 18
+     - F7
+   * - ``latency+wander``
+     - 13, 14
+     - F8
+   * - ``offline+open_offline``
+     - 14, 19
+     - F9
+   * - ``workload``
+     - 14
+     - F10
+
+Probes on a scratch copy of the bench (not committed) printed each port's alignment
+loads, slips and error events. In the failing ``rxclk_stop`` runs, in
+``offline+open_offline`` at seed 14 and in the patched ``voting`` runs at seeds 14 and
+18 (after port 3's receive reset among the starved-window cases), a port aligned
+with a delta of 11 bits where every other alignment of the run took 10, and slipped; F6's false marker is the likely cause and
+has not been shown. For F8, F9 at seed 19 and F10 the alignments were ordinary and
+the cause was not found. The RTL is frozen, so the faults stand as listed misses;
+``make seed-sweep`` fails while they do.
+
+Sign-off's own bench runs (seed 1) pass at both levels, in the release run too.
