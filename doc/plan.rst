@@ -86,7 +86,7 @@ the system clock's latency.
 Word format
 ===========
 
-We use SPI-4.2 as defined by the OIF System Packet Interface Level 4 Phase 2
+The block uses SPI-4.2 as defined by the OIF System Packet Interface Level 4 Phase 2
 implementation agreement, with the field rules below. A word is 16 data bits,
 with bit i on lane i, plus the control bit on lane 16. A word with the control bit
 set is a control word, otherwise it is a data word.
@@ -213,7 +213,7 @@ per window. Its sample select is a register that changes once per window, and a
 window counts only samples of the lane it belongs to. Each lane is then evaluated
 every 256 x ceil(17 / ENGINES) cycles.
 
-We set ``ENGINES = 4`` in ``spi4rx_pkg`` from trial syntheses of the lane front end
+``ENGINES = 4`` in ``spi4rx_pkg`` is set from trial syntheses of the lane front end
 alone (capture, engines, phase tracking, deskew and alignment). It took 28,139 cells
 at 17 engines and 15,750 at 4, so each lane is evaluated every 1,280 receive cycles.
 
@@ -270,7 +270,7 @@ matching a lane to the nearest transition of another lane is ambiguous beyond
 Queue depth
 -----------
 
-Each queue holds 32 bits. We count its fill as the bits it holds before the
+Each queue holds 32 bits. Its fill counts the bits it holds before the
 cycle's read, and the read needs 4 of them. All five write positions are written
 every cycle, so the fill must stay at 31 or below. A fill outside 4 to 31 gives a
 slip error (a fill of 32 to 35 wraps into 0 to 3 of the 5-bit difference, so one
@@ -814,8 +814,8 @@ the others. In ``scan_mode`` the pin drives the reset directly.
 The minimum length counts one cycle because the pin is asynchronous and may miss
 an edge, two edges through ``reset_sync``, and one edge at the flops (the clock-gate
 latch is open in the low phase before it). That is 4 cycles. The handshake adds
-nothing, since each side waits for the other's level and not for time. We specify
-8 cycles of the domain's own clock for every reset. A receive reset of 8 cycles
+nothing, since each side waits for the other's level and not for time. The plan
+specifies 8 cycles of the domain's own clock for every reset. A receive reset of 8 cycles
 also outlasts the round trip of R low to A low (about 6 edges), so the receive side
 leaves reset with A already low.
 
@@ -893,14 +893,14 @@ Status headroom
 ---------------
 
 A region must have room for every line that the transmitter can still send when
-its entry is built. We take the transmitter as SPI-4.2 defines it. A frame with a
+its entry is built. The transmitter is taken as SPI-4.2 defines it. A frame with a
 good DIP-2 replaces the region's credit with MaxBurst1, MaxBurst2 or 0 blocks, and a
 burst spends one block for every 16 bytes it starts. A line never costs less than
 a block, but a 1-byte packet fills a line with two words on the wire, so over the
 loop the wire allows far more lines than any region holds. Only the credit bounds
 them, and a headroom counted in bytes at the port rate does not.
 
-We follow the last grant that region 0 can still spend, in receive edges after the
+The count follows the last grant that region 0 can still spend, in receive edges after the
 edge that loads its entry into ``rx_stat``. Region 0 is the worst case, since its
 entry comes first in the frame.
 
@@ -937,8 +937,8 @@ cycle after the DIP-2 cycle (d = 4 slots).
 
 Each further 4.5 cycles of d puts one more grant in flight and needs one more frame
 in G (32 flops). With five frames the window covers d up to 23 slots, but the
-testbench's workload then fell to 3.991 words per cycle on one seed of six, so we
-keep four. A slower transmitter is not covered by the thresholds or by a larger
+testbench's workload then fell to 3.991 words per cycle on one seed of six, so the
+window keeps four. A slower transmitter is not covered by the thresholds or by a larger
 region, and it needs a longer window.
 
 The thresholds do not carry the loop. They set how full a region may be and
@@ -976,7 +976,7 @@ Sizes and margins
      - 3 segments per port in each slice
      - credit loop of 11 cycles at one segment per 4 cycles
 
-We estimate the flops of one port from the units.
+The flops of one port are estimated from the units.
 
 .. list-table::
    :header-rows: 1
@@ -1057,7 +1057,7 @@ cells alone, with the clock trees and the repair buffers.
 Floorplan
 =========
 
-We derive the outline from the netlist as built, not from the estimates above.
+The outline is derived from the netlist as built, not from the estimates above.
 
 .. list-table::
    :header-rows: 1
@@ -1085,7 +1085,7 @@ Partition
 ---------
 
 The partition's 1.069 mm2 of cells need 1.724 mm2 of free rows at 62 %. With the four
-SRAMs (0.385 mm2) the core is 2.109 mm2. We choose the width so that four partitions,
+SRAMs (0.385 mm2) the core is 2.109 mm2. The width is chosen so that four partitions,
 the channels and the top band give the die its aspect ratio of about 2.6, and the height
 follows. A partition of w x h with h = 2.12 mm2 / w under a band of 400 um and a strip of
 26 um gives (4w + 131) / (h + 427) = 2.6 at w = 1,308 um. The die is then 2,724 sites
@@ -1130,7 +1130,7 @@ and the status bits, about 700 wires cross every vertical cut of the band. The
 horizontal layers give 3.21 tracks per um after the router's adjustments (Metal3 at
 2.38 tracks per um less 50 %, Metal5 at 2.38 less 15 %). A band of 294 um on the
 earlier outline left thousands of router violations at its centre, with the crossing
-at 74 % of the tracks, and a band of 400 um routed clean at 55 %. We keep the crossing
+at 74 % of the tracks, and a band of 400 um routed clean at 55 %. The crossing is kept
 at 55 %, which gives 700 / (0.55 x 3.21) = 396 um, and set the band to 400.68 um (106
 rows).
 
@@ -1163,7 +1163,7 @@ Starved-window ECO
 Long unscrambled payload runs from the framers leave some lanes with almost no
 transitions. Without a floor, two transitions in a bin next to the point's expected
 bin beat a threshold of 1 and step the point. From this change on, a window with a
-total below 32 is withheld, as Edge voting states. We take the change into the
+total below 32 is withheld, as Edge voting states. The change is taken into the
 routed partition as an ECO, so the frozen RTL, benches and layout scripts still
 rebuild the frozen database, and ``make eco`` applies the patches in ``eco/`` to
 copies under ``build/eco/src``.
@@ -1210,7 +1210,7 @@ Rule
 A lane of random data has about 512 transitions in a window, so 32 withholds only
 runs with fewer than one bit change in 32 bits.
 
-The requirements give no drift rate, and we claim no bound on how far a lane drifts
+The requirements give no drift rate, and the plan claims no bound on how far a lane drifts
 during a starved run. A drift below half a bit (4 phases) is corrected afterwards at
 one phase per revisit. A drift of half a bit or more moves the edge past the point
 while the update is withheld. A bit is then sampled twice, or missed, without a wrap,

@@ -102,8 +102,8 @@ at b4d738e, on a path from a read count synchronizer to ``u_status.region_status
 On the changed RTL it misses by 1.01 ns, from a read count synchronizer to
 ``u_pack.room_q``. With the clock trees the same estimate gives 0.02 ns and 0.01 ns
 of slack. The timing of the netlist with ideal clocks and fan-out wires puts
-``room_q`` worst in both, at -1.053 ns before and -1.033 ns after. We synthesized
-four forms of the room flags on the changed RTL to see where the larger estimated
+``room_q`` worst in both, at -1.053 ns before and -1.033 ns after. Four forms of the
+room flags were synthesized on the changed RTL to see where the larger estimated
 miss comes from:
 
 .. list-table::

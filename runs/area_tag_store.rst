@@ -5,7 +5,7 @@ The die is 12.15 mm2 against the limit of 7 mm2, because each partition holds ab
 1.0 mm2 of standard cells where the plan counted on 0.6 mm2. Two changes had already
 cut the partition (``first_synthesis``): ENGINES at 4 and burst packing in frames.
 The plan names the tag store as the place where its form is chosen from the area
-count, so we synthesized it and the other units alone, mapped for area with no
+count, so it and the other units were synthesized alone, mapped for area with no
 clock, at commit b4a54bc.
 
 .. list-table::

@@ -9,7 +9,7 @@ input to the depth of the tree. In the routed partition 483 of the inputs carrie
 four delay cells and 60 carried three, 2,117 cells of 34,506 um2 in all, out of
 2,344 delay cells in the partition.
 
-We gave the capture flops a tree of their own in the clock stage. The flops are
+The capture flops were given a tree of their own in the clock stage. The flops are
 found by name and checked by connectivity (every ``rx_sample`` pin must reach
 exactly one of them through buffers alone). Their clock pins are taken off
 ``rx_clk`` while the tree builder runs, so the main tree is built as before on the
@@ -93,7 +93,7 @@ buffers (0.053 pF of input capacitance against 0.021 pF). The rest comes from th
 new tree itself. Once routed, its north end came out about 0.1 ns later than its
 south end, where the old tree came out even. Of the ports timed from the pin,
 ``rx_stat`` loses 0.25 ns of setup (0.698 ns left), and the scan inputs on
-``rx_clk`` fall from 0.893 to 0.269 ns, which we have not traced.
+``rx_clk`` fall from 0.893 to 0.269 ns, which has not been traced.
 
 Not checked
 -----------
@@ -109,7 +109,7 @@ Not checked
 
 The trial removed 38 % of the partition's delay cells (about 3,500 over the four
 ports) and 0.7 % of its cell area, and added a nanosecond of setup on the south
-inputs, while hold was still met and the router left no violation. We adopted it
+inputs, while hold was still met and the router left no violation. It was adopted
 in commit b0744ae and ran the whole sign-off on that layout.
 
 Sign-off

@@ -1,8 +1,8 @@
 Starved-window ECO on the routed partition
 ==========================================
 
-We took the starved-window rule (a window of fewer than 32 transitions is withheld)
-into the routed partition as an ECO. The start is the frozen routed partition as the
+The starved-window rule (a window of fewer than 32 transitions is withheld) was
+taken into the routed partition as an ECO. The start is the frozen routed partition as the
 flow builds it from the RTL of the freeze (69f437d), the layout of 87a85df
 (``build/spi4rx_port/eco.odb``), whose whole sign-off run is in
 ``runs/signoff_final.rst``. Both patches were cut against the frozen RTL and the

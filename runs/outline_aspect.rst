@@ -2,8 +2,8 @@ Outline at 2.6:1
 ================
 
 The die was 4,250.40 x 2,857.68 um (1.49:1), because the partitions had grown in
-height to hold the design as built, while the requirements ask for about 2.6:1. We
-derived both levels again from the netlist (plan, floorplan section) and kept the
+height to hold the design as built, while the requirements ask for about 2.6:1. Both
+levels were derived again from the netlist (plan, floorplan section), keeping the
 height of the band, which the read buses need.
 
 .. list-table::
@@ -116,5 +116,5 @@ A try that fixed each north output's registers and select gates in rows under it
 pin before placement (533 outputs in 6 rows) met the outputs at placement (+0.25 ns
 against -0.19 ns), but the top's global route then failed (GRT-0116): 204 nets had
 to cross 186 tracks along the south strip under ``u_port2`` and ``u_port3``, and the
-router gave up its non-default rules on 1,001 nets. We took the change back; the
+router gave up its non-default rules on 1,001 nets. The change was taken back; the
 cause of the overflow in the strip was not found.

@@ -1,8 +1,8 @@
 ENGINES trial syntheses
 =======================
 
-We synthesized the lane front end (capture, engines, phase tracking, deskew and
-alignment) alone at four values of ``ENGINES``, with everything else equal:
+The lane front end (capture, engines, phase tracking, deskew and alignment) was
+synthesized alone at four values of ``ENGINES``, with everything else equal:
 slow corner, 6.43 ns on ``rx_clk``, ideal clock, wires estimated by fan-out, two
 threads. The rest of the partition does not depend on ``ENGINES``.
 
@@ -38,7 +38,7 @@ threads. The rest of the partition does not depend on ``ENGINES``.
 Every value below 17 is smaller, so the registered sample select of a shared
 engine costs less than the engines that it saves.
 The whole partition synthesized to 93,647 cells at 17 engines, far above the
-27,000 of the estimate, so we take the smallest value, ``ENGINES = 4``. Each lane
+27,000 of the estimate, so the smallest value, ``ENGINES = 4``, is taken. Each lane
 is then re-evaluated every 256 x 5 = 1,280 receive cycles.
 
 The worst path in every build runs from the bin counters through the chained

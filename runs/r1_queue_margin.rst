@@ -7,7 +7,7 @@ capture, which meets the bound of 12 edges for a line. Each backward phase wrap
 deepens a lane by one bit, so in service the earliest lane can reach 28 before
 the queue slips, and a line can then take 14 edges.
 
-We tried to hold the bound in service by aligning the latest lane at 6 bits,
+A trial held the bound in service by aligning the latest lane at 6 bits,
 slipping any lane deeper than 24 bits, and narrowing the accepted marker spread
 from 26 to 18 bits. The lane unit bench passed every run (latency 6 to 7 edges at
 alignment, recovery, alignment at 0 to 16 bits of skew, drift across the wrap,
@@ -37,7 +37,7 @@ With phase offsets and jitter the markers of lanes 16 bits apart can land 17 bit
 apart, and a wrap then takes the earliest lane past 24 bits, so the port slips in
 traffic that the specification allows. Two bits of wander margin are not enough
 once the skew is quantized, and four bits put the earliest lane one edge past the
-queue's six. We reverted the change. The bound in service needs one more edge
+queue's six. The change was reverted. The bound in service needs one more edge
 outside the queue, and joining word assembly (edge 8) with the pair register
 (edge 9) is the place to find it. R1 stays open until then.
 

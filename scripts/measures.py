@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Targets that the sign-off command does not judge, from its reports and our own logs."""
+"""Targets that the sign-off command does not judge, from its reports and the project's own logs."""
 
 import argparse
 import json
