@@ -371,7 +371,9 @@ capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one
 Runs
 ====
 
-We built the hand-off in this checkout with ``THREADS=4``.
+The hand-off was built with ``make handoff THREADS=4`` in the clean clone of the
+release commit cf3f1c5, right after ``make signoff`` had built and signed the layouts
+there (``runs/release.rst``), so no layout step ran again.
 
 .. list-table::
    :header-rows: 1
@@ -380,43 +382,26 @@ We built the hand-off in this checkout with ``THREADS=4``.
      - result
      - time
    * - ``make handoff``
-     - 26 files and the MANIFEST, 1.3 GB, the check passes at both levels (2,926
+     - 26 files and the MANIFEST, 1.31 GB, the check passes at both levels (2,926
        ports of the block, 822 of the partition)
-     - 2 min 05 s
-   * - in it, ``make eco-top`` (the GDS merge)
-     - ``block/spi4rx.gds`` of 187.6 MB, 322 cells
+     - 54 s
+   * - in it, the top's views at slow, typical and fast, one corner a session
+     - models of 10.1 to 10.2 MB, SPEF of 104.0 MB each, abstract of 1.4 MB
+     - under a minute together
+   * - the GDS merge, in ``make signoff`` before it
+     - ``block/spi4rx.gds`` of 190.0 MB, 320 cells
      - about 20 s
-   * - in it, the top's views at slow, typical and fast
-     - models of 10.1 MB each, SPEF of 100.6 MB each, abstract of 1.4 MB
-     - 40 s, 20 s, 20 s
-   * - in it, the partition's constraint files
-     - 0.39 MB (func) and 0.48 MB (shift)
-     - 17 s
    * - ``make test-handoff``
      - the check fails with each of its four lines on the bad copy
      - 3 s
-   * - the four written constraint files read back on their layouts
-     - no warning, 6 clocks at the top and 2 in the partition
-     -
-   * - ``scripts/check_placed.tcl`` on ``build/spi4rx/eco.odb`` with the ECO'd
-       partition's views, both modes
-     - every line passes, setup +0.088 ns (slow) and hold +0.093 ns (fast) in
-       func, the same as with the frozen partition's views
-     - 24 s, 17 s
 
-The clock-to-output of ``seg_valid`` in the three models reads 3.62, 2.32 and 1.58 ns
-at the smallest slew and load, and the logs show one corner's Liberty in each
-session.
+The clock-to-output of ``seg_valid`` in the three models reads 3.75, 2.41 and 1.65 ns
+at the smallest slew and load (the first entry of each rise table), and the logs
+show one corner's Liberty in each session.
 
-The ECO's outputs in ``build/`` were older than the checkout, and ``eco/eco.mk``
-decides by file times, so make would have made the ECO again from the patches. We
-checked that the patched copy, the cone's synthesis and the delta come out equal to
-those in ``build/``, and ran both targets with make's ``-o`` on
-``build/eco/src/patched``, ``build/eco/cone/synth.v``, ``build/eco/delta.tcl`` and
-``build/spi4rx_port_eco/synth.v``, ``eco.def`` and ``views/spi4rx_port.lef``. Nothing
-that existed was made again.
-
-Not run for this hand-off: the sign-off command on the top with the ECO'd partition
-(``signoff/spi4rx_eco.toml``), flat timing on the ECO runs, DRC and LVS of
-``block/spi4rx.gds``, and an equivalence check of the top with the ECO'd partition.
-For the sign-off figures see the README's status table.
+Not run for this hand-off: DRC and LVS of ``block/spi4rx.gds`` as a file of its own,
+and an equivalence check of the top netlist with the ECO'd partition. The same
+layouts passed the sign-off command's DRC (main rules) and LVS in the release run of
+``spi4rx_eco``, on the GDS that ``block/spi4rx.gds`` copies; the kit's extra DRC
+rules did not run on the whole top (README, open items). For the sign-off figures
+see the README's status table.

@@ -113,4 +113,7 @@ Not run or open
   limits of the ECO equal the partition's and hold no such goal.
 * Review row E6 (a drift of half a bit or more during a starved run) has no bench
   case.
-* The patched benches ran at seed 1 only.
+* The patched benches ran at seed 1 in the ECO's flow and sign-off. ``make seed-sweep``
+  later ran them at seeds 1 to 24 (``runs/seed_sweep.rst``): every unit run passes,
+  and the system bench fails as the frozen one does, plus ``voting`` at seeds 14 and
+  18, where port 3 aligns one bit off after its receive reset (review row F7).

@@ -139,8 +139,9 @@ Release runs
 
 After the recorded runs, ``signoff run --release`` ran on both partitions in the same
 clone and both ended SIGNOFF PASS, with the figures matching the record (``record``
-18 of 18). Release runs of the two tops were not made for lack of time; with the
-die-area goal open they cannot pass the release bars.
+18 of 18). Release runs of the two tops were not made in this clone; the
+release run of cf3f1c5 (``runs/release.rst``) made them, and both failed the
+release bars on the die-area goal alone.
 
 Not run
 -------

@@ -462,3 +462,14 @@ detailed router's violation count.
      - n/a
      - n/a
      - seed_sweep
+   * - release: make signoff with the release bars on a clean clone
+     - cf3f1c5
+     - both, frozen and ECO'd
+     - whole sign-off; partitions PASS, tops FAIL on die area alone
+     - +0.096 (top), +0.199 (partition)
+     - 0
+     - +0.074 (top), +0.083 (partition)
+     - n/a
+     - 0
+     - 901,833 of top cells, 1,166,104 a partition
+     - release
