@@ -303,6 +303,28 @@ pictures: route views
 	$(PYTHON_EXE) scripts/picture.py --level spi4rx --def $(BUILD)/spi4rx/eco.def $(picture_lefs) \
 	    --lef $(BUILD)/spi4rx_port/views/spi4rx_port.lef --png $(BUILD)/spi4rx/placement.png --width 1200
 
+# TOP DRC WITH THE KIT'S EXTRA RULES
+# Outside make signoff for its time (over an hour and a half on 8 cores). The
+# sign-off command checks the partitions inside the top as black boxes, from a copy
+# of the GDS that keeps only part of their shapes: there, a Metal4 wire of a partition
+# lost the via that it ends on and broke the minimum area (M4.d), which the streamed
+# GDS meets. check-area-markers holds every M4.d marker of the run against the merged
+# Metal4 of the streamed GDS of both tops; test-area-markers feeds it the command's
+# copy, where it must fail.
+TOP_DRC_OUT = $(SIGNOFF_OUT)/spi4rx_drc
+area_markers = $(PYTHON_EXE) scripts/check_area_markers.py --report $(TOP_DRC_OUT)/drc/*.lyrdb --rule M4.d \
+    --layer 50/0 --min-area 0.144 --gds $(1)
+.PHONY: top-drc check-area-markers test-area-markers
+top-drc:
+	signoff run signoff/spi4rx_drc.toml --only drc -j 8 --out $(TOP_DRC_OUT)
+
+check-area-markers:
+	$(call area_markers,$(BUILD)/spi4rx/final.gds)
+	$(call area_markers,$(BUILD)/spi4rx_eco/final.gds)
+
+test-area-markers:
+	! $(call area_markers,$(TOP_DRC_OUT)/drc/checked.gds)
+
 # FLAT TIMING
 # Both levels as one netlist with the parasitics of their sign-off runs, each corner
 # and mode in a session of its own.
