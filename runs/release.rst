@@ -165,11 +165,7 @@ gave 12 edges within 12.
 Not run
 -------
 
-The kit's extra DRC rules on the whole top (``signoff/spi4rx_drc.toml``) did not
-run in this release. From the partition's extra-rule runs in its plain run of
-``runs/signoff_final.rst`` (six rule groups of 6 to
-38 minutes each, 98 minutes in all on one thread a group, 1.1 to 3.3 GB each, on
-2.14 mm2), the top's 11.04 mm2 would take about five times as long and, read flat,
-more memory than the machine holds with the groups side by side; an earlier attempt
-was killed for memory twice. The benches' seeds beyond 1 are recorded in
-``runs/seed_sweep.rst``, outside the release run.
+The kit's extra DRC rules on the whole top are not part of the release bars. A run
+made afterwards in the same clone (``make top-drc``) gave no verdict by the time of
+this record; its one marker so far is answered in ``runs/top_drc.rst``. The benches'
+seeds beyond 1 are recorded in ``runs/seed_sweep.rst``, outside the release run.

@@ -473,3 +473,14 @@ detailed router's violation count.
      - 0
      - 901,833 of top cells, 1,166,104 a partition
      - release
+   * - extra DRC rules on the whole top
+     - cf3f1c5
+     - spi4rx
+     - DRC, no verdict: two of six rule groups unfinished after 2 h 5 min; one M4.d marker from the command's copy of the GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1 marker (M4.d), pending with tool: reason
+     - n/a
+     - top_drc
