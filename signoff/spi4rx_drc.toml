@@ -1,6 +1,6 @@
 include = ["signoff/spi4rx.limits.toml", "signoff/spi4rx.common.toml"]
 design = "designs/spi4rx.json"
-patience = 6
+patience = 24
 
 [files]
 synth = "build/spi4rx/synth.v"
