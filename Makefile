@@ -374,4 +374,5 @@ test-measures:
 	grep -q "^FAIL  no clock latency across both levels" $(BAD_MEASURES)/measures.txt
 
 include eco/eco.mk
+include eco/markers.mk
 include scripts/handoff.mk

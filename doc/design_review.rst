@@ -6,7 +6,7 @@ The plan was reviewed against the requirements by working concrete cases through
 it: ordinary traffic, limits, errors and mode changes, and the budgets. Rows S1 and
 S2 come from a second reading of the corrected plan. Rows M1 to M8 are counterexamples from the protocol models. Rows F1 to F5 are faults that
 the testbenches found in the RTL, now fixed in the RTL and the plan; rows F6 to F10 are
-open faults that the top-level testbench finds at some seeds (``make seed-sweep``). Rows L1 to L5
+the faults that the seed sweep of release 1.0 found (``make seed-sweep``). Rows L1 to L5
 come from the routed layouts and changed the floorplan, the clocking or a pipeline
 stage. Rows A1 to A5 come from a review of the area changes of the partition, and
 rows E1 to E10 from a review of the plan of the starved-window ECO, before its
@@ -223,60 +223,99 @@ not been run or does not pass.
      - ``+test=config``, ``+test=reset_min``, ``port_regs_tb``
      - covered and passing
    * - F6
-     - A packet sent right after a training sequence can carry a run of 10 ones after a run of 11 zeros on one lane about 20 bits past its real marker, while the other lanes are still armed. The lane takes it for a second marker, its age restarts, the marker gaps no longer agree and the port reloads its pointers with that lane misplaced (``+test=phases+marker_wrap``, seed 2, port 2, lane 13).
+     - A packet sent right after a training sequence can carry, on one lane, a run of
+       11 or more bits of one level and then exactly 10 of the other about 21 bits past
+       the lane's real marker. The lane takes it for a second marker and its age
+       restarts. Two ways break the port. In the keep case the port is aligned and the
+       set consistent, so nothing is loaded and every lane stays armed; the false
+       marker completes a fresh set whose gaps differ, and the port loads its pointers
+       with that lane 21 bits off (shifted words and DIP-4 errors, or a slip). In the
+       race at 16 bits of skew the false marker is confirmed in the cycle in which the
+       set completes, and the load in the next cycle reads the false age
+       (``+test=phases+marker_wrap``, seed 2, port 2, lane 13).
      - Moderate
-     - None yet. The plan does not require idle words after a training, so ordinary traffic can meet the case. A marker could be accepted only within the training's own control words.
-     - ``+test=marker_wrap`` and ``+test=phases``; ``make seed-sweep`` at seeds 1 to 12
-       fails ``marker_wrap`` at seeds 2, 3, 5, 8, 10 and 11 and ``phases`` at seeds 2, 6
-       and 9, on the frozen and on the patched RTL alike; at seeds 13 to 24
-       ``marker_wrap`` fails at 8 and ``phases`` at 4
-     - open: fails at 14 and 7 of 24 seeds
+     - Release 1.1 (``eco/markers_rtl.patch``): while every lane holds a marker no
+       lane confirms a new one, and in the cycle after a complete set every marker is
+       withdrawn and dropped, whether the set was loaded, kept or ignored. The plan's
+       section on the marker-set ECO gives the rule and its limits (rows T1 to T6).
+     - ``+test=false_marker_early`` (keep case and race, lane 13 at 0 bits of skew,
+       lane 5 at 16), which fails on the 1.0 RTL (``make eco2-bench-old``);
+       ``+test=false_marker_late`` (the same on the latest lane, which cannot fail at
+       16 bits of skew); ``+test=marker_wrap`` and ``+test=phases``, which failed at 14
+       and 7 of seeds 1 to 24 on the 1.0 tree
+     - open until the 1.1 runs pass
    * - F7
-     - After a receive reset with the receive clock stopped, port 2 restarts and is
-       brought up again with traffic right behind the training. At some seeds the
-       lanes are aligned with a delta of 11 bits where every other alignment of the run
-       takes 10, so one lane stands a bit off. At seed 9 a slip follows (ERRORS 0x12)
-       and the port aligns again, so PHASE_L's pending still reads 1 where the bench
-       expects 0 (it clears within 200 cycles), and channel 1 loses packets; at seed 21 words carry DIP-4 errors until the next
-       training. The pattern points to F6's false marker, which has not been shown.
+     - After port 2's receive clock stops and restarts, the training that follows
+       aligns with a delta of 11 and one lane stands 21 to 25 bits off (a slip at
+       seed 9, DIP-4 errors until the next training at seed 21). The cause is F6's
+       keep case: the receive reset pulses while ``rx_clk`` is stopped, so it has no
+       effect (both synchronizer stages run on ``rx_clk``), the port stays aligned,
+       and the training after the restart is kept, with 12 to 14 idle words and a
+       burst of 11 or more data words behind it. The control lane and lanes 0 to 3 see
+       11 or more ones and then 10 or more zeros, a false marker. Delta 11 is the false
+       marker's age in the cycle of the load. The patched ``voting`` failures at seeds
+       14 and 18 are the same keep case at ordinary trainings, not after port 3's
+       receive reset.
      - Moderate
-     - None yet; the RTL is frozen. F6's fix, if it is the same cause, would cover it.
-     - ``+test=rxclk_stop``; ``make seed-sweep`` fails it at seed 9 of 1 to 12 (frozen and
-       patched RTL), and at seed 21 of 13 to 24. The patched bench's ``+test=voting``,
-       whose starved-window cases reset port 3's receive side, fails the same way at
-       seeds 14 and 18 (port 3 aligns with a delta of 11 and slips)
-     - open: fails at 2 of 24 seeds, and the patched ``voting`` at 2 of 24
+     - The fix of F6.
+     - ``+test=clock_stop_train``: the control lane earliest, lane 7 at 16 bits, a
+       training after the restart with 14 idle words and a 12-word burst behind it;
+       fails on the 1.0 RTL (``make eco2-bench-old``). ``+test=rxclk_stop`` failed at
+       seeds 9 and 21, the patched ``voting`` at 14 and 18
+     - open until the 1.1 runs pass
    * - F8
-     - ``+test=latency+wander``: at seeds 13 and 14 a packet on a port other than the
-       wandering one (port 1 channel 3; port 3 channels 8, 9 and 13) ends with seg_err 1
-       where the bench expects 0. Each port reports DIP-4 errors during the wander at
-       every seed, and the only slip is port 2's, as at seed 1, so the extra error
-       comes from where a DIP-4 error falls. Whether the RTL or the bench's account
-       of the damaged packets is wrong has not been found.
+     - ``+test=latency+wander`` at seeds 13 and 14: a packet on a port other than the
+       wandering one ends with seg_err 1 where the bench expects 0. The fault is in
+       ``latency``, which moves the lanes by 16 bits while the ports are aligned and
+       online and only then asks for a training. Until the load the port decodes
+       garbled words, as the plan allows, and at these seeds some are payload control
+       words with SOP and a DIP-4 error (``0x903E`` on port 1 at seed 13, SOP for
+       channel 3). Each opens a stray packet with its error set, the realignment keeps
+       the port online, and the next real packet on that region continues it with
+       seg_err 1, as the plan's open-packet rule states. The bench's model never saw
+       the garbled words.
      - Moderate
-     - None yet.
-     - ``make seed-sweep`` at seeds 13 to 24
-     - open: fails at 2 of 24 seeds
+     - Bench fault, fixed in the bench: ``garble()`` marks every region of a port whose
+       lanes move under an aligned port, and the next packet that the model opens there
+       may end with seg_err 1. Its data, length and ends are still checked. The marks
+       clear when the port goes offline. A garbled SOP followed by garbled data words
+       would also write stray lines ahead of a real packet, which the bench would
+       report as a data mismatch; that was not seen at seeds 1 to 24.
+     - ``+test=latency+wander`` at seeds 13 and 14
+     - open until the 1.1 runs pass
    * - F9
-     - ``+test=offline+open_offline``: at seed 14 port 3 aligns with a delta of 11 and
-       slips, as in F7, then reports a status of 11 and cuts three packets with
-       seg_err. At seed 19 port 2 channel 4 ends packet 90 after 1 byte without
-       seg_err and the following packets do not match, with no alignment out of the
-       ordinary; its cause has not been found.
+     - ``+test=offline+open_offline`` at seed 19: port 2's packets 85 to 90 on channel 4
+       are lost, as allowed, over a receive reset, and stay at the head of the bench's
+       queue because the test does not drain between rounds. The later one-byte packet
+       116 starts with ``8C``, the first byte of lost packet 90, and the matcher, which
+       compared only the shorter length, took packet 116's segment for packet 90 cut
+       short; every later packet of the channel then failed. Port 2 aligned normally
+       (every load with delta 10, no slip). The failure at seed 14 is F7.
      - Moderate
-     - None yet.
-     - ``make seed-sweep`` at seeds 13 to 24
-     - open: fails at 2 of 24 seeds
+     - Bench fault, fixed in the bench: a segment that ends without seg_err must hold
+       the whole packet, because a cut always ends with seg_err. This only makes the
+       matching stricter. A short segment that ends with seg_err can still match a
+       lost packet by chance.
+     - ``+test=offline+open_offline`` at seeds 14 and 19
+     - open until the 1.1 runs pass
    * - F10
-     - ``+test=workload`` at seed 14 measures 3.977 words per receive cycle on the worst
-       port where the target is 4.0: the transmitter model sent idle words inside the
-       throughput window. Every port aligned once, and dropped bursts occur at every
-       seed of this run, so neither explains it; the cause has not been found.
+     - ``+test=workload`` at seed 14 measured 3.977 words per receive cycle on the worst
+       port where the target is 4.0. Port 3 sent 12 idle words (cycles 2,353 to 2,355)
+       because none of its six open packets had credit, which follows the status rule
+       (region 10, for example, had a fill of 2 lines and 12 lines granted in its last
+       four frames, so it reported SATISFIED). The bench counted every slot of the
+       window, idle and training slots included, which is not the requirement's
+       figure (words accepted per receive cycle while the transmitter offers payload).
      - Moderate
-     - None yet.
-     - ``make seed-sweep`` at seeds 13 to 24; the sign-off ``bench`` figure (seed 1) is
-       4.000 at both levels
-     - open: fails at 1 of 24 seeds
+     - Bench fault, fixed in the bench: the window leaves out the slots in which the
+       transmitter offers no payload (idle and training words) and prints each port's
+       offered share for information. The receiver cannot refuse a word on the wire,
+       so the figure is 4.000 whenever the window's packets arrive intact, and the
+       check that none is lost carries the weight. Link use under flow control (the
+       status rule counts grants that the transmitter did not use) has no target in
+       the plan.
+     - ``+test=workload`` at seed 14; the sign-off ``bench`` figure at seed 1
+     - open until the 1.1 runs pass
    * - M1
      - A published pointer cleared on entering offline jumps while the other side still samples it.
      - Serious
@@ -460,10 +499,12 @@ not been run or does not pass.
      - Moderate
      - The limit and its outcome are stated in the plan's section on the ECO. The rule
        itself comes from the late change and is not altered.
-     - none: the case of a lane whose edges move 5 phases during a zero-payload run,
-       with a DIP-4 error, realignment and clean packets afterwards, is not in the
-       bench
-     - open: not tested
+     - ``+test=starved_drift``: port 3's lane 9 holds 0 through a zero-payload run, its
+       edges move 5 phases later during it, random payload on an unmapped channel then
+       gives DIP-4 errors (ERRORS 0x11 before the training), the next training moves
+       lane 9 alone (fill 16 to 15) and packets afterwards are clean. It passes on the
+       1.0 RTL
+     - open until the 1.1 runs pass
    * - E7
      - Two waits of ``+test=voting`` were shorter than the window schedule: an edge
        that starts late in a lane's window is decided after one revisit and a window,
