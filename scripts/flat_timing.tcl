@@ -74,12 +74,15 @@ foreach {check side} $checks {
 # CLOCK ARRIVALS
 # Latency at every register clock pin across both levels, which neither level's own
 # run sees. The spread is the latest less the earliest pin, behind clock gates too,
-# so it bounds the skew between any two registers from above.
+# so it bounds the skew between any two registers from above. The SRAMs are left out
+# by name, because their Liberty does not mark them as macros and each has a clock pin
+# of either clock, which the query lists under both.
 foreach clock [lsort [lmap clock_object [all_clocks] { get_name $clock_object }]] {
     set top_arrivals {}
     set port_arrivals {}
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [string match RM_IHPSG13_* [get_property $cell ref_name]]} continue
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival]} continue
         if {[string match u_port* [get_full_name $pin]]} { lappend port_arrivals $arrival } else { lappend top_arrivals $arrival }
