@@ -10,7 +10,15 @@ the faults that the seed sweep of release 1.0 found (``make seed-sweep``). Rows 
 come from the routed layouts and changed the floorplan, the clocking or a pipeline
 stage. Rows A1 to A5 come from a review of the area changes of the partition, and
 rows E1 to E10 from a review of the plan of the starved-window ECO, before its
-scripts were written.
+scripts were written. Rows T1 to T10 come from a review of the marker rule of release
+1.1 before its RTL was committed, worked through a cycle model of the aligner (4 bits a
+cycle, single 3- or 5-bit cycles for phase wraps, cycle 0 the first of each case); the
+model was not the RTL, and the unit tests that the rows propose (``lane_front_tb``
+runs ``marker_wander``, ``marker_ahead`` and ``marker_reset``) are not written. A first
+proposal, which blocked confirmation in the cycle of the decision from the full
+fresh and spread compare, was dropped because that path from all 17 lanes' ages back
+into every lane missed the receive clock by 7.1 ns in a trial of the ECO; its
+findings are carried into T2 to T6.
 
 Each row gives the failing case, its severity, the fix and the runs that cover it.
 Runs of the top-level testbench (``tb/spi4rx_tb.sv``) are named by their
@@ -237,7 +245,7 @@ not been run or does not pass.
      - Release 1.1 (``eco/markers_rtl.patch``): while every lane holds a marker no
        lane confirms a new one, and in the cycle after a complete set every marker is
        withdrawn and dropped, whether the set was loaded, kept or ignored. The plan's
-       section on the marker-set ECO gives the rule and its limits (rows T1 to T6).
+       section on the marker-set ECO gives the rule and its limits (rows T1 to T10).
      - ``+test=false_marker_early`` (keep case and race, lane 13 at 0 bits of skew,
        lane 5 at 16), which fails on the 1.0 RTL (``make eco2-bench-old``);
        ``+test=false_marker_late`` (the same on the latest lane, which cannot fail at
@@ -538,3 +546,176 @@ not been run or does not pass.
        limits hold no goal on moved cells.
      - sign-off ``goals`` of the ECO configuration, ``make eco-compare``
      - fixed
+   * - T1
+     - In the RTL as first written ``set_done`` is ``set_full`` of the previous cycle. ``set_full``
+       is high in the decision cycle and in the next one, so ``set_done`` is high for
+       two cycles, not one. A marker confirmed in the second of them (set_full low) is
+       cleared at its end, so confirmation is lost in three cycles, not the two the
+       rule states. Take trainings back to back at an aligned port, lane 0 earliest by
+       16 bits, and F6 payload after the second. The first set is kept in cycle 20, and
+       ``set_done`` is high in cycles 21 and 22. Lane 0 confirms the second
+       training's marker (word 82) in cycle 22, and it is cleared. Lanes 1 to 16 arm
+       on word 82 in cycle 26, and lane 0 arms on the false marker (word 103) in
+       cycle 28. The load in cycle 30 puts lane 0 21 bits late with fills of 8 to 13.
+       Release 1.0 fails every back-to-back case.
+     - Moderate
+     - Make ``set_done`` a one-cycle strobe. The 1.1 RTL withdraws every lane's
+       marker from the aligner in the strobe cycle (``marked = armed && !set_done``),
+       so ``set_full`` falls and ``set_done`` lasts one cycle, and a lane may confirm
+       again in that cycle. The second set is then kept in cycle 27. The plan states
+       the strobe's length.
+     - Model, back to back at an aligned port, lane 0 earlier by 0 to 26 bits, idle
+       or F6 payload after (448 cases). Release 1.0 fails 400. The draft fails 4 of 16
+       at 16 bits and 12 of 16 at 18. With the strobe it fails 0 at 16 and 4 at 18.
+       Every case from 20 bits fails either way (T2). In the random runs the strobe
+       changes nothing within 16 bits and adds 7 failures of 742 at spreads of 17 to
+       23 bits when the port is not aligned, which is beyond the specified skew.
+       Reference model: ``test_back_to_back_trainings_are_kept``.
+     - fixed in the 1.1 RTL; passing in the model
+   * - T2
+     - Wander beyond 16 bits. Take an aligned port whose earliest lane has
+       wandered so the set is spread by s bits, with F6 payload on that lane. Its
+       false marker is confirmed in the same cycle as the latest lane's real marker.
+       ``set_full`` is still low in that cycle, so newest wins and the load moves the
+       lane 21 bits. The block starts only in the cycle after the set fills.
+       Release 1.0 fails the same cases, so this is not a regression. The same
+       happens on lane 16 with 10 idle words and a burst after the training.
+     - Moderate
+     - None with the armed flags. Blocking the race needs the other lanes' confirms
+       or ages in the same cycle. Letting an armed lane ignore new markers needs 43
+       idle words (T3). A keep decision that also accepts the gap of the marker a
+       lane replaced (5 flags per lane, compared in ``lane_align`` and registered
+       like ``start``) would turn the aligned cases into keeps, but it has not been
+       modelled.
+     - Model, F6 payload on lane 0 (16 cases per spread). Revised rule: 0 fail at
+       16 and 17 bits, 4 at 18, 8 at 19, 12 at 20, and all 16 from 21 to 27.
+       Release 1.0 fails all 16 at every spread. Lane 16 earliest with a 16-word
+       burst: 4, 12 and 16 of 16 at 18, 20 and 22 or more, and release 1.0 fails from
+       12 bits. ``lane_front_tb +test=marker_wander``.
+     - open
+   * - T3
+     - Stale marker ahead of the training. A false marker in the payload before a training,
+       on a lane that lags by L bits, is armed when the set fills and lies within the
+       spread, so it is loaded. With 11 idle words the stale marker on lanes 4 to 11
+       lies 21 bits ahead of the real one. On lanes 0 and 16 it lies N + 21 bits
+       ahead, where N is the number of payload words after it.
+     - Moderate
+     - None that keeps 11 idle words. A spread check cannot tell a stale marker 21
+       bits old from an early lane at the aligned limit of 27.
+     - Model, stale marker on lane 8, 0 or 16, L of 0 to 16, 20 payload lengths, 4
+       seeds, aligned and not (2,720 cases per lane). Lane 8: release 1.0 fails every
+       case from L = 5, and the revised rule also fails from L = 1 (T4). Lanes 0 and
+       16: wrong loads and slips are the same under both rules (360 and 264).
+       ``lane_front_tb +test=marker_ahead``.
+     - open
+   * - T4
+     - Regression. Lane 8 lags by 1 to 4 bits and its payload ends with 11 zeros and
+       exactly 10 ones. Take a lag of 2 bits. Lane 8 confirms its stale marker (word 60,
+       the first idle word) in cycle 17, and the other lanes confirm the real one (word
+       81) in cycle 22. The set is decided in cycle 23 with lane 8 at age 30, and lane
+       8 confirms word 81 in the same cycle. Release 1.0 takes it, and the load in
+       cycle 24 uses it (fills 6 to 8). ``set_full`` blocks it, and the load puts lane
+       8 on word 60, 21 bits early (fills 8 to 27, no slip). A real marker confirmed
+       in the cycle after the decision is lost under both rules.
+     - Moderate
+     - None within timing. Release 1.0 is right here only because its load reads the
+       age after a confirmation in the decision cycle. In F6's race the same
+       mechanism loads the false marker. Telling the two apart in that cycle needs
+       every lane's age.
+     - Model, stale sweep on lane 8. The revised rule fails 18, 39, 63 and 90 of 160
+       at L = 1 to 4, where release 1.0 fails none. Over L = 1 to 13 there are 290
+       regressions: 180 wrong loads or slips and 110 lost trainings (T5).
+       ``lane_front_tb +test=marker_ahead`` with lane 8 late by 1 to 4 bits passes
+       on the released RTL and must pass again.
+     - open
+   * - T5
+     - Regression, the known consequence of the rule. A set fills with a stale marker
+       that fails the spread check (age above the newest plus 26 and at most 40). The
+       set is ignored and every flag cleared, and the stale lane's real marker is
+       blocked or arrives alone. At a port that is not aligned the training is lost.
+       Release 1.0 keeps the other lanes armed and loads correctly once the real
+       marker replaces the stale one. At an aligned port the ignored set leaves the
+       pointers as they were, so nothing is lost. The same arises after a receive
+       reset inside the first of two trainings: lane 8 is late by 4 bits and the
+       release falls 14 to 16 bits before the first marker (word 53). The set fills in
+       cycle 24 with lane 8 at 39, one bit beyond the spread, and is dropped. Release
+       1.0 loads word 84 in cycle 26.
+     - Minor
+     - None in full. Dropping only the lanes beyond the spread, with a blocked
+       confirmation held in the lane, closes most of the sweep cases (see the
+       summary) but none of the reset cases or the random runs, because the set it
+       rebuilds is 2 cycles older and fails the fresh check. The loss is one training
+       at a port that is not yet aligned, so the rule can stand as it is if the plan
+       says so.
+     - Model, stale sweeps: 140 of 2,720 lost on lane 0 and on lane 16 (1, 3, 6 and
+       10 at L = 1 to 4, then 10 per lag), and 110 on lane 8. Reset sweep of T6: 3 of
+       225. Random runs within 16 bits: 2 of 544 lost at ports that are not aligned.
+       ``lane_front_tb +test=marker_ahead`` with the stale marker 27 to 30 bits ahead
+       must load at the next training.
+     - open
+   * - T6
+     - A receive reset released inside the first of two
+       trainings. Lane 8 arms on the first training's marker and the other lanes on
+       the second, 31 bits later, which lies within the spread. The load places lane 8
+       31 bits off. The outcome matches release 1.0 apart from the 3 cases of T5.
+     - Moderate
+     - None that keeps 11 idle words, for the reason of T3.
+     - Model, lane 8 late by 0 to 16 bits, release 16 bits before to 8 bits after the
+       first marker (225 cases). Release 1.0 fails 54 and the revised rule fails 57
+       (51 wrong loads, 3 slips, 3 lost), all from L = 4. ``lane_front_tb
+       +test=marker_reset``.
+     - open
+   * - T7
+     - A receive reset released around a single training followed by F6 payload.
+       With lane 0 earliest by 16 bits and the release 2 to 10 bits before its
+       marker, lane 0 loses the idle run and arms on the false marker 21 bits later,
+       which is then loaded. Release 1.0 fails the same 8 cases and 16 more (slips).
+       Resets asserted in the decision or ``set_done`` cycle are safe, because
+       ``set_done`` and the flags are reset.
+     - Minor
+     - None of its own. It is T3 with the reset in place of the payload.
+     - Model, spreads 0, 8 and 16, release from 40 bits before to 28 bits after the
+       marker (210 cases). The revised rule fails 8, all at 16 bits, and release 1.0
+       fails 24.
+     - open
+   * - T8
+     - F6 in both forms, payload at once after the training, the lane at the 16-bit
+       deskew limit and the phase wrap. F6 payload on lane 0, lane 0 earlier by 14 to
+       20 bits, with no wrap or with one 3- or 5-bit cycle on lane 0 or lane 1 in any
+       of cycles 16 to 25, aligned and not. At up to 16 bits the false marker is always
+       confirmed after the set fills, so ``set_full`` or ``set_done`` stops it and the
+       set is kept or loaded correctly. At 17 bits and above see T2.
+     - Moderate
+     - None needed within 16 bits.
+     - Model, 656 cases per spread. The revised rule fails 0 at 14, 15 and 16 bits,
+       54 at 17, 95 at 18, 177 at 19 and 259 at 20. Release 1.0 fails 421, 503, 585,
+       641, 328, 328 and 328. ``+test=marker_wrap`` and ``+test=phases`` with ``make
+       seed-sweep``.
+     - passes in the model within 16 bits
+   * - T9
+     - Forced phases and a starved voting window during training, modelled as a
+       one-bit slip of lane 5 (a bit dropped or repeated) 30 bits before to 13 bits
+       after its marker, at an aligned port with F6 payload after. A slip before the
+       marker must give a load with lane 5 moved one bit, and a later slip must leave
+       the pointers. In 80 cases the slip falls inside the 11-word idle run or the
+       10-bit run and no marker is confirmed. The pointers then stay one bit off until
+       the next training, under both rules.
+     - Minor
+     - None for the rule. The 80 lost markers come from the 11-word idle run, which
+       has no bit to spare.
+     - Model, spread 0 and 16 (352 cases). Release 1.0 fails 212 (112 wrong loads
+       from the F6 keep case) and the revised rule fails 80, with no regression.
+       ``+test=phases`` and the patched ``+test=voting``.
+     - passes in the model where release 1.0 passes
+   * - T10
+     - Random trainings: per-lane skew up to 16, 20 or 24 bits, unscrambled payload
+       (runs of 6 to 24 bits) before and, 4 times in 5, after, one or two trainings
+       back to back, a wrap in half the runs, aligned and not (3,000 runs, seed 1).
+       The few regressions within 16 bits are the cases of T4 and T5.
+     - Moderate
+     - As T1 to T5.
+     - Model. Within 16 bits: release 1.0 fails 105 of 1,065 and the revised rule
+       fails 10 (8 regressions, 103 fixed). At 17 to 23 bits: 247 and 56 of 1,474
+       (11 regressions). At 24 to 26 bits: 277 and 226 of 461, mostly slips that the
+       plan expects (1 regression).
+     - open
