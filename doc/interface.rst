@@ -93,6 +93,18 @@ Samples
 RDAT[0] to RDAT[15] and lane 16 is RCTL. Sample (k, p) lies (8k + p)/8 bit times
 after the cycle start, so a data bit covers 8 consecutive samples of a lane.
 
+Training
+--------
+
+The transmitter starts every training sequence with at least 11 idle control words,
+and the lanes may be skewed by up to 16 bit times. Each port aligns on the first
+training after it goes offline, and every later training either keeps its pointers or,
+if the lanes have moved, loads them again. From release 1.1 each training's set of
+markers is used once, so payload right after a training cannot realign a port. A
+training whose set fails the 26-bit spread check is dropped, and the port aligns at
+the next one. The design plan gives the cases in which a marker-like run in the
+payload just ahead of a training can still misplace one lane until the next training.
+
 Segment bus
 -----------
 

@@ -257,7 +257,8 @@ incomplete, or whose markers lie more than 26 bits apart, is ignored, and an arm
 lane drops its marker 40 bits after it. For a complete set the read pointers move
 so that the markers leave together, and the port is aligned.
 
-Every later training sequence is checked the same way. When the port is aligned
+Every later training sequence is checked the same way, and from release 1.1 each
+complete set is used once (Marker-set ECO). When the port is aligned
 and every marker lies the same distance ahead of its own read pointer, the
 pointers are kept. They move only for an inconsistent set. Moving them for a
 consistent set would shift the read position by one bit whenever a lane had
@@ -1330,6 +1331,144 @@ logic and the clock tree change by design.
 
 The top's views, its sign-off, flat timing and the top's scan flush are still built
 on the frozen partition. Pins are unchanged, so the top's floorplan holds.
+
+Marker-set ECO
+==============
+
+The seed sweep of release 1.0 found that payload right after a training can carry a
+second, false marker on one lane about 21 bits past the real one (review rows F6 and
+F7). Release 1.1 takes the fix into the routed partition of the starved-window ECO as
+a second ECO. ``make eco2`` applies ``eco/markers_rtl.patch`` and
+``eco/markers_bench.patch`` on top of the first patches, in copies under
+``build/eco2/src``, and lays out from the released ECO database.
+
+Rule
+----
+
+Between sets a lane still takes its newest marker, and an armed marker is still
+dropped 40 bits after it. A set that is complete, at most 14 bits fresh and within 26
+bits is still loaded or kept as in Training alignment and deskew. From release 1.1 a
+complete set is used once:
+
+* While every lane holds a marker (``set_full``), no lane confirms a new one. A run
+  of payload that ends in the cycle of the decision therefore cannot replace the
+  marker that the load in the next cycle reads.
+* ``set_done`` is ``set_full`` registered. In its cycle every lane's marker is
+  withdrawn from the aligner, so nothing is decided again, and the armed flags clear
+  at the edge that ends it, whether the set was loaded, kept or ignored. A lane whose
+  run completes in that cycle arms alone and is ignored.
+
+.. list-table:: Outcome by case
+   :header-rows: 1
+
+   * - case
+     - release 1.0
+     - release 1.1
+   * - false marker after a kept training (F6, F7)
+     - lanes stay armed, and the false marker completes a new set that moves one
+       lane 21 bits
+     - markers dropped after the keep, the false one arms alone
+   * - false marker confirmed in the cycle the set completes, 16 bits of skew
+     - the load reads the false age
+     - the confirmation is blocked
+   * - trainings back to back at an aligned port
+     - the second training's early lanes join the first's late lanes
+     - each set kept on its own
+   * - set completed by a stale marker more than 26 bits old
+     - kept armed until the stale lane's real marker replaces it, then loaded
+     - dropped, the port aligns at the next training
+
+The fix holds while the markers of a set lie within 16 bits, the specified skew, and
+rests on the 11 idle words ahead of every training. Rows T1 to T10 of the design
+review give the cases beyond it. A lane that wanders more than 16 bits from the
+earliest can still take a false marker before its set completes (T2). A false marker
+ahead of the training on a late lane can still complete a set, as in release 1.0 (T3,
+T6). On lanes 4 to 11 late by 1 to 4 bits, a real marker confirmed in the cycle of the
+decision is now blocked, so such a stale marker is loaded where release 1.0 loaded the
+real one (T4). A stale set that release 1.0 recovered within the same training now
+waits for the next one (T5). Telling a stale marker from a false one in the cycle of
+the decision needs every lane's age back in every lane within the cycle, which does
+not meet the receive clock.
+
+RTL change
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - module
+     - change
+   * - ``set_full``
+     - ``lane_align``
+     - new output, AND of the 17 ``armed`` inputs
+   * - ``set_done``
+     - ``lane_align``
+     - new register, ``set_full`` of the cycle before, cleared by the receive reset
+   * - ``marked``
+     - ``lane_deskew``
+     - new output that replaces ``armed`` towards ``lane_align``,
+       ``armed && !set_done``
+   * - ``confirm``
+     - ``lane_deskew``
+     - gated by ``!set_full``
+   * - ``armed``
+     - ``lane_deskew``
+     - now an internal register, whose next state reads ``marked``
+
+No port of ``lane_front`` or ``spi4rx_port`` changes.
+
+Netlist delta
+-------------
+
+``scripts/eco_markers_delta.py`` writes the delta by hand into the released ECO
+netlist, with registers found by name. Each lane gets a gate ``armed && !set_done``
+that takes every reader of its ``armed`` register, and a gate ``!set_full`` on the
+key of its marker confirmation (``after_long`` on lanes 0 to 3 and 12 to 16,
+``after_ten`` on lanes 4 to 11), which takes every reader of that register. The port
+gets the AND of the 17 withdrawn flags (four NAND4, a NOR4 and an AND2),
+``set_done`` with the receive reset of ``reset_sync`` rebuilt in front of it, and a
+buffer and an inverter for each group of lanes. That is 51 cells, and nothing is
+removed. A scan chain keeps reading the registers themselves.
+
+Layout
+------
+
+``eco/marker_set.tcl`` works on the released ECO database
+(``build/spi4rx_port_eco/eco.odb``) as the first ECO's script does, with boxes of 120 x
+120 um centred on the register that each new cell serves. ``set_done`` is a scan flop
+on a clock leaf of the alignment registers, and goes into the chain ahead of the
+alignment flop nearest ``align_load``. The confirmation gate sits in the lane's
+longest path, so the script judges the slack through the new cells at the slow
+corner and repairs only where it misses.
+
+Testbenches
+-----------
+
+``eco/markers_bench.patch`` adds four system-bench runs with fixed stimulus, and
+fixes three bench faults (rows F8 to F10) and the latency run's phase wrap:
+
+* ``false_marker_early``: lane 13 at 0 bits of skew, lane 5 at 16, the false marker
+  21 words after the training on lane 13, once after a kept training and once at a
+  first alignment in the race cycle.
+* ``false_marker_late``: the same on the latest lane, which the spread check
+  already rejects.
+* ``clock_stop_train``: F7's case, a training after a stopped receive clock with 14
+  idle words and a 12-word burst behind it.
+* ``starved_drift``: E6's case, a lane whose edges move 5 phases during a starved
+  run, with DIP-4 errors until the next training and clean packets after it.
+
+``make eco2-bench`` runs them and the sign-off bench list on the 1.1 tree. ``make
+eco2-bench-old`` runs them on the 1.0 RTL, where ``false_marker_early`` and
+``clock_stop_train`` must fail.
+
+Sign-off
+--------
+
+``signoff/spi4rx_port_eco2.toml`` includes the partition's limits. Its [frozen] table
+keeps ports, pins, pin order and outline against the released ECO database, and its
+goal bounds ``cells_moved`` at 1,518, 2 % of its 75,924 standard cells.
+``signoff/spi4rx_eco2.toml`` is the frozen top with the 1.1 partitions.
 
 Test and scan
 =============

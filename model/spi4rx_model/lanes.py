@@ -292,3 +292,123 @@ def decode_edge(bits_ahead):
 def line_write_edge(bits_ahead):
     """Edge of a line's last pair write, from the bits ahead of its first word."""
     return queue_exit_edge(bits_ahead) + 5
+
+
+# MARKER TRACKING AND SET DECISION
+
+AGE_LIMIT = 40              # newest marker at 14 plus the spread
+FRESH_MIN = 10
+FRESH_MAX = 14
+
+
+class LaneMarker:
+    """Run tracking and the armed marker of one lane, one receive cycle at a time."""
+
+    def __init__(self, lane):
+        self.level = 1 if lane in RISING_LANES else 0
+        self.delayed = lane in DELAYED_LANES
+        self.written = 0
+        self.run_value = 0
+        self.run_start = 0
+        self.after_long = False     # previous run 11 bits or more
+        self.after_ten = False      # previous run exactly 10, after a long one
+        self.armed = False
+        self.marker = 0
+
+    @property
+    def age(self):
+        return self.written - self.marker
+
+    def cycle(self, bits, block=False, withdraw=False, clear=False):
+        """Write 3 to 5 bits; return True when a marker is confirmed and taken."""
+        held = self.armed and not withdraw
+        taken = False
+        for bit in bits:
+            if bit != self.run_value:
+                length = self.written - self.run_start
+                self.after_ten = length == TRAIN_RUN and self.after_long
+                self.after_long = length >= MARKER_RUN
+                self.run_value = bit
+                self.run_start = self.written
+            self.written += 1
+
+            # A blocked confirmation is lost, since the run passes 10 bits only once.
+            after = self.after_ten if self.delayed else self.after_long
+            reached = self.written - self.run_start == MARKER_HOLD
+            if reached and after and self.run_value == self.level and not block:
+                self.marker = self.run_start
+                taken = True
+
+        self.armed = (taken or held) and not clear and self.age <= AGE_LIMIT
+        return taken
+
+
+class MarkerAligner:
+    """Marker sets of all lanes and the pointer decision, cycle by cycle.
+
+    With single_use (release 1.1) no lane takes a marker while every lane holds
+    one, and every marker is withdrawn in the cycle after a complete set. Without
+    it (release 1.0) a kept set stays armed until its markers age out.
+    """
+
+    def __init__(self, single_use=True):
+        self.single_use = single_use
+        self.lanes = [LaneMarker(lane) for lane in range(LANES)]
+        self.offsets = None         # markers of the last load, word 0 of every lane
+        self.load = False
+        self.done = False
+        self.previous = None        # markers of a set that stood in the last cycle
+        self.count = 0
+        self.decisions = []         # (cycle, "load", "keep" or "ignore", markers)
+        self.loads = []             # (cycle, markers)
+        self.confirms = []          # (cycle, lane, marker)
+
+    @property
+    def aligned(self):
+        return self.offsets is not None
+
+    def cycle(self, lane_bits):
+        """Take one cycle of bits, a list of 3 to 5 per lane."""
+        markers = [lane.marker for lane in self.lanes]
+        ages = [lane.age for lane in self.lanes]
+        if self.load:
+            self.offsets = markers
+            self.loads.append((self.count, markers))
+
+        # set decision
+        withdraw = self.single_use and self.done
+        full = all(lane.armed and not withdraw for lane in self.lanes)
+        newest = min(max(min(ages), FRESH_MIN), FRESH_MAX)
+        fresh = min(ages) <= FRESH_MAX
+        spread = max(ages) <= newest + SPREAD
+        same_gap = self.aligned and len(
+            {(marker - offset) % QUEUE_BITS for marker, offset in zip(markers, self.offsets)}) == 1
+        start = full and fresh and spread and not self.load and not (self.aligned and same_gap)
+        if full and not self.load and markers != self.previous:
+            action = "load" if start else "keep" if fresh and spread else "ignore"
+            self.decisions.append((self.count, action, markers))
+        self.previous = markers if full else None
+
+        # lanes
+        block = self.single_use and full
+        for number, (lane, bits) in enumerate(zip(self.lanes, lane_bits)):
+            if lane.cycle(bits, block, withdraw, self.load):
+                self.confirms.append((self.count, number, lane.marker))
+
+        self.load = start
+        self.done = full
+        self.count += 1
+
+
+def cycle_bits(streams, cycles, counts=None):
+    """Each cycle's bits per lane, 4 a cycle or counts(cycle, lane) for a phase wrap."""
+    positions = [0] * len(streams)
+    result = []
+    for cycle in range(cycles):
+        row = []
+        for lane, bits in enumerate(streams):
+            count = counts(cycle, lane) if counts else BITS
+            row.append(bits[positions[lane]:positions[lane] + count])
+            positions[lane] += count
+        result.append(row)
+    return result

@@ -381,3 +381,153 @@ def test_sample_vector_order():
     values[16] = 1 << (8 * 2 + 5)
     assert tx.sample_vector(values) == 1 << (32 * 16 + 8 * 2 + 5)
     assert ln.lane_samples(tx.sample_vector(values), 16) == values[16]
+
+
+# CYCLE MODEL OF THE MARKER SET
+
+LATE = [0] + [ln.SKEW] * 16
+TRAFFIC = tx.word_stream([tx.Packet(2, bytes(range(100)))])
+TRAINING_GAP = 11 + 10 + 10     # marker to marker of trainings back to back
+
+
+def skewed(stream, skews, lead=0):
+    lanes = tx.lane_bits(stream)
+    return [[tx.IDLE_LEVEL[lane]] * (lead + skews[lane]) + bits for lane, bits in enumerate(lanes)]
+
+
+def real_markers(first_data, skews, lead=0):
+    return [lead + skew + first_data for skew in skews]
+
+
+def false_marker_burst(seed=0):
+    """A burst whose lane 0 holds 11 ones from its control word on, then 10 zeros."""
+    rng = random.Random(seed)
+    data = []
+    for index in range(30):
+        data += [rng.randrange(256), rng.randrange(256) & ~1 | (index < 10)]
+    for channel in range(256):
+        stream = tx.word_stream([tx.Packet(channel, bytes(data))])
+        if stream[0][1] & 1:
+            return stream
+    raise AssertionError("no channel gives a control word with bit 0 set")
+
+
+def cycle_rows(streams, counts=None):
+    return ln.cycle_bits(streams, min(map(len, streams)) // 4 - 2, counts)
+
+
+def run_both(streams, counts=None):
+    """Aligners of release 1.1 and release 1.0 after the same streams."""
+    result = []
+    for single_use in (True, False):
+        aligner = ln.MarkerAligner(single_use)
+        for bits in cycle_rows(streams, counts):
+            aligner.cycle(bits)
+        result.append(aligner)
+    return result
+
+
+@pytest.mark.parametrize("seed", range(4))
+def test_cycle_model_marks_the_bits_of_find_marker(seed):
+    rng = random.Random(seed)
+    skews = [rng.randint(0, 16) for _ in range(17)]
+    skews[rng.randrange(17)] = 0
+    skews[rng.randrange(17)] = 16
+    wraps = {}
+    for lane in range(17):
+        wraps[rng.randrange(30), lane] = 3
+        wraps[rng.randrange(30), lane] = 5
+    stream, streams = training_streams(skews)
+    aligner = ln.MarkerAligner()
+    for bits in cycle_rows(streams, lambda cycle, lane: wraps.get((cycle, lane), 4)):
+        aligner.cycle(bits)
+    assert [d[1] for d in aligner.decisions] == ["load"]
+    assert [markers for _, markers in aligner.loads] == [ln.find_markers(streams)]
+
+
+@pytest.mark.parametrize("lead", range(4))
+def test_false_marker_after_a_kept_training_leaves_the_pointers(lead):
+    stream = (tx.idles(20) + tx.training() + TRAFFIC + tx.training() + false_marker_burst()
+              + tx.idles(40))
+    streams = skewed(stream, LATE, lead)
+    first = real_markers(FIRST_DATA, LATE, lead)
+    second = real_markers(FIRST_DATA + len(TRAFFIC) + TRAINING_GAP, LATE, lead)
+    new, old = run_both(streams)
+    for aligner in (new, old):
+        assert aligner.decisions[:2] == [(aligner.decisions[0][0], "load", first),
+                                         (aligner.decisions[1][0], "keep", second)]
+    assert [markers for _, markers in new.loads] == [first]
+    assert new.offsets == first
+
+    # 1.0 takes the false marker 21 bits after the real one on lane 0
+    assert [markers for _, markers in old.loads] == [first, [second[0] + 21] + second[1:]]
+
+
+@pytest.mark.parametrize("lead", [0, 2, 3])
+def test_false_marker_in_the_cycle_of_a_complete_set_is_not_loaded(lead):
+    # These leads put the false confirmation on lane 0 in the cycle after the
+    # latest lane's real one.
+    stream = tx.idles(20) + tx.training() + false_marker_burst() + tx.idles(40)
+    streams = skewed(stream, LATE, lead)
+    real = real_markers(FIRST_DATA, LATE, lead)
+    new, old = run_both(streams)
+    for aligner in (new, old):
+        assert [d[1:] for d in aligner.decisions] == [("load", real)]
+    cycle = new.decisions[0][0]
+    assert (cycle, 0, real[0] + 21) in old.confirms
+    assert new.loads == [(cycle + 1, real)]
+    assert old.loads == [(cycle + 1, [real[0] + 21] + real[1:])]
+
+
+@pytest.mark.parametrize("lead", range(4))
+def test_back_to_back_trainings_are_kept(lead):
+    stream = (tx.idles(20) + tx.training() + TRAFFIC + tx.training() + tx.training() + TRAFFIC
+              + tx.idles(30))
+    streams = skewed(stream, LATE, lead)
+    first = real_markers(FIRST_DATA, LATE, lead)
+    second = real_markers(FIRST_DATA + len(TRAFFIC) + TRAINING_GAP, LATE, lead)
+    third = [marker + TRAINING_GAP for marker in second]
+
+    # lanes 5 and 9 cross the phase wrap between the first and second training
+    wraps = {(30, 5): 5, (30, 9): 3}
+    new, old = run_both(streams, lambda cycle, lane: wraps.get((cycle, lane), 4))
+    assert [d[1:] for d in new.decisions] == [("load", first), ("keep", second), ("keep", third)]
+    assert [markers for _, markers in new.loads] == [first]
+
+    # 1.0 loads lane 0 from the second training and the rest from the first
+    assert [markers for _, markers in old.loads] == [first, [third[0]] + second[1:]]
+
+
+@pytest.mark.parametrize("lead", range(4))
+def test_widely_spread_set_is_dropped_and_the_next_training_aligns(lead):
+    # Lane 16 arms on the first data word of a burst just ahead of the training
+    # and is 12 bits late, so the set completes with that stale marker.
+    skews = [0] * 16 + [12]
+    burst = tx.word_stream([tx.Packet(3, bytes(range(34)))])
+    stream = (tx.idles(20) + burst + tx.training() + TRAFFIC + tx.training() + TRAFFIC
+              + tx.idles(30))
+    streams = skewed(stream, skews, lead)
+    first_data = 20 + len(burst) + 11 + 10
+    first = real_markers(first_data, skews, lead)
+    second = real_markers(first_data + len(TRAFFIC) + TRAINING_GAP, skews, lead)
+    stale = lead + skews[16] + 20 + 1
+
+    aligner = ln.MarkerAligner()
+    rows = cycle_rows(streams)
+    while not aligner.decisions:
+        aligner.cycle(rows[aligner.count])
+    assert aligner.decisions == [(aligner.count - 1, "ignore", first[:16] + [stale])]
+    assert first[0] - stale > ln.SPREAD
+
+    # every marker is dropped after the cycle of the decision
+    aligner.cycle(rows[aligner.count])
+    assert not any(lane.armed for lane in aligner.lanes)
+    for bits in rows[aligner.count:]:
+        aligner.cycle(bits)
+    assert [d[1:] for d in aligner.decisions[1:]] == [("load", second)]
+    assert [markers for _, markers in aligner.loads] == [second]
+    assert aligner.offsets == second
+
+    # 1.0 waits for lane 16's real marker and aligns at the first training
+    old = run_both(streams)[1]
+    assert [markers for _, markers in old.loads] == [first]
