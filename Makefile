@@ -246,23 +246,20 @@ ci:
 	$(MAKE) test-check-routed check-routed
 	$(MAKE) test-scan-flush scan-flush
 	$(MAKE) equiv
+	$(MAKE) eco2-bench eco2-bench-old
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only mutants -j 8 \
 	    --out $(BUILD)/signoff/ci_$(level)_mutants &&) true
 
 # SIGN-OFF
-# Every level to GDS, the starved-window ECO on the partition and the top's GDS on
-# it, the sign-off command on both partitions side by side and then on both tops,
-# then the project's own checks on the frozen and the ECO'd block. A failing step
-# does not stop the next, and the target fails at the end.
+# Release 1.1: every level to GDS, both ECOs on the partition and the top's GDS on the
+# second, the sign-off command on the frozen and the 1.1 partition side by side and
+# then on the 1.1 top, then the project's own checks on the 1.1 block and the unit runs
+# of both trees. A failing step does not stop the next, and the target fails at the end.
+# signoff-1.0 runs the configurations of release 1.0 the same way.
 # SIGNOFF_ARGS=--record keeps the figures of a release run in runs/.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_ARGS ?=
-SIGNOFF_PAIRS := "spi4rx_port spi4rx_port_eco" "spi4rx spi4rx_eco"
-.PHONY: signoff
-signoff:
-	@failed=0; mkdir -p $(BUILD)/signoff; \
-	$(MAKE) gds views eco eco-equiv eco-compare eco-top || failed=1; \
-	for pair in $(SIGNOFF_PAIRS); do \
+signoff_pairs = for pair in $(1); do \
 	    pids=; \
 	    for level in $$pair; do \
 	        signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level \
@@ -270,7 +267,22 @@ signoff:
 	    done; \
 	    for pid in $$pids; do wait $$pid || failed=1; done; \
 	    for level in $$pair; do cat $(BUILD)/signoff/$$level.log; done; \
-	done; \
+	done
+.PHONY: signoff signoff-1.0
+signoff:
+	@failed=0; mkdir -p $(BUILD)/signoff; \
+	$(MAKE) gds views eco eco2 eco2-equiv eco2-compare eco2-top || failed=1; \
+	$(call signoff_pairs,"spi4rx_port spi4rx_port_eco2" "spi4rx_eco2"); \
+	$(MAKE) flat-timing-eco2 || failed=1; \
+	$(MAKE) measures-eco2 || failed=1; \
+	$(MAKE) scan-flush eco2-scan-flush || failed=1; \
+	$(MAKE) unit fourstate latency eco2-unit || failed=1; \
+	[ $$failed -eq 0 ]
+
+signoff-1.0:
+	@failed=0; mkdir -p $(BUILD)/signoff; \
+	$(MAKE) gds views eco eco-equiv eco-compare eco-top || failed=1; \
+	$(call signoff_pairs,"spi4rx_port spi4rx_port_eco" "spi4rx spi4rx_eco"); \
 	$(MAKE) flat-timing flat-timing-eco || failed=1; \
 	$(MAKE) measures || failed=1; \
 	$(MAKE) scan-flush eco-scan-flush || failed=1; \
@@ -357,10 +369,13 @@ test-flat-timing:
 # MEASURES
 # Targets that the sign-off command does not judge: the IR-drop split between the
 # levels, utilization and area, and clock latency across the hierarchy.
-.PHONY: measures test-measures
+.PHONY: measures measures-eco2 test-measures
 measures:
 	python3 scripts/measures.py --signoff $(SIGNOFF_OUT) --flat $(BUILD)/flat
 	python3 scripts/measures.py --signoff $(SIGNOFF_OUT) --flat $(BUILD)/flat_eco --suffix _eco
+
+measures-eco2:
+	python3 scripts/measures.py --signoff $(SIGNOFF_OUT) --flat $(BUILD)/flat_eco2 --suffix _eco2
 
 BAD_MEASURES := $(BUILD)/tests/measures_bad
 test-measures:

@@ -114,3 +114,21 @@ eco2-bench-old: $(ECO2_OLD_RTL)/patched
 	$(call eco_sim,$(ECO2_OLD_RTL)) $(ECO2_SIM)/old/false_marker_late spi4rx_tb system.f 1 +test=false_marker_late
 	$(call eco_sim,$(ECO2_OLD_RTL)) $(ECO2_SIM)/old/starved_drift spi4rx_tb system.f 1 +test=starved_drift
 	@echo "eco2-bench-old: the false-marker cases fail on the 1.0 RTL"
+
+# SEED SWEEP OF THE 1.1 TREE
+# Every unit run and system run, the new runs included, at seeds 1 to 24.
+.PHONY: seed-sweep-eco2
+seed-sweep-eco2: $(ECO2_SRC)/patched
+	$(MAKE) seed-sweep SWEEP_SRC=$(ECO2_SRC) SWEEP_EXTRA="$(ECO2_RUNS)" SWEEP_SEEDS="$(shell seq -s ' ' 1 24)"
+
+# UNIT RUNS OF THE 1.1 TREE
+# Every unit run at seed 1 on the patched copies, and the latency bound from them.
+ECO2_UNIT := $(abspath $(ECO2))/unit
+.PHONY: eco2-unit
+eco2-unit: $(ECO2_SRC)/patched
+	@failed=0; $(foreach run,$(UNIT_RUNS),(cd $(ECO2_SRC) && THREADS=$(UNIT_THREADS) $(CURDIR)/tools/unit_sim.sh \
+	    $(call unit_dir,$(run),$(ECO2_UNIT)) $(call unit_bench,$(run)) $(call unit_list,$(call unit_bench,$(run))) \
+	    $(call unit_seed,$(run)) $(addprefix +test=,$(call unit_test,$(run)))) || failed=$$((failed + 1));) \
+	echo "eco2-unit: $(words $(UNIT_RUNS)) runs on the 1.1 tree, $$failed failed"; [ $$failed -eq 0 ]
+	@$(call latency_judge,$(call unit_dir,$(LATENCY_FRONT),$(ECO2_UNIT))/sim.log,$(foreach run,$(LATENCY_BACK),$(call \
+	    unit_dir,$(run),$(ECO2_UNIT))/sim.log),$(LATENCY_PENDING))

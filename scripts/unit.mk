@@ -89,8 +89,9 @@ SWEEP_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
 SWEEP_SRC ?= .
 SWEEP_JOBS ?= 4
 SWEEP := $(abspath $(UNIT))/sweep/$(if $(filter .,$(SWEEP_SRC)),frozen,$(notdir $(SWEEP_SRC)))
+SWEEP_EXTRA ?=
 SWEEP_SYSTEM = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/spi4rx.json"))["bench"]["plusargs"]))') \
-    +test=phases +test=marker_wrap
+    +test=phases +test=marker_wrap $(SWEEP_EXTRA)
 sweep_unit = $(foreach seed,$(SWEEP_SEEDS),$(patsubst %:1,%:$(seed),$(UNIT_RUNS)))
 sweep_unit_job = $(call unit_dir,$(1),$(SWEEP)/unit) $(call unit_bench,$(1)) $(call unit_list,$(call unit_bench,$(1))) \
     $(call unit_seed,$(1)) $(addprefix +test=,$(call unit_test,$(1)))
