@@ -206,16 +206,16 @@ def apply_to_netlist(text, netlist, structure, top):
         own = netlist.own_cone(register) if register else set()
         for name, pin in netlist.readers.get(old, []):
             if name not in own:
-                text = replace_pin(text, name, pin, net)
+                text = replace_pin(text, name, pin, net_name(net))
     wires = []
     instances = []
     for name, master, pins, _ in new_cells(structure):
         connections = []
         for pin, (kind, value) in pins.items():
             if kind == "new":
-                net = value
-                if value not in wires:
-                    wires.append(value)
+                net = net_name(value)
+                if net not in wires:
+                    wires.append(net)
             elif kind == "q":
                 net = cells[netlist.regs[value]][1]["Q"]
             elif kind == "out":
@@ -233,6 +233,12 @@ def apply_to_netlist(text, netlist, structure, top):
 
 
 # LAYOUT
+def net_name(value):
+    """New nets take a suffix, so that no net has the name of a new cell, which
+    Verilog readers refuse. The new register keeps its own name on its output."""
+    return value if value == f"{ALIGN}.set_done" else value + "_net"
+
+
 def tcl_word(value):
     return "{" + value + "}"
 
@@ -240,10 +246,11 @@ def tcl_word(value):
 def write_tcl(path, structure):
     lines = []
     for name, master, pins, place in new_cells(structure):
-        pin_list = " ".join(f"{pin} {kind} {tcl_word(value)}" for pin, (kind, value) in sorted(pins.items()))
+        pin_list = " ".join(f"{pin} {kind} {tcl_word(net_name(value) if kind == 'new' else value)}"
+                            for pin, (kind, value) in sorted(pins.items()))
         lines.append(f"lappend eco_cells [list {tcl_word(name)} {master} {{{pin_list}}} {tcl_word(place)}]")
     for kind, source, net, register in diversions(structure):
-        lines.append(f"lappend eco_divert [list {kind} {tcl_word(source)} {tcl_word(net)} {tcl_word(register)}]")
+        lines.append(f"lappend eco_divert [list {kind} {tcl_word(source)} {tcl_word(net_name(net))} {tcl_word(register)}]")
     Path(path).write_text("set eco_cells {}\nset eco_divert {}\n" + "\n".join(lines) + "\n")
 
 
