@@ -324,15 +324,22 @@ pictures: route views
 # Metal4 of the streamed GDS of both tops; test-area-markers feeds it the command's
 # copy, where it must fail.
 TOP_DRC_OUT = $(SIGNOFF_OUT)/spi4rx_drc
-area_markers = $(PYTHON_EXE) scripts/check_area_markers.py --report $(TOP_DRC_OUT)/drc/*.lyrdb --rule M4.d \
+TOP_DRC_ECO2_OUT = $(SIGNOFF_OUT)/spi4rx_eco2_drc
+area_markers = $(PYTHON_EXE) scripts/check_area_markers.py --report $(or $(2),$(TOP_DRC_OUT))/drc/*.lyrdb --rule M4.d \
     --layer 50/0 --min-area 0.144 --gds $(1)
-.PHONY: top-drc check-area-markers test-area-markers
+.PHONY: top-drc top-drc-eco2 check-area-markers check-area-markers-eco2 test-area-markers
 top-drc:
 	signoff run signoff/spi4rx_drc.toml --only drc -j 8 --out $(TOP_DRC_OUT)
+
+top-drc-eco2:
+	signoff run signoff/spi4rx_eco2_drc.toml --only drc -j 8 --out $(TOP_DRC_ECO2_OUT)
 
 check-area-markers:
 	$(call area_markers,$(BUILD)/spi4rx/final.gds)
 	$(call area_markers,$(BUILD)/spi4rx_eco/final.gds)
+
+check-area-markers-eco2:
+	$(call area_markers,$(BUILD)/spi4rx_eco2/final.gds,$(TOP_DRC_ECO2_OUT))
 
 test-area-markers:
 	! $(call area_markers,$(TOP_DRC_OUT)/drc/checked.gds)

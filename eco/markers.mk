@@ -16,12 +16,12 @@ ECO2_RTL := $(ECO2_SRC)/$(PACKAGE) $(addprefix $(ECO2_SRC)/,$(sort $(filter-out 
 .PHONY: eco2 eco2-src eco2-synth eco2-layout eco2-views eco2-equiv eco2-scan-flush eco2-compare eco2-top \
     eco2-bench eco2-bench-old flat-timing-eco2
 
-eco2: $(ECO2_PORT)/final.gds $(ECO2_PORT)/views/spi4rx_port.lef
+eco2: $(ECO2_PORT)/final.gds $(ECO2_PORT)/views/spi4rx_port.lef $(ECO2_SRC)/patched
 eco2-src: $(ECO2_SRC)/patched
 eco2-synth: $(ECO2_PORT)/synth.v
 eco2-layout: $(ECO2_PORT)/eco.def
 eco2-views: $(ECO2_PORT)/views/spi4rx_port.lef
-eco2-top: $(ECO2_TOP)/final.gds
+eco2-top: $(ECO2_TOP)/final.gds $(ECO2_SRC)/patched
 
 # PATCHED COPIES
 # The 1.1 tree is the 1.0 tree with both patches, and the old-RTL tree the 1.0 tree
@@ -60,7 +60,7 @@ $(ECO2_PORT)/views/spi4rx_port.lef: $(ECO2_PORT)/eco.def
 $(foreach corner,$(CORNERS),$(ECO2_PORT)/views/spi4rx_port_$(corner).lib): $(ECO2_PORT)/views/spi4rx_port.lef ;
 
 # EQUIVALENCE
-eco2-equiv: $(ECO2_PORT)/eco.v
+eco2-equiv: $(ECO2_PORT)/eco.v $(ECO2_SRC)/patched
 	$(call equiv_run,spi4rx_port,$<,$(BUILD)/spi4rx_port/stages,$(ECO2_PORT)/equiv,$(clocks_spi4rx_port),$(strip \
 	    $(resets_spi4rx_port)),,$(ECO2_RTL))
 
