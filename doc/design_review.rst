@@ -250,8 +250,9 @@ not been run or does not pass.
        lane 5 at 16), which fails on the 1.0 RTL (``make eco2-bench-old``);
        ``+test=false_marker_late`` (the same on the latest lane, which cannot fail at
        16 bits of skew); ``+test=marker_wrap`` and ``+test=phases``, which failed at 14
-       and 7 of seeds 1 to 24 on the 1.0 tree
-     - open until the 1.1 runs pass
+       and 7 of seeds 1 to 24 on the 1.0 tree; ``make seed-sweep-eco2``
+     - fixed: the new runs fail on the 1.0 RTL and pass on the 1.1 tree, and every run
+       passes at seeds 1 to 24 on the 1.1 tree
    * - F7
      - After port 2's receive clock stops and restarts, the training that follows
        aligns with a delta of 11 and one lane stands 21 to 25 bits off (a slip at
@@ -269,8 +270,9 @@ not been run or does not pass.
      - ``+test=clock_stop_train``: the control lane earliest, lane 7 at 16 bits, a
        training after the restart with 14 idle words and a 12-word burst behind it;
        fails on the 1.0 RTL (``make eco2-bench-old``). ``+test=rxclk_stop`` failed at
-       seeds 9 and 21, the patched ``voting`` at 14 and 18
-     - open until the 1.1 runs pass
+       seeds 9 and 21, the patched ``voting`` at 14 and 18; ``make seed-sweep-eco2``
+     - fixed: the new run fails on the 1.0 RTL and passes on the 1.1 tree, and
+       ``rxclk_stop`` and ``voting`` pass at seeds 1 to 24 on the 1.1 tree
    * - F8
      - ``+test=latency+wander`` at seeds 13 and 14: a packet on a port other than the
        wandering one ends with seg_err 1 where the bench expects 0. The fault is in
@@ -289,8 +291,8 @@ not been run or does not pass.
        clear when the port goes offline. A garbled SOP followed by garbled data words
        would also write stray lines ahead of a real packet, which the bench would
        report as a data mismatch; that was not seen at seeds 1 to 24.
-     - ``+test=latency+wander`` at seeds 13 and 14
-     - open until the 1.1 runs pass
+     - ``+test=latency+wander`` at seeds 13 and 14; ``make seed-sweep-eco2``
+     - fixed in the bench: passes at seeds 1 to 24 on the 1.1 tree
    * - F9
      - ``+test=offline+open_offline`` at seed 19: port 2's packets 85 to 90 on channel 4
        are lost, as allowed, over a receive reset, and stay at the head of the bench's
@@ -304,8 +306,8 @@ not been run or does not pass.
        the whole packet, because a cut always ends with seg_err. This only makes the
        matching stricter. A short segment that ends with seg_err can still match a
        lost packet by chance.
-     - ``+test=offline+open_offline`` at seeds 14 and 19
-     - open until the 1.1 runs pass
+     - ``+test=offline+open_offline`` at seeds 14 and 19; ``make seed-sweep-eco2``
+     - fixed in the bench: passes at seeds 1 to 24 on the 1.1 tree
    * - F10
      - ``+test=workload`` at seed 14 measured 3.977 words per receive cycle on the worst
        port where the target is 4.0. Port 3 sent 12 idle words (cycles 2,353 to 2,355)
@@ -322,8 +324,10 @@ not been run or does not pass.
        check that none is lost carries the weight. Link use under flow control (the
        status rule counts grants that the transmitter did not use) has no target in
        the plan.
-     - ``+test=workload`` at seed 14; the sign-off ``bench`` figure at seed 1
-     - open until the 1.1 runs pass
+     - ``+test=workload`` at seed 14; the sign-off ``bench`` figure at seed 1;
+       ``make seed-sweep-eco2``
+     - fixed in the bench: 4.000 words per receive cycle at seeds 1 to 24 on the 1.1
+       tree
    * - M1
      - A published pointer cleared on entering offline jumps while the other side still samples it.
      - Serious
@@ -511,8 +515,8 @@ not been run or does not pass.
        edges move 5 phases later during it, random payload on an unmapped channel then
        gives DIP-4 errors (ERRORS 0x11 before the training), the next training moves
        lane 9 alone (fill 16 to 15) and packets afterwards are clean. It passes on the
-       1.0 RTL
-     - open until the 1.1 runs pass
+       1.0 and the 1.1 RTL, at seeds 1 to 24 on the 1.1 tree
+     - covered
    * - E7
      - Two waits of ``+test=voting`` were shorter than the window schedule: an edge
        that starts late in a lane's window is decided after one revisit and a window,

@@ -79,3 +79,31 @@ the cause was not found. The RTL is frozen, so the faults stand as listed misses
 ``make seed-sweep`` fails while they do.
 
 Sign-off's own bench runs (seed 1) pass at both levels, in the release run too.
+
+Release 1.1
+-----------
+
+``make seed-sweep-eco2`` runs the same unit runs and system runs, and the four new
+system runs (``false_marker_early``, ``false_marker_late``, ``clock_stop_train``,
+``starved_drift``), at seeds 1 to 24 on the 1.1 tree (both patch sets, 3c843ab), three
+simulator processes of one thread each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree, seeds
+     - runs
+     - passed
+     - failed
+   * - 1.1, 1 to 24
+     - 1,344
+     - 1,344
+     - 0
+
+Every run that failed on the 1.0 tree passes: ``marker_wrap``, ``phases``,
+``rxclk_stop`` and the patched ``voting`` through the marker rule (F6, F7), and
+``latency+wander``, ``offline+open_offline`` and ``workload`` through the bench fixes
+(F8 to F10). ``workload`` measures 4.000 words per receive cycle at every seed, now
+over the slots in which the transmitter offers payload. The latency run's phase wrap
+now comes from a stretch of short packets that every window of lane 16 decides; on the
+1.0 RTL it had come from the timing of F6's realignments.
