@@ -30,3 +30,88 @@ The item stands in ``signoff/pending`` with a reason that starts with ``tool:``,
 against the merged Metal4 of the streamed GDS of ``spi4rx`` and ``spi4rx_eco`` and
 passes on both (0.1449 um2). ``make test-area-markers`` feeds it the command's copy,
 where it fails (0.133 um2).
+
+Runs in release 1.1
+-------------------
+
+Three more runs were made, each from the same configuration with a patience of 24,
+8 jobs, and each with its own output folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - beside it
+     - result
+   * - release 1.0 top (the layout of cf3f1c5), repeat
+     - nothing large at first, then the 1.1 layout trials and bench runs
+     - well, front-end and back-end tables and four extra groups ended within 34
+       minutes, with the one M4.d marker below; extra groups 0 (181 rules, among them
+       the latch-up rules) and 4 (LU.c, LU.c1) were still running after 1 hour 11
+       minutes, at 2.9 and 1.9 GB, when the run was stopped to start the 1.1 run.
+       The machine's used memory peaked at 17.8 GB during the run.
+   * - release 1.1 top (``build/spi4rx_eco2/final.gds``), ``make top-drc-eco2``
+       by hand into its own folder
+     - two sign-off runs of the 1.1 configurations and the release run's layout
+     - the four first extra groups grew to 14.0, 10.3, 5.3 and 6.3 GB within 11
+       minutes, the machine ran out of memory, and a watchdog stopped the DRC run
+       after 892 s (exit 143) so that the release run survived. No group had ended.
+
+The 1.1 top differs from the 1.0 top only inside the partitions (51 cells and their
+wires each). The run to a verdict needs the machine to itself for more than two
+hours, which this session could not give beside the release run of 1.1, so the
+extra rules on the whole top stay without a verdict, and the pending row stays open.
+The command's copy of the 1.1 GDS holds 265.6 MB against 169.0 MB for the 1.0 copy;
+why it grew was not looked into.
+
+
+Where the marker lies
+---------------------
+
+The repeat run on the 1.0 top gives the same single M4.d marker, (1888.49, 1656.38) to
+(1888.69, 1657.045), 0.133 um2, in ``u_port1`` 2.375 um below its north edge
+(y = 1659.42), and no other marker in the groups that ended.
+
+The command's copy of the GDS is one flat top cell with every top-level shape and all
+412,451 top-level standard cells. Of the four partitions it keeps only TopMetal1 (the
+grid) and some whole, unclipped routing shapes within about 2.5 um of a north or
+south partition edge: 369 Metal1, 6,408 Metal2, 729 Metal3, 73 Metal4 and 90 Metal5
+shapes in all, and no via, cell, macro, boundary or pin shape. The selection is not a
+fixed ring (the partition has 161 Metal4 shapes within 2.44 um of its north edge, the
+copy keeps 4 to 31 a partition, different in each of the four identical partitions)
+and not the tile grid. The tiled deck, which covers only the front-end and back-end
+tables, uses 200 x 200 um tiles with a 12 um border; its nearest tile lines lie 91.6
+um (x = 1980.32) and 73.0 um (y = 1730.05) from the marker. The extra-rule decks that
+hold M4.d run flat, with no tiles and no clip. The rule by which the command selects
+the kept shapes was not found, and its source was not read.
+
+.. list-table:: Window (1885.5, 1653.5) to (1891.5, 1661.5)
+   :header-rows: 1
+
+   * - shape
+     - streamed GDS
+     - command's copy
+   * - Metal4 wire (1888.49, 1656.38) to (1888.69, 1657.0)
+     - present
+     - present
+   * - Via3 at (1888.59, 1656.9) with its Metal3 and Metal4 pads
+     - present
+     - pads present, cut missing
+   * - Via4 at (1888.59, 1656.48) with its Metal4 pad (1888.485, 1656.335) to
+       (1888.695, 1656.625)
+     - present
+     - cut and both pads missing
+   * - Metal5 wires across the window
+     - 9 shapes
+     - none
+   * - lower vias, cell shapes, partition boundary
+     - present
+     - missing
+
+The merged Metal4 polygon there is 0.1449 um2 in the streamed GDS and 0.133 um2 in the
+copy; the difference is the Via4's Metal4 enclosure, which the copy drops. Of the 36
+merged Metal4 polygons of the copy that touch a partition, 27 lost a via pad in the
+same way (0.009 to 0.018 um2 less), all 0.70 to 2.38 um below a north edge; only the
+marker falls below 0.144 um2, the next smallest being 0.153 um2 (0.162 um2 streamed)
+in ``u_port0``. ``scripts/check_area_markers.py`` on the repeat run's report gives
+0.1449 um2 on the streamed GDS (pass) and 0.1330 um2 on the copy (fail).
