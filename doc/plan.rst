@@ -1429,7 +1429,10 @@ key of its marker confirmation (``after_long`` on lanes 0 to 3 and 12 to 16,
 gets the AND of the 17 withdrawn flags (four NAND4, a NOR4 and an AND2),
 ``set_done`` with the receive reset of ``reset_sync`` rebuilt in front of it, and a
 buffer and an inverter for each group of lanes. That is 51 cells, and nothing is
-removed. A scan chain keeps reading the registers themselves.
+removed. A scan chain keeps reading the registers themselves, and so does a marker
+key's own input cone, through which its enable holds it. On lanes 5, 6, 8, 9, 10 and 16
+the confirmation reads the key only through an inverter of that cone, so an OR gate
+with ``set_full`` takes the inverter's other readers instead.
 
 Layout
 ------
@@ -1438,9 +1441,11 @@ Layout
 (``build/spi4rx_port_eco/eco.odb``) as the first ECO's script does, with boxes of 120 x
 120 um centred on the register that each new cell serves. ``set_done`` is a scan flop
 on a clock leaf of the alignment registers, and goes into the chain ahead of the
-alignment flop nearest ``align_load``. The confirmation gate sits in the lane's
-longest path, so the script judges the slack through the new cells at the slow
-corner and repairs only where it misses.
+alignment flop nearest ``align_load``. The marker is withdrawn at the register's
+output rather than at its input, because the input ends the lane's longest path. The
+script judges the slack through the new cells at the slow corner and repairs only
+where it misses; the release layout needed no repair (+0.439 ns setup, +0.345 ns hold
+through the new cells).
 
 Testbenches
 -----------
