@@ -31,6 +31,21 @@ spi4rx_eco,setup_slack_ns,0.096085
 spi4rx_eco,synth_cells,22684
 spi4rx_eco,timed_endpoints,42822
 spi4rx_eco,wire_length_um,4.82936e+06
+spi4rx_eco2,bench_cycles,4809
+spi4rx_eco2,bench_rx_words_per_cycle,4
+spi4rx_eco2,bench_seg_per_cycle,1
+spi4rx_eco2,cell_area_um2,901833
+spi4rx_eco2,core_area_um2,1.09832e+07
+spi4rx_eco2,die_area_um2,1.10435e+07
+spi4rx_eco2,excepted_endpoints,1348
+spi4rx_eco2,exceptions,11
+spi4rx_eco2,hold_slack_ns,0.074173
+spi4rx_eco2,max_delays_ns,59.29
+spi4rx_eco2,period_ns,6.43
+spi4rx_eco2,setup_slack_ns,0.095833
+spi4rx_eco2,synth_cells,22684
+spi4rx_eco2,timed_endpoints,42822
+spi4rx_eco2,wire_length_um,4.82936e+06
 spi4rx_port,bench_cycles,4809
 spi4rx_port,bench_rx_words_per_cycle,4
 spi4rx_port,bench_seg_per_cycle,1
@@ -63,3 +78,19 @@ spi4rx_port_eco,setup_slack_ns,0.19857
 spi4rx_port_eco,synth_cells,59023
 spi4rx_port_eco,timed_endpoints,35487
 spi4rx_port_eco,wire_length_um,4.30759e+06
+spi4rx_port_eco2,bench_cycles,4809
+spi4rx_port_eco2,bench_rx_words_per_cycle,4
+spi4rx_port_eco2,bench_seg_per_cycle,1
+spi4rx_port_eco2,cell_area_um2,1.17298e+06
+spi4rx_port_eco2,core_area_um2,2.10964e+06
+spi4rx_port_eco2,die_area_um2,2.13513e+06
+spi4rx_port_eco2,excepted_endpoints,12882
+spi4rx_port_eco2,exceptions,14
+spi4rx_port_eco2,hold_slack_ns,0.082921
+spi4rx_port_eco2,max_delays_ns,139.29
+spi4rx_port_eco2,period_ns,6.43
+spi4rx_port_eco2,power_mw,90.1514
+spi4rx_port_eco2,setup_slack_ns,0.183399
+spi4rx_port_eco2,synth_cells,59074
+spi4rx_port_eco2,timed_endpoints,35492
+spi4rx_port_eco2,wire_length_um,4.31755e+06
