@@ -42,6 +42,7 @@ spi4rx_eco2,exceptions,11
 spi4rx_eco2,hold_slack_ns,0.074173
 spi4rx_eco2,max_delays_ns,59.29
 spi4rx_eco2,period_ns,6.43
+spi4rx_eco2,power_mw,406.994
 spi4rx_eco2,setup_slack_ns,0.095833
 spi4rx_eco2,synth_cells,22684
 spi4rx_eco2,timed_endpoints,42822
