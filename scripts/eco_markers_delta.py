@@ -6,39 +6,13 @@ import re
 import sys
 from pathlib import Path
 
-CELL = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.S | re.M)
-PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
-OUTPUTS = {"X", "Y", "Q", "L_HI", "L_LO"}
+from eco_delta import OUTPUTS, escaped, read_cells, registers
+
 LANES = 17
 DELAYED = range(4, 12)
 LANE_GROUPS = ((0, 6), (6, 12), (12, LANES))
 ALIGN = "u_lanes.u_align"
 TAG = "eco_markers"
-
-
-def plain(name):
-    name = name.strip()
-    return name[1:] if name.startswith("\\") else name
-
-
-def escaped(name):
-    return "\\" + name + " " if re.search(r"[^\w]", name) else name
-
-
-def read_cells(text):
-    cells = {}
-    for master, name, body in CELL.findall(text):
-        cells[plain(name)] = (master, {pin: plain(net) for pin, net in PIN.findall(body)})
-    return cells
-
-
-def registers(cells):
-    """Register name (the instance name up to '$') to instance name."""
-    found = {}
-    for name, (master, _) in cells.items():
-        if "df" in master and "$" in name:
-            found[name.split("$")[0]] = name
-    return found
 
 
 def deskew(lane):
