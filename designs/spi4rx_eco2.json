@@ -115,7 +115,7 @@
    "+test=status",
    "+test=voting",
    "+test=deskew+align_fresh",
-   "+test=phases+marker_wrap"
+   "+test=phases+marker_wrap+train_repeat"
   ]
  },
  "spec": "doc/plan.rst",

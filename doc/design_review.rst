@@ -574,8 +574,13 @@ not been run or does not pass.
        Every case from 20 bits fails either way (T2). In the random runs the strobe
        changes nothing within 16 bits and adds 7 failures of 742 at spreads of 17 to
        23 bits when the port is not aligned, which is beyond the specified skew.
-       Reference model: ``test_back_to_back_trainings_are_kept``.
-     - fixed in the 1.1 RTL; passing in the model
+       Reference model: ``test_back_to_back_trainings_are_kept``. System bench:
+       ``+test=train_repeat`` (lane 13 leading the others by 10 to 16 bits, two
+       trainings with their markers 36 bits apart, then F6's payload), which fails on
+       the 1.0 RTL and on the mutant ``set_done`` stuck at 0 and passes on 1.1; it
+       joins the last run of the sign-off bench list, since the release run's
+       mutant check found that mutant surviving
+     - fixed in the 1.1 RTL; passing in the model and the bench
    * - T2
      - Wander beyond 16 bits. Take an aligned port whose earliest lane has
        wandered so the set is spread by s bits, with F6 payload on that lane. Its

@@ -87,10 +87,11 @@ flat-timing-eco2:
 
 # BENCHES
 # The new system-bench runs and the sign-off bench list pass on the 1.1 tree. On the
-# 1.0 RTL with the 1.1 benches, the two false-marker faults must fail, each with its
-# own line. false_marker_late and starved_drift pass on both trees.
+# 1.0 RTL with the 1.1 benches, the two false-marker faults and the trainings back to
+# back must fail, each with its own line. false_marker_late and starved_drift pass on both trees.
 ECO2_SIM := $(abspath $(ECO2))/sim
-ECO2_RUNS := +test=false_marker_early +test=false_marker_late +test=clock_stop_train +test=starved_drift
+ECO2_RUNS := +test=false_marker_early +test=false_marker_late +test=clock_stop_train +test=starved_drift \
+    +test=train_repeat
 ECO2_SYSTEM_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/spi4rx_port_eco2.json"))["bench"]["plusargs"]))') \
     $(ECO2_RUNS)
 eco2_run_dir = $(subst +,_,$(subst +test=,,$(1)))
@@ -111,9 +112,11 @@ eco2-bench-old: $(ECO2_OLD_RTL)/patched
 	grep -q "slipped at the training after its receive reset" $(ECO2_SIM)/old/false_marker_early/sim.log
 	! ($(call eco_sim,$(ECO2_OLD_RTL)) $(ECO2_SIM)/old/clock_stop_train spi4rx_tb system.f 1 +test=clock_stop_train)
 	grep -q "ERRORS 00000002 after the training after the clock restart" $(ECO2_SIM)/old/clock_stop_train/sim.log
+	! ($(call eco_sim,$(ECO2_OLD_RTL)) $(ECO2_SIM)/old/train_repeat spi4rx_tb system.f 1 +test=train_repeat)
+	grep -q "ERRORS 00000003 after two trainings back to back" $(ECO2_SIM)/old/train_repeat/sim.log
 	$(call eco_sim,$(ECO2_OLD_RTL)) $(ECO2_SIM)/old/false_marker_late spi4rx_tb system.f 1 +test=false_marker_late
 	$(call eco_sim,$(ECO2_OLD_RTL)) $(ECO2_SIM)/old/starved_drift spi4rx_tb system.f 1 +test=starved_drift
-	@echo "eco2-bench-old: the false-marker cases fail on the 1.0 RTL"
+	@echo "eco2-bench-old: the false-marker and back-to-back cases fail on the 1.0 RTL"
 
 # SEED SWEEP OF THE 1.1 TREE
 # Every unit run and system run, the new runs included, at seeds 1 to 24.
