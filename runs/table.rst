@@ -484,3 +484,69 @@ detailed router's violation count.
      - 1 marker (M4.d), pending with tool: reason
      - n/a
      - top_drc
+   * - first marker rule as a trial ECO (full fresh and spread compare in every lane)
+     - a3705ec
+     - spi4rx_port
+     - ECO on the released database, stopped on its slack check
+     - -7.137 through the new cells
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - marker_eco
+   * - marker-set ECO on the released ECO database
+     - 3c843ab
+     - spi4rx_port
+     - route; 51 cells added, 0 moved
+     - +0.439 through the new cells
+     - 0
+     - +0.345 through the new cells
+     - n/a
+     - 0
+     - 1,172,981
+     - marker_eco
+   * - clock latency of the release, flat measure without the SRAMs
+     - 2a6a8f5
+     - both
+     - analysis of the release run's extractions
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clock_latency
+   * - seed sweep of the 1.1 tree, seeds 1 to 24
+     - 96547f8
+     - RTL, both levels' benches
+     - simulation; 1,344 runs, 1,344 passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - seed_sweep
+   * - extra DRC rules on the whole top, 1.0 repeat and 1.1
+     - a06d614
+     - spi4rx, spi4rx_eco2
+     - DRC, no verdict: 1.0 two groups open after 71 min; 1.1 out of memory after 892 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the same M4.d marker (1.0 repeat)
+     - n/a
+     - top_drc
+   * - release 1.1: make signoff with the release bars on a clean clone
+     - cbdcbb0
+     - frozen partition, 1.1 partition and top
+     - whole sign-off; partitions PASS, top FAIL on die area alone
+     - +0.096 (top), +0.183 (1.1 partition)
+     - 0
+     - +0.074 (top), +0.083 (partition)
+     - n/a
+     - 0
+     - 901,833 of top cells, 1,172,981 a partition
+     - release_1_1
