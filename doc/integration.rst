@@ -6,10 +6,11 @@ Integration notes
 (``flow/spi4rx/setup.tcl``, OUTLINE). Four copies of the partition ``spi4rx_port``
 (1,307.52 x 1,632.96 um each) stand in a row along the south edge, port 0 at the
 west, and the top band under the north edge merges their buffers onto the segment
-bus. The hand-off carries the starved-window ECO. Its GDS, models and constraints
-are those of the routed top with the ECO'd partition in all four places, and the
-top's own routing is the one made on the frozen partition, whose outline and pins
-the ECO keeps.
+bus. The hand-off of release 1.1 carries both ECOs, the starved-window ECO and the
+marker-set ECO. Its GDS, models and constraints are those of the routed top with the
+1.1 partition (``spi4rx_port_eco2``) in all four places, and the top's own routing is
+the one made on the frozen partition, whose outline and pins both ECOs keep. ``make
+handoff HANDOFF_RELEASE=1.0`` writes the block of release 1.0 instead.
 
 Pins
 ====
@@ -350,10 +351,11 @@ file that sources the original.
      - the partition's constraints in each mode
      - ``make handoff-views``
    * - ``eco/eco.odb``, ``eco/eco.def``
-     - the ECO database of the partition
-     - ``make eco-layout``
-   * - ``eco/starved_rtl.patch``, ``eco/starved_bench.patch``
-     - the RTL and bench patches of the ECO
+     - the ECO database of the 1.1 partition
+     - ``make eco2-layout``
+   * - ``eco/starved_rtl.patch``, ``eco/starved_bench.patch``, ``eco/markers_rtl.patch``,
+       ``eco/markers_bench.patch``
+     - the RTL and bench patches of both ECOs
      - committed in ``eco/``
 
 Each view is written in a session of its own with one corner's libraries loaded,
@@ -371,7 +373,13 @@ capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one
 Runs
 ====
 
-The hand-off was built with ``make handoff THREADS=4`` in the clean clone of the
+Release 1.1: ``make handoff THREADS=4`` ran in the clean clone of the release run of
+cbdcbb0 (``runs/release_1_1.rst``), beside its sign-off runs, after the 1.1 layouts
+had been built there. It wrote 27 files and the MANIFEST (1.3 GB), the block with the
+1.1 partitions and both patch sets, and its check passed at both levels (2,926 ports
+of the block, 822 of the partition), in 53 s.
+
+Release 1.0: the hand-off was built with ``make handoff THREADS=4`` in the clean clone of the
 release commit cf3f1c5, right after ``make signoff`` had built and signed the layouts
 there (``runs/release.rst``), so no layout step ran again.
 
