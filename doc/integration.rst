@@ -375,7 +375,7 @@ Runs
 
 Release 1.1: ``make handoff THREADS=4`` ran in the clean clone of the release run of
 cbdcbb0 (``runs/release_1_1.rst``), beside its sign-off runs, after the 1.1 layouts
-had been built there. It wrote 27 files and the MANIFEST (1.3 GB), the block with the
+had been built there. It wrote 28 files and the MANIFEST (1.3 GB), the block with the
 1.1 partitions and both patch sets, and its check passed at both levels (2,926 ports
 of the block, 822 of the partition), in 53 s.
 
