@@ -21,7 +21,11 @@ new benches (``make eco2-bench-old``) the two fault cases fail as they must::
 
 ``false_marker_late`` and ``starved_drift`` pass on both trees. On the 1.1 tree
 (``make eco2-bench``) all 16 runs pass: the 12 of the sign-off bench list and the four
-new ones. ``make eco2-unit`` runs the 38 unit runs on the 1.1 tree at seed 1 (all
+new ones. After the release run, ``train_repeat`` (two trainings back to back) joined
+them and the last run of the sign-off list; it fails on the 1.0 RTL with
+``port 1 ERRORS 00000003 after two trainings back to back`` and on the mutant
+``set_done`` stuck at 0, which the release run's mutant check had left surviving, and
+passes on 1.1 (``runs/release_1_1.rst``, Mutants). ``make eco2-unit`` runs the 38 unit runs on the 1.1 tree at seed 1 (all
 pass, latency 12 edges).
 
 A first rule, rejected
