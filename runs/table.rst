@@ -531,7 +531,7 @@ detailed router's violation count.
    * - extra DRC rules on the whole top, 1.0 repeat and 1.1
      - a06d614
      - spi4rx, spi4rx_eco2
-     - DRC, no verdict: 1.0 two groups open after 71 min; 1.1 out of memory after 892 s
+     - DRC, no verdict: 1.0 two groups open after 71 min; 1.1 out of memory after 892 s beside the release run, then alone two groups open after 35 min
      - n/a
      - n/a
      - n/a

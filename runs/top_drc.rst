@@ -57,12 +57,26 @@ Three more runs were made, each from the same configuration with a patience of 2
        minutes, the machine ran out of memory, and a watchdog stopped the DRC run
        after 892 s (exit 143) so that the release run survived. No group had ended.
 
+   * - release 1.1 top, ``make top-drc-eco2`` by hand into its own folder, after the
+       release run
+     - nothing large
+     - started at 19:38; the command's copy of the GDS was written at 19:43, and the
+       well, front-end and back-end tables and extra groups 1, 2, 3 and 5 ended by
+       20:15 with the same single M4.d marker and nothing else. Extra groups 0 and 4
+       were still running after 35 minutes, at 1.9 and 2.8 GB, when this record was
+       written; the run ends with the session. The machine's used memory peaked at
+       12.9 GB, 9.9 GB of it in the DRC processes.
+
 The 1.1 top differs from the 1.0 top only inside the partitions (51 cells and their
-wires each). The run to a verdict needs the machine to itself for more than two
-hours, which this session could not give beside the release run of 1.1, so the
-extra rules on the whole top stay without a verdict, and the pending row stays open.
-The command's copy of the 1.1 GDS holds 265.6 MB against 169.0 MB for the 1.0 copy;
-why it grew was not looked into.
+wires each), and every group that ended on it agrees with the 1.0 runs. Groups 0 (181
+rules, the latch-up rules among them) and 4 (LU.c, LU.c1) have not ended in any run,
+after 71 minutes at the longest; a verdict needs the machine alone for well over two
+hours. The extra rules on the whole top therefore stay without a verdict, and the
+pending row stays open. The attempt beside the release run had a copy of 265.6 MB
+where this one has 169.0 MB, as the 1.0 runs do; the larger copy and its memory were
+not looked into. On the 1.1 run's marker ``make check-area-markers-eco2`` gives
+0.1449 um2 on the streamed 1.1 GDS (pass) and the stand-in gives 0.1330 um2 on the
+command's copy (fail).
 
 
 Where the marker lies
