@@ -126,12 +126,43 @@ seed-sweep-eco2: $(ECO2_SRC)/patched
 
 # UNIT RUNS OF THE 1.1 TREE
 # Every unit run at seed 1 on the patched copies, and the latency bound from them.
+# The runs take copies of the lists, and each list with the aligner also gets the
+# bind of the set check. The 1.0 lists stay without it, because under the old rule a
+# kept set stays armed past the fresh age.
 ECO2_UNIT := $(abspath $(ECO2))/unit
+ECO2_LISTS := $(abspath $(ECO2))/lists
+ECO2_SET_CHECK := tests/unit/align_set_check.sv
+eco2_list = $(ECO2_LISTS)/$(notdir $(call unit_list,$(1)))
+
 .PHONY: eco2-unit
 eco2-unit: $(ECO2_SRC)/patched
+	@rm -rf $(ECO2_LISTS) && mkdir -p $(ECO2_LISTS)
+	@cd $(ECO2_SRC) && for list in tests/unit/*.f; do cp $$list $(ECO2_LISTS)/ && \
+	    if grep -qx rtl/lane_align.sv $$list; then echo $(ECO2_SET_CHECK) >> $(ECO2_LISTS)/$${list##*/}; fi; done
+	@grep -lqx $(ECO2_SET_CHECK) $(ECO2_LISTS)/*.f
 	@failed=0; $(foreach run,$(UNIT_RUNS),(cd $(ECO2_SRC) && THREADS=$(UNIT_THREADS) $(CURDIR)/tools/unit_sim.sh \
-	    $(call unit_dir,$(run),$(ECO2_UNIT)) $(call unit_bench,$(run)) $(call unit_list,$(call unit_bench,$(run))) \
+	    $(call unit_dir,$(run),$(ECO2_UNIT)) $(call unit_bench,$(run)) $(call eco2_list,$(call unit_bench,$(run))) \
 	    $(call unit_seed,$(run)) $(addprefix +test=,$(call unit_test,$(run)))) || failed=$$((failed + 1));) \
 	echo "eco2-unit: $(words $(UNIT_RUNS)) runs on the 1.1 tree, $$failed failed"; [ $$failed -eq 0 ]
 	@$(call latency_judge,$(call unit_dir,$(LATENCY_FRONT),$(ECO2_UNIT))/sim.log,$(foreach run,$(LATENCY_BACK),$(call \
 	    unit_dir,$(run),$(ECO2_UNIT))/sim.log),$(LATENCY_PENDING))
+
+# STALE MARKER SET
+# A copy of the 1.1 aligner that never withdraws a complete set keeps it past the
+# fresh age, and the lane front end bench must then fail on the set check.
+ECO2_BAD_ALIGN := $(abspath $(ECO2))/bad_align
+
+.PHONY: test-align-fresh
+test-align-fresh: $(ECO2_SRC)/patched
+	@rm -rf $(ECO2_BAD_ALIGN) && mkdir -p $(ECO2_BAD_ALIGN)
+	sed "s/set_done <= set_full;/set_done <= 1'b0;/" $(ECO2_SRC)/rtl/lane_align.sv > $(ECO2_BAD_ALIGN)/lane_align.sv
+	! cmp -s $(ECO2_SRC)/rtl/lane_align.sv $(ECO2_BAD_ALIGN)/lane_align.sv
+	(sed 's#^rtl/lane_align.sv$$#$(ECO2_BAD_ALIGN)/lane_align.sv#' $(ECO2_SRC)/tests/unit/lane_front.f; \
+	    echo $(ECO2_SET_CHECK)) > $(ECO2_BAD_ALIGN)/lane_front.f
+	grep -qx $(ECO2_BAD_ALIGN)/lane_align.sv $(ECO2_BAD_ALIGN)/lane_front.f
+	! (cd $(ECO2_SRC) && THREADS=$(UNIT_THREADS) $(CURDIR)/tools/unit_sim.sh $(ECO2_BAD_ALIGN)/align lane_front_tb \
+	    $(ECO2_BAD_ALIGN)/lane_front.f 1 +test=align) > $(ECO2_BAD_ALIGN)/verdict.txt
+	cat $(ECO2_BAD_ALIGN)/verdict.txt
+	grep -q "^FAIL  lane_front_tb +test=align seed 1: simulator exit code 1" $(ECO2_BAD_ALIGN)/verdict.txt
+	grep -q "ALIGN SET STALE: every lane marked" $(ECO2_BAD_ALIGN)/align/sim.log
+	@echo "test-align-fresh: the aligner copy that keeps its markers fails on the set check"
