@@ -50,6 +50,7 @@ $(addprefix gds-,$(LEVELS)): gds-%: $(BUILD)/%/final.gds
 views-spi4rx_port: $(BUILD)/spi4rx_port/views/spi4rx_port.lef
 $(addprefix check-,$(LEVELS)): check-%: $(BUILD)/%/place.def $$(call views,$$*)
 	python3 scripts/check_floorplan.py --level $* --def $< --floorplan $(BUILD)/$*/floorplan.def --flow flow/$*/setup.tcl \
+	    $(if $(FLOW_VARIANT),--variant $(FLOW_VARIANT)) \
 	    $(foreach block,$(blocks_$*),--lef $(BUILD)/$(block)/views/$(block).lef)
 
 $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/place.def
@@ -107,9 +108,9 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	SYNTH_BLACKBOX="$(blocks_$*)" $(call synth_run,$(@D)/synth.log)
 
 # FLOORPLAN
-layout_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BLOCKS="$(blocks_$(1))"
+layout_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BLOCKS="$(blocks_$(1))" FLOW_VARIANT=$(FLOW_VARIANT)
 # A top's stages time its partitions by their views, so every stage reads them.
-flow_inputs = flow/common.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).common.sdc tools/tools.mk $(FLOW_HOOKS) \
+flow_inputs = flow/common.tcl flow/$(1)/setup.tcl $(if $(FLOW_VARIANT),flow/$(1)/$(FLOW_VARIANT).tcl) constraints/$(1).func.sdc constraints/$(1).common.sdc tools/tools.mk $(FLOW_HOOKS) \
     $(call views,$(1))
 
 $(BUILD)/%/floorplan.stamp: FORCE $(BUILD)/%/synth.v $$(call views,$$*)
@@ -170,6 +171,16 @@ $(PORT)/views/spi4rx_port.lef: $(PORT)/views.stamp
 	    $(call pnr_run,flow/spi4rx_port/views.tcl,$(PORT)/views.$(corner).log) &&) true
 
 $(foreach corner,$(CORNERS),$(PORT)/views/spi4rx_port_$(corner).lib): $(PORT)/views/spi4rx_port.lef ;
+
+# COMPACT OUTLINE
+# Release 1.2 lays the 1.1 RTL out again at both levels on a smaller outline, in a
+# build of its own: every stage above, with each level's compact settings on top of
+# its own. make compact-route, compact-check and so on run the stage of that name.
+COMPACT := $(BUILD)/compact
+compact_make = $(MAKE) BUILD=$(COMPACT) FLOW_VARIANT=compact RTL="$(ECO2_RTL)"
+
+compact-%: $$(ECO2_SRC)/patched
+	$(compact_make) $*
 
 # FLOORPLAN CHECK CASES
 # The partition's bad case has a pair whose lower SRAM is not mirrored, rx_clk on the
@@ -232,31 +243,37 @@ test-check-routed:
 
 # CONTINUOUS INTEGRATION
 # Every step stops the run when it fails. A sign-off verdict of OPEN or PARTIAL passes.
+# The benches of every release run: release 1.0 with its ECO, release 1.1 on its own
+# tree and on the 1.0 RTL, and release 1.2, whose bench is the 1.1 bench. Only the
+# current release's layout is built, at full size; the layouts of 1.0 and 1.1 stay
+# make targets (route, eco, eco2 and the rest).
+CI_BENCH := spi4rx_port:lock,design,bench spi4rx_port_compact:lock,design,bench,coverage \
+    spi4rx_compact:lock,design,bench,coverage
 .PHONY: ci
 ci:
 	python3 -m pytest model/tests -q
-	$(MAKE) test-unit unit fourstate latency
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench,coverage \
-	    --out $(BUILD)/signoff/ci_$(level)_bench &&) true
-	$(MAKE) route views
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --early $(BUILD)/$(level)/place.def \
-	    --out $(BUILD)/signoff/ci_$(level)_early &&) true
-	$(MAKE) test-check-floorplan check test-eco-compare
-	$(MAKE) test-check-placed check-placed
-	$(MAKE) test-check-routed check-routed
-	$(MAKE) test-scan-flush scan-flush
-	$(MAKE) equiv
-	$(MAKE) eco2-bench eco2-bench-old
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only mutants -j 8 \
-	    --out $(BUILD)/signoff/ci_$(level)_mutants &&) true
+	$(MAKE) test-unit unit fourstate latency eco-bench
+	$(MAKE) eco2-bench eco2-bench-old eco2-unit test-align-fresh
+	$(foreach run,$(CI_BENCH),signoff run signoff/$(word 1,$(subst :, ,$(run))).toml --only $(word 2,$(subst :, ,$(run))) \
+	    --out $(BUILD)/signoff/ci_$(word 1,$(subst :, ,$(run)))_bench &&) true
+	$(MAKE) compact-route compact-views
+	$(foreach level,$(LEVELS),signoff run signoff/$(level)_compact.toml --early $(COMPACT)/$(level)/place.def \
+	    --out $(BUILD)/signoff/ci_$(level)_compact_early &&) true
+	$(MAKE) test-check-floorplan compact-check test-eco-compare
+	$(MAKE) test-check-placed compact-check-placed
+	$(MAKE) test-check-routed compact-check-routed
+	$(MAKE) compact-test-scan-flush compact-scan-flush
+	$(MAKE) compact-equiv
+	$(foreach level,$(LEVELS),signoff run signoff/$(level)_compact.toml --only mutants -j 8 \
+	    --out $(BUILD)/signoff/ci_$(level)_compact_mutants &&) true
 
 # SIGN-OFF
-# Release 1.1: every level to GDS, both ECOs on the partition and the top's GDS on the
-# second, the sign-off command on the frozen and the 1.1 partition side by side and
-# then on the 1.1 top, then the project's own checks on the 1.1 block and the unit runs
-# of both trees. A failing step does not stop the next, and the target fails at the end.
-# signoff-1.0 runs the configurations of release 1.0 the same way.
-# SIGNOFF_ARGS=--record keeps the figures of a release run in runs/.
+# Release 1.2: both levels laid out on the compact outline from the 1.1 RTL, the
+# sign-off command on the partition and then on the top, then the project's own
+# checks on the compact block and the unit runs of the 1.1 tree, whose RTL it carries.
+# A failing step does not stop the next, and the target fails at the end.
+# signoff-1.1 and signoff-1.0 run the configurations of the earlier releases the same
+# way. SIGNOFF_ARGS=--record keeps the figures of a release run in runs/.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_ARGS ?=
 signoff_pairs = for pair in $(1); do \
@@ -268,8 +285,18 @@ signoff_pairs = for pair in $(1); do \
 	    for pid in $$pids; do wait $$pid || failed=1; done; \
 	    for level in $$pair; do cat $(BUILD)/signoff/$$level.log; done; \
 	done
-.PHONY: signoff signoff-1.0
+.PHONY: signoff signoff-1.1 signoff-1.0
 signoff:
+	@failed=0; mkdir -p $(BUILD)/signoff; \
+	$(MAKE) compact-gds compact-views compact-equiv || failed=1; \
+	$(call signoff_pairs,"spi4rx_port_compact" "spi4rx_compact"); \
+	$(MAKE) flat-timing-compact || failed=1; \
+	$(MAKE) measures-compact || failed=1; \
+	$(MAKE) compact-scan-flush || failed=1; \
+	$(MAKE) unit fourstate latency eco2-unit || failed=1; \
+	[ $$failed -eq 0 ]
+
+signoff-1.1:
 	@failed=0; mkdir -p $(BUILD)/signoff; \
 	$(MAKE) gds views eco eco2 eco2-equiv eco2-compare eco2-top || failed=1; \
 	$(call signoff_pairs,"spi4rx_port spi4rx_port_eco2" "spi4rx_eco2"); \
@@ -360,6 +387,11 @@ flat-timing:
 	    $(call pnr_run,scripts/flat_timing.tcl,$(FLAT_OUT)/$(mode).$(corner).log) || failed=1; \
 	    grep -E '^(PASS|FAIL|OPEN|MEASURE)  ?|failed$$' $(FLAT_OUT)/$(mode).$(corner).log;)) [ $$failed -eq 0 ]
 
+.PHONY: flat-timing-compact
+flat-timing-compact:
+	$(MAKE) flat-timing FLAT_OUT=$(BUILD)/flat_compact FLAT_TOP_RUN=$(SIGNOFF_OUT)/spi4rx_compact \
+	    FLAT_PORT_RUN=$(SIGNOFF_OUT)/spi4rx_port_compact
+
 # FLAT TIMING CASE
 # The top's own parasitics swapped for the partition's: the nets do not match, and
 # the check must say so.
@@ -376,13 +408,16 @@ test-flat-timing:
 # MEASURES
 # Targets that the sign-off command does not judge: the IR-drop split between the
 # levels, utilization and area, and clock latency across the hierarchy.
-.PHONY: measures measures-eco2 test-measures
+.PHONY: measures measures-eco2 measures-compact test-measures
 measures:
 	python3 scripts/measures.py --signoff $(SIGNOFF_OUT) --flat $(BUILD)/flat
 	python3 scripts/measures.py --signoff $(SIGNOFF_OUT) --flat $(BUILD)/flat_eco --suffix _eco
 
 measures-eco2:
 	python3 scripts/measures.py --signoff $(SIGNOFF_OUT) --flat $(BUILD)/flat_eco2 --suffix _eco2
+
+measures-compact:
+	python3 scripts/measures.py --signoff $(SIGNOFF_OUT) --flat $(BUILD)/flat_compact --suffix _compact
 
 BAD_MEASURES := $(BUILD)/tests/measures_bad
 test-measures:

@@ -53,6 +53,15 @@ TARGETS = {
     },
 }
 
+# The compact outline of release 1.2 changes these targets of each level.
+VARIANTS = {
+    "compact": {
+        "spi4rx_port": {"die": (1221.12, 1632.96), "utilization": 0.68},
+        "spi4rx": {"die": (4975.68, 1969.38), "utilization": 0.65, "utilization_margin": 0.05,
+                   "north_band": (300.0, 320.0)},
+    },
+}
+
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
 
@@ -523,9 +532,12 @@ def main():
     parser.add_argument("--flow", required=True, help="the level's setup.tcl")
     parser.add_argument("--lef", action="append", default=[], help="LEF of hardened blocks")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--variant", choices=sorted(VARIANTS))
     args = parser.parse_args()
 
-    target = TARGETS[args.level]
+    target = dict(TARGETS[args.level])
+    if args.variant:
+        target.update(VARIANTS[args.variant][args.level])
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
     lefs += glob.glob(os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_2P_256x32_c2_bm_bist.lef"))
@@ -539,7 +551,8 @@ def main():
     sizes = read_lef_sizes(lefs)
     design = read_def(args.def_file)
     settings = read_flow_settings(args.flow)
-    checker = Checker(args.level, read_pending(args.pending))
+    name = f"{args.level}_{args.variant}" if args.variant else args.level
+    checker = Checker(name, read_pending(args.pending))
 
     width = design["die"][2] - design["die"][0]
     height = design["die"][3] - design["die"][1]

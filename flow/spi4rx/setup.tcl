@@ -82,3 +82,9 @@ proc read_constraints {} {
     unset_case_analysis [get_pins u_port*/scan_out*]
     set_false_path -setup -through [get_pins u_port*/scan_out*]
 }
+
+# VARIANT
+# A later outline of the same level replaces some of the settings above.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source flow/$level/$::env(FLOW_VARIANT).tcl
+}

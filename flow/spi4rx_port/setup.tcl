@@ -74,3 +74,9 @@ set filler_cells {sg13g2_fill_1 sg13g2_fill_2}
 # wires of burst packing and the tag store about 0.15 ns better than sign-off.
 set eco_setup_margin 0.3
 set eco_hold_margin 0.05
+
+# VARIANT
+# A later outline of the same level replaces some of the settings above.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source flow/$level/$::env(FLOW_VARIANT).tcl
+}
