@@ -1475,6 +1475,133 @@ keeps ports, pins, pin order and outline against the released ECO database, and 
 goal bounds ``cells_moved`` at 1,518, 2 % of its 75,924 standard cells.
 ``signoff/spi4rx_eco2.toml`` is the frozen top with the 1.1 partitions.
 
+Compact outline
+===============
+
+Release 1.2 lays the 1.1 RTL (both patch sets) out again at both levels on a smaller
+outline, with the same pins by interface, the same partitions in a row and the same
+testbench. ``make compact-route`` and the other ``compact-`` targets run every stage
+of both levels in ``build/compact``, with the settings of ``flow/<level>/compact.tcl``
+on top of each level's own. The sign-off configurations are ``spi4rx_port_compact``
+and ``spi4rx_compact``. The die-area goal of 7 mm2 stays out of reach: after layout
+the cells and macros alone take about 7.1 mm2.
+
+Partition
+---------
+
+The partition keeps its height of 432 rows, the SRAM stack, the 17 lane slices in pin
+order and its grid, and loses width. The placer counts 1.069 mm2 of cells at the
+start, so 67.5 % needs 1.584 mm2 of rows beside the SRAMs and a core of 1.970 mm2,
+which is 2,524 sites (1,211.52 um) by 432 rows. The partition is 1,221.12 x
+1,632.96 um and the strips beside the stack are 259 um wide.
+
+Bus plan of the band
+--------------------
+
+Every read bus feeds all four merge slices, and the slices sit under their own 128
+north pins over the whole width, so each bus runs the length of the band. The table
+counts the wires that cross the three vertical cuts over the channels (cut 1 lies
+between ports 0 and 1). The register bus comes from ``axi_front`` at the west end,
+and its read data go back there. The merge control sits at the centre beside the
+segment's control pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - wires
+     - cut 1
+     - cut 2
+     - cut 3
+   * - line data, valid and index, to every slice
+     - 131 a port
+     - 524
+     - 524
+     - 524
+   * - line tags and online, to the merge control
+     - 25 a port
+     - 25
+     - 50
+     - 25
+   * - hold and pop, back to each scheduler
+     - 4 a port
+     - 4
+     - 8
+     - 4
+   * - slot selects and strobes, control to each slice
+     - about 16 a slice
+     - 16
+     - 32
+     - 16
+   * - register bus (45 out, 35 a port)
+     - 45 + 35 a port
+     - 150
+     - 115
+     - 80
+   * - partition scan chains from the west pins
+     - 12 a port
+     - 36
+     - 24
+     - 12
+   * - top scan chains, resets, scan enables, clock trunks
+     - 
+     - 26
+     - 26
+     - 26
+   * - total
+     -
+     - 781
+     - 779
+     - 687
+
+The horizontal layers in the band are Metal3 and Metal5, at 2.38 tracks per um each.
+The band's grid uses Metal1, TopMetal1 and TopMetal2, so Metal5 is free for the
+crossings, while Metal3 also carries the band cells' own short wires. With the
+router's adjustments of release 1.1 (Metal3 less 50 %, Metal5 less 15 %) a band of h
+um offers 3.21 h tracks. The band's own cells give the other bound: 0.772 mm2 at the
+start of placement fills 60 % of the band and strip rows at a band of about 241 um.
+
+The placed band carries more than the logical count. Cells of the schedulers and
+the control lie across the cuts, and wires between them cross too, so that the
+first placements with the slices under their pins counted about 1,000 nets at every
+cut (``scripts/band_cuts.py`` on the placed DEF). Three fixes brought it there from
+2,990 across two cuts:
+
+* The segment's header registers and the slot tags belong to the control, whose pins
+  are at the centre. Fenced with slice 0, they drew the channel lookup to the west
+  end.
+* A read bus bit has 12 loads, three slots in each slice, and the fanout repair
+  split it into parallel branches that crossed each cut two or three times. Each
+  slice now takes every outside net with several loads through a buffer of its own
+  (a tap), held so that timing repair keeps it, and the bit runs as one wire with
+  four taps.
+* The fences of slices 1 and 2 stay clear of a 300 um column at the centre, where
+  the control sits.
+
+With about 1,000 nets a cut, the band was set by trial (``runs/top_route.rst``). At
+249.48 um and 279.72 um global routing failed, short by 458 and 388 tracks across two
+cuts even with Metal3 less 30 % and Metal5 less 5 %. At 294.84 um it routed, but the
+first detailed pass left 73,672 violations and setup at the route stage was -0.58
+ns. At 309.96 um (82 rows) the first pass left 16,104, the route ended clean with
++0.04 ns, and the placed cuts took 70 %, 66 % and 63 % of the 1,476 raw tracks. The
+band is 309.96 um, with Metal3 less 30 % and Metal5 less 5 %. The top's cells then
+fill about 48 % of its rows at the start of placement, against the plan's 60 % or
+more, which stays open in ``signoff/pending``.
+
+* North pins: the 539 segment pins are spread over the whole north edge at 9.2 um,
+  line 0 over port 0 to line 3 over port 3, with the 27 control pins between lines 1
+  and 2 at the die centre.
+* Merge slices: each slice's staging and output registers, the gates between them
+  and the slice's taps are fenced under the slice's pins, 10 um clear of its outer
+  pins, in the upper part of the band, at a density of 72 %. The fences hold for
+  global placement only, so that repair and hold buffers may go anywhere.
+* Schedulers go above their partitions, in the lower part of the band, next to the
+  partition's read port pins in the east half of its north edge.
+* Channels, the margins beside the partitions and the south strip stay free of band
+  cells, as in release 1.1.
+* West pins: the AXI port, clocks, resets and scan ports beside the band on Metal3,
+  at about 1.4 um.
+
 Test and scan
 =============
 

@@ -107,3 +107,29 @@ Every run that failed on the 1.0 tree passes: ``marker_wrap``, ``phases``,
 over the slots in which the transmitter offers payload. The latency run's phase wrap
 now comes from a stretch of short packets that every window of lane 16 decides; on the
 1.0 RTL it had come from the timing of F6's realignments.
+
+With ``train_repeat``
+~~~~~~~~~~~~~~~~~~~~~
+
+The bench case ``train_repeat`` (fc5c53d) joined the sign-off run list and the new
+system runs after the sweep above. ``make seed-sweep-eco2 SWEEP_JOBS=5`` ran again at
+2d2d4a1 on the same 1.1 tree, now 57 runs a seed (38 unit runs, the 12 runs of the
+sign-off list with ``phases+marker_wrap+train_repeat`` as the last, ``phases`` and
+``marker_wrap`` alone and the five new system runs), one simulator thread each, in
+6 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree, seeds
+     - runs
+     - passed
+     - failed
+   * - 1.1, 1 to 24
+     - 1,368
+     - 1,368
+     - 0
+
+``train_repeat`` passes at every seed, alone and in the sign-off run. An earlier start
+of the same sweep, at 21:46, failed 345 runs because another make rebuilt the patched
+tree under it; it is not counted.

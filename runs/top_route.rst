@@ -77,3 +77,86 @@ fifth with none.
 
 Hold at the fast corner and the whole sign-off are in the sign-off runs.
 
+
+Compact outline (release 1.2)
+-----------------------------
+
+The 1.2 top was laid out on the compact partitions (1,221.12 x 1,632.96 um) with the
+segment pins spread over the whole north edge and each merge slice fenced under its
+pins. Each run is one layout of the top in ``build/compact`` or in a scratch build
+of the same flow with one setting changed; the placed band was measured with
+``scripts/band_cuts.py`` at the three channel cuts (x = 1,246.56, 2,487.84 and
+3,729.12 um). The counts are nets with pins on both sides of the cut and one pin in
+the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - outcome
+     - cause
+     - change
+   * - C1: band 249.48 um, margins of 15.36 um with rows
+     - floorplan stopped (PDN-0179)
+     - the rows in the 10.56 um between the core edge and the outer partitions left
+       the grid a channel that it could not join
+     - the core ends at the partitions' outer edges
+   * - C2: slice fences at 62 %
+     - global route failed (GRT-0116): 2,990 nets across the two cuts of port 1,
+       1,336 tracks
+     - 1,698 nets at cut 1, of which 958 buffer nets: the fanout repair split each read
+       bus bit (12 loads) into branches that crossed each cut two or three times;
+       the fences left the merge control no room at the centre
+     - a tap buffer per slice on each outside net with several loads
+   * - C3: taps
+     - 1,799 nets at cut 1
+     - timing repair removed 3,017 buffers, the taps among them, and rebuffered
+     - taps held with dont_touch
+   * - C4: taps held
+     - 1,878 nets at cut 1
+     - 542 nets from the channel lookup of the merge control, placed at x 1,200 um:
+       the header registers had been fenced with slice 0 and drew their cone west
+     - a 300 um column at the centre kept clear of the fences of slices 1 and 2
+   * - C5: centre column
+     - 1,721 nets at cut 1
+     - the same lookup, still drawn west by the header registers
+     - the header registers and the slot tags out of slice 0
+   * - C6: header out of slice 0
+     - 1,087, 972 and 1,083 nets at the cuts; global route failed, 2,166 nets across
+       two cuts, 1,365 tracks
+     - the crossings need about 1,000 tracks a cut, 84 % of the raw tracks of a
+       249.48 um band
+     - trials of the band height and of the adjustments
+   * - t250: 249.48 um, Metal3 less 30 %, Metal5 less 5 %
+     - global route failed: 2,166 nets, 1,708 tracks
+     -
+     -
+   * - t280: 279.72 um, the same adjustments
+     - global route failed: 2,300 nets, 1,912 tracks
+     -
+     -
+   * - t280b: 279.72 um, Metal3 less 20 %, Metal5 free
+     - global route failed: 2,300 nets, 2,085 tracks
+     -
+     -
+   * - t295: 294.84 um, Metal3 less 30 %, Metal5 less 5 %
+     - routed clean, first detailed pass 73,672 violations, setup -0.58 ns at the
+       route stage
+     - detours around the crowded cuts
+     -
+   * - t310: 309.96 um, the same adjustments
+     - routed clean, first pass 16,104 violations, setup +0.04 ns and hold +0.01 ns
+       at the route stage; cuts at 70 %, 66 % and 63 % of 1,476 raw tracks
+     - (none)
+     - taken for the compact top
+   * - t310b: 309.96 um, the 1.1 adjustments
+     - routed clean, first pass 16,415, setup -0.32 ns
+     - Metal3 held back by half pushed the crossings into detours
+     -
+   * - t340: 340.20 um, Metal3 less 30 %, Metal5 less 5 %
+     - routed clean, first pass 14,902, setup +0.08 ns
+     - (none)
+     -
+
+The crossings, not the cells, set the band: at 309.96 um the top's cells fill about
+48 % of the band and strip rows at the start of placement.
