@@ -182,6 +182,12 @@ compact_make = $(MAKE) BUILD=$(COMPACT) FLOW_VARIANT=compact RTL="$(ECO2_RTL)"
 compact-%: $$(ECO2_SRC)/patched
 	$(compact_make) $*
 
+# Rules outside the compact build only read its files.
+COMPACT_FILES := $(foreach level,$(LEVELS),$(addprefix $(COMPACT)/$(level)/,synth.v eco.def eco.v final.gds)) \
+    $(COMPACT)/spi4rx_port/views/spi4rx_port.lef $(foreach corner,$(CORNERS),$(COMPACT)/spi4rx_port/views/spi4rx_port_$(corner).lib \
+    $(COMPACT)/spi4rx_port/views/spi4rx_port.$(corner).$(corner).spef)
+$(COMPACT_FILES): ;
+
 # FLOORPLAN CHECK CASES
 # The partition's bad case has a pair whose lower SRAM is not mirrored, rx_clk on the
 # north edge, signals routed to TopMetal1, no grid and no free rows. The top's has the
@@ -342,6 +348,13 @@ pictures: route views
 	$(PYTHON_EXE) scripts/picture.py --level spi4rx --def $(BUILD)/spi4rx/eco.def $(picture_lefs) \
 	    --lef $(BUILD)/spi4rx_port/views/spi4rx_port.lef --png $(BUILD)/spi4rx/placement.png --width 1200
 
+.PHONY: pictures-compact
+pictures-compact: compact-route compact-views
+	$(PYTHON_EXE) scripts/picture.py --level spi4rx_port --def $(COMPACT)/spi4rx_port/eco.def $(picture_lefs) \
+	    --png $(COMPACT)/spi4rx_port/placement.png --width 700
+	$(PYTHON_EXE) scripts/picture.py --level spi4rx --def $(COMPACT)/spi4rx/eco.def $(picture_lefs) \
+	    --lef $(COMPACT)/spi4rx_port/views/spi4rx_port.lef --png $(COMPACT)/spi4rx/placement.png --width 1200
+
 # TOP DRC WITH THE KIT'S EXTRA RULES
 # Outside make signoff for its time (over an hour and a half on 8 cores). The
 # sign-off command checks the partitions inside the top as black boxes, from a copy
@@ -352,14 +365,19 @@ pictures: route views
 # copy, where it must fail.
 TOP_DRC_OUT = $(SIGNOFF_OUT)/spi4rx_drc
 TOP_DRC_ECO2_OUT = $(SIGNOFF_OUT)/spi4rx_eco2_drc
+TOP_DRC_COMPACT_OUT = $(SIGNOFF_OUT)/spi4rx_compact_drc
 area_markers = $(PYTHON_EXE) scripts/check_area_markers.py --report $(or $(2),$(TOP_DRC_OUT))/drc/*.lyrdb --rule M4.d \
     --layer 50/0 --min-area 0.144 --gds $(1)
-.PHONY: top-drc top-drc-eco2 check-area-markers check-area-markers-eco2 test-area-markers
+.PHONY: top-drc top-drc-eco2 top-drc-compact check-area-markers check-area-markers-eco2 check-area-markers-compact \
+    test-area-markers
 top-drc:
 	signoff run signoff/spi4rx_drc.toml --only drc -j 8 --out $(TOP_DRC_OUT)
 
 top-drc-eco2:
 	signoff run signoff/spi4rx_eco2_drc.toml --only drc -j 8 --out $(TOP_DRC_ECO2_OUT)
+
+top-drc-compact:
+	signoff run signoff/spi4rx_compact_drc.toml --only drc -j 8 --out $(TOP_DRC_COMPACT_OUT)
 
 check-area-markers:
 	$(call area_markers,$(BUILD)/spi4rx/final.gds)
@@ -367,6 +385,9 @@ check-area-markers:
 
 check-area-markers-eco2:
 	$(call area_markers,$(BUILD)/spi4rx_eco2/final.gds,$(TOP_DRC_ECO2_OUT))
+
+check-area-markers-compact:
+	$(call area_markers,$(COMPACT)/spi4rx/final.gds,$(TOP_DRC_COMPACT_OUT))
 
 test-area-markers:
 	! $(call area_markers,$(TOP_DRC_OUT)/drc/checked.gds)

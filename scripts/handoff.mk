@@ -1,19 +1,29 @@
 # HAND-OFF
 # The block as the chip top receives it: the routed top with the partitions of the
-# release, their views and constraints, and the ECO database with its patches. The
-# release is 1.1; HANDOFF_RELEASE=1.0 writes the block with the starved-window ECO alone.
+# release, their views and constraints, and the partition's routed database with the
+# patches of its RTL. The release is 1.2, the compact layout of the 1.1 RTL;
+# HANDOFF_RELEASE=1.1 and 1.0 write the earlier blocks, the routed top of release 1.0
+# with the partitions of both ECOs or of the starved-window ECO alone.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_RELEASE ?= 1.1
+HANDOFF_RELEASE ?= 1.2
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_PORT := $(ECO_PORT)
 HANDOFF_TOP := $(ECO_TOP)
+HANDOFF_ROUTED := $(BUILD)/spi4rx
 HANDOFF_PATCHES := $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH)
-HANDOFF_BUILD := eco eco-top
-else
+HANDOFF_BUILD := eco eco-top views
+else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_PORT := $(ECO2_PORT)
 HANDOFF_TOP := $(ECO2_TOP)
+HANDOFF_ROUTED := $(BUILD)/spi4rx
 HANDOFF_PATCHES := $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) $(ECO2_RTL_PATCH) $(ECO2_BENCH_PATCH)
-HANDOFF_BUILD := eco2 eco2-top
+HANDOFF_BUILD := eco2 eco2-top views
+else
+HANDOFF_PORT := $(COMPACT)/spi4rx_port
+HANDOFF_TOP := $(COMPACT)/spi4rx
+HANDOFF_ROUTED := $(COMPACT)/spi4rx
+HANDOFF_PATCHES := $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) $(ECO2_RTL_PATCH) $(ECO2_BENCH_PATCH)
+HANDOFF_BUILD := compact-gds compact-views
 endif
 HANDOFF_TOP_VIEWS := $(HANDOFF_TOP)/views
 HANDOFF_BLOCK_VIEWS := $(HANDOFF_TOP)/blocks
@@ -25,11 +35,11 @@ handoff-views: $(HANDOFF_TOP_VIEWS)/spi4rx.lef $(HANDOFF_PORT)/modes/spi4rx_port
 # TOP VIEWS
 # The routed top is read with the released partition's views, through a folder in which
 # spi4rx_port stands for the partition's build folder. One corner a session.
-top_view_inputs := $(BUILD)/spi4rx/eco.def $(HANDOFF_PORT)/views/spi4rx_port.lef \
+top_view_inputs := $(HANDOFF_ROUTED)/eco.def $(HANDOFF_PORT)/views/spi4rx_port.lef \
     $(foreach corner,$(CORNERS),$(HANDOFF_PORT)/views/spi4rx_port_$(corner).lib) flow/common.tcl flow/spi4rx/setup.tcl \
     flow/spi4rx/views.tcl $(foreach mode,common $(MODES),constraints/spi4rx.$(mode).sdc) tools/tools.mk $(FLOW_HOOKS)
 
-$(HANDOFF_TOP)/views.stamp: FORCE $(BUILD)/spi4rx/eco.def $(HANDOFF_PORT)/views/spi4rx_port.lef
+$(HANDOFF_TOP)/views.stamp: FORCE $(HANDOFF_ROUTED)/eco.def $(HANDOFF_PORT)/views/spi4rx_port.lef
 	$(call stamp,$(top_view_inputs))
 
 # A corner that fails takes the abstract with it, so that the next run starts again.
@@ -37,7 +47,7 @@ $(HANDOFF_TOP_VIEWS)/spi4rx.lef: $(HANDOFF_TOP)/views.stamp
 	@mkdir -p $(HANDOFF_BLOCK_VIEWS) && ln -sfn ../../$(notdir $(HANDOFF_PORT)) $(HANDOFF_BLOCK_VIEWS)/spi4rx_port
 	@rm -f $@
 	($(foreach corner,$(CORNERS),$(call layout_env,spi4rx) FLOW_BUILD=$(HANDOFF_TOP) FLOW_BLOCK_VIEWS=$(HANDOFF_BLOCK_VIEWS) \
-	    VIEWS_DESIGN=$(BUILD)/spi4rx/eco.odb FLOW_CORNER=$(corner) \
+	    VIEWS_DESIGN=$(HANDOFF_ROUTED)/eco.odb FLOW_CORNER=$(corner) \
 	    $(call pnr_run,flow/spi4rx/views.tcl,$(HANDOFF_TOP)/views.$(corner).log) &&) true) || { rm -f $@; false; }
 
 $(foreach corner,$(CORNERS),$(HANDOFF_TOP_VIEWS)/spi4rx_$(corner).lib $(HANDOFF_TOP_VIEWS)/spi4rx.$(corner).$(corner).spef) \
@@ -54,7 +64,7 @@ $(HANDOFF_PORT)/eco.odb: $(HANDOFF_PORT)/eco.def ;
 
 # FILES
 # Each entry is the file's place in the hand-off and its source.
-handoff_block := spi4rx.gds:$(HANDOFF_TOP)/final.gds spi4rx.lef:$(HANDOFF_TOP_VIEWS)/spi4rx.lef spi4rx.v:$(BUILD)/spi4rx/eco.v \
+handoff_block := spi4rx.gds:$(HANDOFF_TOP)/final.gds spi4rx.lef:$(HANDOFF_TOP_VIEWS)/spi4rx.lef spi4rx.v:$(HANDOFF_ROUTED)/eco.v \
     $(foreach corner,$(CORNERS),spi4rx_$(corner).lib:$(HANDOFF_TOP_VIEWS)/spi4rx_$(corner).lib \
     spi4rx_$(corner).spef:$(HANDOFF_TOP_VIEWS)/spi4rx.$(corner).$(corner).spef) \
     $(foreach mode,$(MODES),spi4rx.$(mode).sdc:$(HANDOFF_TOP)/modes/spi4rx.$(mode).sdc)
@@ -74,7 +84,7 @@ handoff_source = $(word 2,$(subst :, ,$(1)))
 # Every source is looked at before anything is copied, and the folder is built beside
 # the old one and takes its place only when complete. The MANIFEST gives each file's
 # sha256 and size in bytes.
-handoff: $(HANDOFF_BUILD) views $(foreach entry,$(handoff_files),$(call handoff_source,$(entry)))
+handoff: $(HANDOFF_BUILD) $(foreach entry,$(handoff_files),$(call handoff_source,$(entry)))
 	@missing=0; $(foreach entry,$(handoff_files),[ -s $(call handoff_source,$(entry)) ] || \
 	    { echo "handoff: $(call handoff_source,$(entry)) is missing or empty" >&2; missing=1; };) [ $$missing -eq 0 ]
 	rm -rf $(HANDOFF).new && mkdir -p $(HANDOFF).new/block $(HANDOFF).new/partition $(HANDOFF).new/eco
@@ -90,7 +100,7 @@ handoff: $(HANDOFF_BUILD) views $(foreach entry,$(handoff_files),$(call handoff_
 check_handoff = python3 scripts/check_handoff.py --dir $(1) --top $(2) --netlist $(3) --corners $(CORNERS)
 
 check-handoff:
-	$(call check_handoff,$(HANDOFF)/block,spi4rx,$(BUILD)/spi4rx/eco.v)
+	$(call check_handoff,$(HANDOFF)/block,spi4rx,$(HANDOFF_ROUTED)/eco.v)
 	$(call check_handoff,$(HANDOFF)/partition,spi4rx_port,$(HANDOFF_PORT)/eco.v)
 
 # HAND-OFF CHECK CASE
@@ -107,7 +117,7 @@ test-handoff: $(HANDOFF_TOP_VIEWS)/spi4rx.lef $(HANDOFF_TOP_VIEWS)/spi4rx_slow.l
 	awk $(drop_lef_pin) $(HANDOFF_TOP_VIEWS)/spi4rx.lef > $(BAD_HANDOFF)/spi4rx.lef
 	cp $(HANDOFF_TOP_VIEWS)/spi4rx_typ.lib $(BAD_HANDOFF)/
 	echo "source constraints/spi4rx.func.sdc" > $(BAD_HANDOFF)/spi4rx.func.sdc
-	! $(call check_handoff,$(BAD_HANDOFF),spi4rx,$(BUILD)/spi4rx/eco.v) > $(BAD_HANDOFF)/check.txt
+	! $(call check_handoff,$(BAD_HANDOFF),spi4rx,$(HANDOFF_ROUTED)/eco.v) > $(BAD_HANDOFF)/check.txt
 	grep -q "^FAIL  every port of spi4rx is a pin in spi4rx_slow.lib (1 missing: seg_data\[100\])" $(BAD_HANDOFF)/check.txt
 	grep -q "^FAIL  every port of spi4rx is a pin in spi4rx.lef (1 missing: scan_in\[7\])" $(BAD_HANDOFF)/check.txt
 	grep -q "^FAIL  spi4rx_fast.lib exists" $(BAD_HANDOFF)/check.txt
