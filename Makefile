@@ -279,8 +279,9 @@ ci:
 # checks on the compact block and the unit runs of the 1.1 tree, whose RTL it carries.
 # A failing step does not stop the next, and the target fails at the end.
 # signoff-1.1 and signoff-1.0 run the configurations of the earlier releases the same
-# way. SIGNOFF_ARGS=--record keeps the figures of a release run in runs/.
-SIGNOFF_JOBS ?= 7
+# way. SIGNOFF_ARGS=--record keeps the figures of a release run in runs/. The 1.2
+# configurations run one at a time, so each takes 10 jobs.
+SIGNOFF_JOBS ?= 10
 SIGNOFF_ARGS ?=
 signoff_pairs = for pair in $(1); do \
 	    pids=; \
