@@ -18,7 +18,9 @@ runs ``marker_wander``, ``marker_ahead`` and ``marker_reset``) are not written. 
 proposal, which blocked confirmation in the cycle of the decision from the full
 fresh and spread compare, was dropped because that path from all 17 lanes' ages back
 into every lane missed the receive clock by 7.1 ns in a trial of the ECO; its
-findings are carried into T2 to T6.
+findings are carried into T2 to T6. Rows C1 to C11 come from a review of the compact
+outline and its bus plan for release 1.2, worked on the placed and routed compact
+layouts of both levels.
 
 Each row gives the failing case, its severity, the fix and the runs that cover it.
 Runs of the top-level testbench (``tb/spi4rx_tb.sv``) are named by their
@@ -728,3 +730,200 @@ not been run or does not pass.
        (11 regressions). At 24 to 26 bits: 277 and 226 of 461, mostly slips that the
        plan expects (1 regression).
      - open
+   * - C1
+     - The bus plan's table counts 781, 779 and 687 wires at cuts 1 to 3, and
+       ``scripts/band_cuts.py`` counts 1,026, 968 and 932 nets on the placed band of
+       309.96 um. Following each crossing net through its gates to the registers at
+       both ends, the line data match the table (530, 545 and 539 against 524), but
+       the merge control's selects, enables and header cross 124, 118 and 113 times
+       against 16, 32 and 16. Two groups are missing from the table: slice data
+       between staging and output registers of one slice (61, 36 and 42) and the
+       output multiplexers' wires to the north pins (55, 28 and 68, see C3). The
+       register bus crosses about 119, 51 and 80 times against 150, 115 and 80.
+     - Moderate
+     - The table gets a placed count per group at each cut, and the band is sized
+       from the placed count at the worst cut (C2), not from the logical one.
+     - ``python3 scripts/band_cuts.py --def build/compact/spi4rx/place.def
+       --band-from 1659.42 --cut 1246.56 --cut 2487.84 --cut 3729.12``, and the same
+       DEF grouped by the registers at both ends of each crossing net
+     - open
+   * - C2
+     - The channel cuts are not the worst. A sweep at 10 um steps, with each partition
+       pin at its position in the partition's abstract, finds at most 1,116 nets at
+       x = 1,880 um, over port 1 at the west end of its status pins. With the
+       compact adjustments (Metal3 less 30 %, Metal5 less 5 %) the band offers 1,218
+       tracks, so that cut takes 92 % and cut 1 84 % of them, where the plan quotes
+       70 % of the 1,476 raw tracks and release 1.1 kept 55 %. The global route
+       exceeds the adjusted capacity on 9,034 gcell edges by 13,003 tracks, up to
+       131 % near (1,915.2, 1,641.6) um among those pins, and the first detailed pass
+       leaves 16,104 violations. One step lower (294.84 um, trial t295) lost 0.58 ns.
+       ``band_cuts.py`` cannot find this cut, because it puts every partition pin at
+       its instance's lower left corner: a sweep with it reads 1,209 nets at 1,880 um
+       and 1,266 at 2,690 um, where the pin positions give 1,053. It is right at the
+       three channel cuts only because they lie outside the partitions.
+     - Moderate
+     - The plan gives the crossing against the adjusted tracks at the worst cut of a
+       sweep, with a stated limit. ``band_cuts.py`` reads the partition pins from the
+       partition's LEF and takes a sweep step. The same sweep decides whether the
+       300 um control column (2,337.84 to 2,637.84 um) stays over port 1's read pins
+       (``rd_`` at 1,944 to 2,471 um).
+     - ``route.log`` of the compact top (GRT-9010, GRT-9012), trials t295, t310 and
+       t340 under ``build/trials``, the sweep above
+     - open: the band routes with 0 violations and +0.08 ns setup in the compact
+       top's ``eco.log`` and ``eco.rpt``
+   * - C3
+     - The fences keep each slice under its 128 pins, but not each bit under its pin,
+       and the output select ``ready_q ? move : stay`` lies outside the fences.
+       ``seg_data[511]`` (x = 20.16 um) is driven by its multiplexer at x = 1,185.1 um,
+       an a21o_2 that drives 0.24 pF to the port buffer at the pin, its move and stay
+       registers lie about 1.06 mm away and ``ready_q`` sits at x = 2,404 um. Over the
+       512 data pins the multiplexer lies a median 263 um and at most 1,202 um from
+       its pin, and ``seg_data[4]`` in the north-east corner (x = 4,918.56 um) is
+       driven from x = 3,779.5 um. In a timing session on the compact top's ECO database
+       (flow extraction, slow corner) the worst outputs are ``seg_data[493]`` at
+       +0.19 ns, ``seg_data[511]`` at +0.24 ns and ``seg_data[0]`` at +0.39 ns against
+       the 3.2 ns budget. Release 1.1 missed by 0.09 ns with its outer pins 1.2 mm
+       beyond the merge (``runs/top_setup.rst``) and fixed it by narrowing the pins,
+       which the compact outline undoes.
+     - Moderate
+     - Each output's multiplexer and its move and stay registers are fixed in rows
+       under its pin before global placement, as commit 66948e9 did, at least for the
+       outer pins of slices 0 and 3. Each slice gets its own ``ready_q`` register
+       inside its fence. A check of the placed DEF limits the distance from each
+       ``seg_`` output's driver to its pin.
+     - sign-off ``timing`` of ``spi4rx_compact`` (``seg_*`` budget), flat timing of
+       the compact block (``make flat-timing-compact``), ``report_checks -to`` the
+       ``seg_data`` ports on ``build/compact/spi4rx/eco.odb``
+     - open
+   * - C4
+     - The plan gives 539 segment pins with 27 control pins at 9.2 um. The floorplan
+       places 534, 512 data and 22 control (``seg_valid``, ``seg_ready``, ``seg_port``
+       2, ``seg_channel`` 8, ``seg_sop``, ``seg_eop``, ``seg_bytes`` 7, ``seg_err``),
+       from x = 20.16 to 4,955.52 um. In the north-west corner the 180 west pins sit
+       1.26 to 1.68 um apart on Metal3 from y = 1,664.04 um (4.6 um above partition 0)
+       to 1,962.66 um (6.7 um below the die's top edge), beside ``seg_data[511]``,
+       slice 0's fence and ``axi_front``. The compact top's congestion report has no
+       entry west of x = 500 um or east of x = 4,300 um.
+     - Minor
+     - The plan states 534 pins with 22 for control at about 9.26 um. At the corners
+       none is needed.
+     - pin list of ``build/compact/spi4rx/place.def``, ``congestion.rpt`` of the
+       compact top
+     - open for the plan text. Neither corner is congested in the compact top's
+       global route.
+   * - C5
+     - Following each of the 24 partition ``scan_in`` wires from its west pin through
+       its buffers gives exactly one crossing of each cut that it must pass (18, 12
+       and 6 wires at cuts 1 to 3, and the same for ``scan_out``). The top's 8 chains
+       add 13, 8 and 4 nets for their ends at the west pins and 11 to 13 stitch nets
+       a cut, and the ``scan_en`` tree 14 to 20. Hold on these paths takes 1,179 of
+       the top's 1,946 hold cells, and the worst hold before the top's ECO stage was
+       ``u_port1/scan_in[0]`` at +0.043 ns. The top's functional constraints still say
+       that the partitions' chains start up to 3.3 mm from the west edge. Port 3's
+       scan pins lie at x = 3,747 to 3,816 um, and its chains meet setup in
+       functional mode by +2.36 ns (``rx3_clk``) and +1.03 ns (chain 23 on
+       ``sys_clk``).
+     - Minor
+     - None needed for the routes or timing. The comment in the top's functional
+       constraints and the plan's scan paragraph give the compact distance.
+     - ``make compact-scan-flush``, sign-off ``timing`` of ``spi4rx_compact`` in shift
+       and func
+     - open
+   * - C6
+     - ``axi_front`` is not at the west end as placed. Its write registers lie at
+       x = 226 to 369 um, but its 32 read data registers were drawn to x = 1,449 to
+       1,530 um, and the ports' read data are combined in the band at about 1,880 to
+       2,490 um. The write to port 3 is the bus's longest path:
+       ``u_axi.reg_wdata[4]`` to ``u_port3/reg_wdata[4]`` takes 3.17 ns through four
+       repeaters over about 3.7 mm and meets setup by +0.40 ns (slow corner, flow
+       extraction), against +2.76, +1.82 and +0.70 ns for ports 0 to 2. The read back
+       from port 3 meets by +0.49 ns at ``axi_rdata[14]``, and ``axi_rdata[23]`` leaves
+       its register about 1.5 mm from its pin with +3.52 ns. Hold into and out of the
+       ports is +0.40 ns or more at the fast corner.
+     - Minor
+     - None needed for timing. The plan says where ``axi_front``'s registers lie and
+       names the write to port 3 as the bus's tightest path.
+     - sign-off ``timing`` of ``spi4rx_compact``, flat timing of the compact block,
+       ``report_checks -to u_port3/reg_*`` on the compact top's ECO database
+     - open
+   * - C7
+     - No wire has to go down a channel or a margin. The rx resets, ``sys_clk``, the
+       register bus and the scan chains reach each partition's north edge from the
+       band, and each ``rx_clk``, sample and status pin lies straight under its
+       partition pin. The hard placement blockages cover the three 20.16 um channels
+       from the strip to the band, the 15.36 um margins lie outside the core and have
+       no rows, and the strip's soft blockage lets only the 2,208 port buffers and
+       2,208 diodes in, none of whose nets spans more than 4.3 um. The blockages stop
+       cells only, so the router could still use a channel.
+     - Minor
+     - None needed.
+     - a count over the routed compact top (``build/compact/spi4rx/eco.def``), which
+       finds no signal wire segment and no cell inside a channel or margin between
+       y = 26.46 and 1,659.42 um
+     - passes in the compact top's ``eco.def``
+   * - C8
+     - The partitions' ``rd_`` outputs have no hold budget outside (minimum output
+       delay 0 at the mean clock arrival), and the schedulers now sit right above
+       them. Hold repair put 297 hold cells on paths into the schedulers' registers
+       (105, 99, 81 and 12 for schedulers 0 to 3). After it, at the fast corner with
+       the flow's extraction, ``u_portN/rd_data`` to ``u_schedN.line_data`` meets hold
+       by +0.20 to +0.21 ns on every port (0.73 ns from the partition's clock pin to
+       its output), and scheduler 0 to the nearest slice by +0.17 ns through its tap.
+       The top's worst functional hold is +0.08 ns at ``u_axi.reg_strb[0]``. The
+       margins of release 1.1 (0.1 ns at the route stage, 0.05 ns in the ECO stage)
+       are unchanged.
+     - Minor
+     - None needed.
+     - sign-off ``timing`` (hold, fast corner) of ``spi4rx_compact``, ``make
+       flat-timing-compact``
+     - open: the compact top's sign-off timing has not been run
+   * - C9
+     - Release 1.1 measured 0.149 % static IR drop in the partition (share 2.0 %) and
+       0.108 % in the top (share 1.0 %). The compact partition's core is 7.1 % narrower
+       for the same cells, which fill 79 % of it after the ECO stage against 74 %,
+       and 70.3 % of the region south of the stack at placement against 63.3 %. Its
+       TopMetal1 and Metal5 straps keep the 75.6 um pitch (16 across the core instead
+       of 17), so the rail drop grows by about 8 %, to about 0.16 %. The top's cells
+       fill 47.9 % of the band and strip rows at the start of placement against
+       34.7 %, on the same Metal1 rails with a TopMetal1 strap every 75.6 um and
+       TopMetal2 straps at 75.6 um, which gives about 0.15 % at most.
+     - Minor
+     - None needed: both estimates stay below a fifth of their shares.
+     - sign-off ``ir`` of ``spi4rx_port_compact`` and ``spi4rx_compact``. The grid
+       check of the partition's sign-off run finds every VDD and VSS shape
+       connected.
+     - open: no IR figure of the compact layouts yet
+   * - C10
+     - The compact partition starts placement at 68.3 % (floorplan check) and 68.7 %
+       (placer), against 62 % for partitions in the requirements, section 8. The
+       compact variant of the floorplan check moves the partition's target to 68 %
+       within 2 points, so ``make compact-check`` passes, and ``signoff/pending`` lists
+       the compact top's die area and band utilization but nothing for the
+       partition. The same variant moves the top's target from 68 % to 65 % within 5
+       points.
+     - Major
+     - The compact variant keeps the requirement's targets (62 % and 68 %, 2 points).
+       ``signoff/pending`` gets ``spi4rx_port_compact/floorplan/utilization`` with
+       68.3 % and its reason (the partition was narrowed to 1,221.12 um for die area),
+       and the plan's compact section states the miss.
+     - ``make compact-check``, whose partition line reads 68.3 % against a target of
+       68 %
+     - open
+   * - C11
+     - The narrower strips are not where the partition crowds. Its global route
+       exceeds the adjusted capacity on 1,962 gcell edges by 5,874 tracks (4 edges
+       short of free tracks, 18 after repair), tightest near (849.6, 1,080.0) um in
+       the lower pair channel, against 1,527 edges, 4,291 tracks and 11 short edges
+       in the 1.1 layout. By region, the lower channel stays about as it was (1,963
+       tracks over against 2,170), the upper channel triples (986 against 306) and the
+       20 um gap between the pairs goes from 17 to 412, where the reader now places
+       cells (27 % of the gap's area against 20 %). The strips show 64 and 13 tracks
+       over. The first detailed pass leaves 40,764 violations against 38,263, and the
+       route then ends clean. At the fast corner the SRAM data pins meet hold by
+       +0.089 ns (``A_DIN[20]`` of macro 0, two delay cells).
+     - Minor
+     - None needed for release 1.2. A later change that adds logic beside the stack
+       gets a placement blockage over the 20 um gap between the pairs.
+     - ``route.log`` and ``congestion.rpt`` of the compact partition, the hold report
+       of the sign-off ``timing`` check of ``spi4rx_port_compact``
+     - open: the compact partition's sign-off run has not finished

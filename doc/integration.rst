@@ -2,15 +2,16 @@
 Integration notes
 =================
 
-``spi4rx`` goes to the chip top as one hard block of 5,360.64 x 2,060.10 um
-(``flow/spi4rx/setup.tcl``, OUTLINE). Four copies of the partition ``spi4rx_port``
-(1,307.52 x 1,632.96 um each) stand in a row along the south edge, port 0 at the
-west, and the top band under the north edge merges their buffers onto the segment
-bus. The hand-off of release 1.1 carries both ECOs, the starved-window ECO and the
-marker-set ECO. Its GDS, models and constraints are those of the routed top with the
-1.1 partition (``spi4rx_port_eco2``) in all four places, and the top's own routing is
-the one made on the frozen partition, whose outline and pins both ECOs keep. ``make
-handoff HANDOFF_RELEASE=1.0`` writes the block of release 1.0 instead.
+``spi4rx`` goes to the chip top as one hard block of 4,975.68 x 1,969.38 um
+(``flow/spi4rx/compact.tcl``, COMPACT OUTLINE). Four copies of the partition
+``spi4rx_port`` (1,221.12 x 1,632.96 um each) stand in a row along the south edge,
+port 0 at the west, and the top band of 309.96 um under the north edge merges their
+buffers onto the segment bus. The hand-off of release 1.2 is the compact layout of the
+1.1 RTL, with both RTL patch sets in the partition from synthesis on. ``make handoff
+HANDOFF_RELEASE=1.1`` writes the block of release 1.1 (5,360.64 x 2,060.10 um, the
+routed top of release 1.0 with the partitions of both ECOs), and
+``HANDOFF_RELEASE=1.0`` that of release 1.0. Every release keeps each pin's edge, order
+and layer; the compact block spreads the pins over its edges as the table gives.
 
 Pins
 ====
@@ -36,16 +37,16 @@ the abstract of the hand-off (``block/spi4rx.lef``), the order from
      - ``seg_data[511:0]``, ``seg_valid``, ``seg_ready``, ``seg_port``,
        ``seg_channel``, ``seg_sop``, ``seg_eop``, ``seg_bytes``, ``seg_err``
      - Metal2
-     - evenly from x = 1,362.72 to 3,997.92 um over the two middle partitions, lines 0
-       and 1 of ``seg_data`` (bits 511 to 256) at the west, then the segment control,
-       then lines 2 and 3
+     - evenly from x = 15.36 to 4,960.32 um over the whole edge, lines 0 and 1 of
+       ``seg_data`` (bits 511 to 256) at the west, then the segment control, then
+       lines 2 and 3 (release 1.1: from x = 1,362.72 to 3,997.92 um)
    * - west (180 pins)
      - ``sys_clk``, ``axi_clk``, ``sys_rst_n``, ``axi_rst_n``, ``rx0_rst_n`` to
        ``rx3_rst_n``, every ``axi_`` port, ``scan_en``, ``scan_mode``,
        ``scan_in[31:0]``, ``scan_out[31:0]``
      - Metal3
-     - evenly from y = 1,663.20 to 2,054.10 um beside the top band, in that order
-       from south to north
+     - evenly from y = 1,663.20 to 1,963.38 um beside the top band, in that order
+       from south to north (release 1.1: to 2,054.10 um)
    * - east
      - none
      -

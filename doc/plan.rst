@@ -1493,7 +1493,10 @@ The partition keeps its height of 432 rows, the SRAM stack, the 17 lane slices i
 order and its grid, and loses width. The placer counts 1.069 mm2 of cells at the
 start, so 67.5 % needs 1.584 mm2 of rows beside the SRAMs and a core of 1.970 mm2,
 which is 2,524 sites (1,211.52 um) by 432 rows. The partition is 1,221.12 x
-1,632.96 um and the strips beside the stack are 259 um wide.
+1,632.96 um and the strips beside the stack are 259 um wide. The floorplan check measures 68.3 %.
+This is above the 62 % that the budget gives a partition at placement: the area is
+recovered there, and the density is judged at global route (review row C10,
+``runs/partition_route.rst``).
 
 Bus plan of the band
 --------------------
@@ -1584,12 +1587,16 @@ cuts even with Metal3 less 30 % and Metal5 less 5 %. At 294.84 um it routed, but
 first detailed pass left 73,672 violations and setup at the route stage was -0.58
 ns. At 309.96 um (82 rows) the first pass left 16,104, the route ended clean with
 +0.04 ns, and the placed cuts took 70 %, 66 % and 63 % of the 1,476 raw tracks. The
-band is 309.96 um, with Metal3 less 30 % and Metal5 less 5 %. The top's cells then
+band is 309.96 um, with Metal3 less 30 % and Metal5 less 5 %. The channel cuts are not
+the worst: a sweep of the placed band at 10 um steps found 1,116 nets at x = 1,880 um,
+92 % of the 1,218 tracks left after the adjustments (review row C2).
+``scripts/band_cuts.py`` takes a partition pin at the partition's origin, so its
+counts hold at the channel cuts only. The top's cells then
 fill about 48 % of its rows at the start of placement, against the plan's 60 % or
 more, which stays open in ``signoff/pending``.
 
-* North pins: the 539 segment pins are spread over the whole north edge at 9.2 um,
-  line 0 over port 0 to line 3 over port 3, with the 27 control pins between lines 1
+* North pins: the 534 segment pins are spread over the whole north edge at 9.26 um,
+  line 0 over port 0 to line 3 over port 3, with the 22 control pins between lines 1
   and 2 at the die centre.
 * Merge slices: each slice's staging and output registers, the gates between them
   and the slice's taps are fenced under the slice's pins, 10 um clear of its outer

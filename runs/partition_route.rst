@@ -54,3 +54,40 @@ met timing and the repair worked on the rest.
 The last run's misses are in burst packing (``u_pack.next_q``) on ``rx_clk``. Hold
 was read at the slow corner only in these runs; the fast corner is left to the
 sign-off run.
+
+Compact outline (release 1.2)
+-----------------------------
+
+The partition was laid out from the 1.1 RTL on the compact outline (1,221.12 x
+1,632.96 um, ``flow/spi4rx_port/compact.tcl``) in one run, with the placer's density
+at 0.74. The floorplan check measured 68.3 % at the start of placement. Global routing
+ended with overflow that the detailed route cleared::
+
+    [WARNING GRT-9016] 1962 gcell edges exceed the adjusted capacity by 5874 tracks,
+    and 4 have more wires than free tracks; the tightest area is near (849.6, 1080.0) um.
+    [WARNING GRT-9014] 18 gcell edges have more wires than free tracks.
+
+The tightest area is the 60 um channel of the lower SRAM pair, which holds that pair's
+registers. The placement picture (``make pictures-compact``) shows the units where
+they were at 62 %, with the side strips narrower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 outline (62 %)
+     - compact outline (68.3 %)
+   * - first detailed-route pass, violations
+     - (not recorded)
+     - 40,764
+   * - router violations at the end
+     - 0
+     - 0
+   * - setup WNS after the ECO stage, own extraction
+     - (release run: +0.199 ns at sign-off)
+     - +0.19 ns
+   * - hold WNS after the ECO stage
+     - (release run: +0.083 ns at sign-off)
+     - +0.09 ns
+
+Sign-off's figures of the compact partition are in the release record of 1.2.
