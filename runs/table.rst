@@ -550,3 +550,47 @@ detailed router's violation count.
      - 0
      - 901,833 of top cells, 1,172,981 a partition
      - release_1_1
+   * - seed sweep of the 1.1 tree with train_repeat, seeds 1 to 24
+     - 2d2d4a1
+     - unit benches, system bench
+     - simulation; 1,368 runs, 1,368 passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - seed_sweep
+   * - compact partition, 68.3 % at the start of placement
+     - 56998d9
+     - spi4rx_port (compact)
+     - routed, ECO stage
+     - +0.19
+     - 0
+     - +0.09
+     - 1,962 edges over the adjusted capacity, 18 over the free tracks
+     - 0
+     - 1,555,549 with the SRAMs
+     - partition_route
+   * - compact top, band trials of 249.48 to 340.20 um
+     - 56998d9
+     - spi4rx (compact)
+     - global route failed below 294.84 um; routed at 294.84, 309.96 and 340.20 um
+     - -0.58 (294.84 um), +0.04 (309.96 um), +0.08 (340.20 um), route stage
+     - n/a
+     - +0.01 (309.96 um)
+     - failed at 249.48 and 279.72 um
+     - 0 where routed
+     - n/a
+     - top_route
+   * - compact top, band of 309.96 um
+     - 56998d9
+     - spi4rx (compact)
+     - routed, ECO stage
+     - +0.08
+     - 0
+     - +0.08
+     - 9,034 edges over the adjusted capacity, none short of free tracks
+     - 0
+     - 8,890,025 with the partitions
+     - top_route
