@@ -252,7 +252,8 @@ test-check-routed:
 # The benches of every release run: release 1.0 with its ECO, release 1.1 on its own
 # tree and on the 1.0 RTL, and release 1.2, whose bench is the 1.1 bench. Only the
 # current release's layout is built, at full size; the layouts of 1.0 and 1.1 stay
-# make targets (route, eco, eco2 and the rest).
+# make targets (route, eco, eco2 and the rest). The bench runs and the layout go side
+# by side.
 CI_BENCH := spi4rx_port:lock,design,bench spi4rx_port_compact:lock,design,bench,coverage \
     spi4rx_compact:lock,design,bench,coverage
 .PHONY: ci
@@ -260,9 +261,13 @@ ci:
 	python3 -m pytest model/tests -q
 	$(MAKE) test-unit unit fourstate latency eco-bench
 	$(MAKE) eco2-bench eco2-bench-old eco2-unit test-align-fresh
-	$(foreach run,$(CI_BENCH),signoff run signoff/$(word 1,$(subst :, ,$(run))).toml --only $(word 2,$(subst :, ,$(run))) \
-	    --out $(BUILD)/signoff/ci_$(word 1,$(subst :, ,$(run)))_bench &&) true
-	$(MAKE) compact-route compact-views
+	@mkdir -p $(BUILD)/signoff; pids=; $(foreach run,$(CI_BENCH),signoff run signoff/$(word 1,$(subst :, ,$(run))).toml \
+	    --only $(word 2,$(subst :, ,$(run))) --out $(BUILD)/signoff/ci_$(word 1,$(subst :, ,$(run)))_bench \
+	    > $(BUILD)/signoff/ci_$(word 1,$(subst :, ,$(run)))_bench.log 2>&1 & pids="$$pids $$!";) \
+	$(MAKE) compact-route compact-views > $(BUILD)/signoff/ci_layout.log 2>&1 & pids="$$pids $$!"; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	cat $(foreach run,$(CI_BENCH),$(BUILD)/signoff/ci_$(word 1,$(subst :, ,$(run)))_bench.log); \
+	tail -n 20 $(BUILD)/signoff/ci_layout.log; [ $$failed -eq 0 ]
 	$(foreach level,$(LEVELS),signoff run signoff/$(level)_compact.toml --early $(COMPACT)/$(level)/place.def \
 	    --out $(BUILD)/signoff/ci_$(level)_compact_early &&) true
 	$(MAKE) test-check-floorplan compact-check test-eco-compare
