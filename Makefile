@@ -270,7 +270,7 @@ ci:
 	tail -n 20 $(BUILD)/signoff/ci_layout.log; [ $$failed -eq 0 ]
 	$(foreach level,$(LEVELS),signoff run signoff/$(level)_compact.toml --early $(COMPACT)/$(level)/place.def \
 	    --out $(BUILD)/signoff/ci_$(level)_compact_early &&) true
-	$(MAKE) test-check-floorplan compact-check test-eco-compare
+	$(MAKE) test-check-floorplan compact-check test-eco-compare test-record-rows
 	$(MAKE) test-check-placed compact-check-placed
 	$(MAKE) test-check-routed compact-check-routed
 	$(MAKE) compact-test-scan-flush compact-scan-flush
@@ -327,6 +327,26 @@ signoff-1.0:
 	$(MAKE) scan-flush eco-scan-flush || failed=1; \
 	$(MAKE) unit fourstate latency || failed=1; \
 	[ $$failed -eq 0 ]
+
+# RECORDED FIGURES
+# scripts/record_rows.py writes a configuration's recorded figures from the reports of
+# its sign-off runs into runs/signoff.csv. A report of another configuration, or a set
+# of reports without the power, must stop it.
+BAD_RECORD := $(BUILD)/tests/record_bad
+.PHONY: test-record-rows
+test-record-rows:
+	@rm -rf $(BAD_RECORD) && mkdir -p $(BAD_RECORD)
+	cp runs/signoff.csv $(BAD_RECORD)/signoff.csv
+	echo '{"name": "spi4rx", "checks": {}}' > $(BAD_RECORD)/other.json
+	echo '{"name": "spi4rx_compact", "checks": {"slack": {"figures": {"setup_slack_ns": {"value": 0.1, "recorded": true}}}}}' \
+	    > $(BAD_RECORD)/partial.json
+	! python3 scripts/record_rows.py --name spi4rx_compact --report $(BAD_RECORD)/other.json \
+	    --csv $(BAD_RECORD)/signoff.csv > $(BAD_RECORD)/other.txt
+	grep -q "^FAIL  .*other.json is a run of spi4rx, not spi4rx_compact" $(BAD_RECORD)/other.txt
+	! python3 scripts/record_rows.py --name spi4rx_compact --report $(BAD_RECORD)/partial.json \
+	    --csv $(BAD_RECORD)/signoff.csv > $(BAD_RECORD)/partial.txt
+	grep -q "^FAIL  no report gives .*power_mw" $(BAD_RECORD)/partial.txt
+	cmp -s runs/signoff.csv $(BAD_RECORD)/signoff.csv
 
 # PROTOCOL MODELS
 # Outside CI. Each verifier exits 1 on a property failure or deadlock.

@@ -63,6 +63,22 @@ spi4rx_port,setup_slack_ns,0.198627
 spi4rx_port,synth_cells,58515
 spi4rx_port,timed_endpoints,35471
 spi4rx_port,wire_length_um,4.21951e+06
+spi4rx_port_compact,bench_cycles,4809
+spi4rx_port_compact,bench_rx_words_per_cycle,4
+spi4rx_port_compact,bench_seg_per_cycle,1
+spi4rx_port_compact,cell_area_um2,1.17048e+06
+spi4rx_port_compact,core_area_um2,1.9692e+06
+spi4rx_port_compact,die_area_um2,1.99404e+06
+spi4rx_port_compact,excepted_endpoints,12874
+spi4rx_port_compact,exceptions,14
+spi4rx_port_compact,hold_slack_ns,0.085944
+spi4rx_port_compact,max_delays_ns,139.29
+spi4rx_port_compact,period_ns,6.43
+spi4rx_port_compact,power_mw,89.5526
+spi4rx_port_compact,setup_slack_ns,0.228853
+spi4rx_port_compact,synth_cells,59324
+spi4rx_port_compact,timed_endpoints,35492
+spi4rx_port_compact,wire_length_um,4.20982e+06
 spi4rx_port_eco,bench_cycles,4809
 spi4rx_port_eco,bench_rx_words_per_cycle,4
 spi4rx_port_eco,bench_seg_per_cycle,1
