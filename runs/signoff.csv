@@ -15,6 +15,22 @@ spi4rx,setup_slack_ns,0.096085
 spi4rx,synth_cells,22684
 spi4rx,timed_endpoints,42822
 spi4rx,wire_length_um,4.82936e+06
+spi4rx_compact,bench_cycles,4809
+spi4rx_compact,bench_rx_words_per_cycle,4
+spi4rx_compact,bench_seg_per_cycle,1
+spi4rx_compact,cell_area_um2,913864
+spi4rx_compact,core_area_um2,9.70112e+06
+spi4rx_compact,die_area_um2,9.799e+06
+spi4rx_compact,excepted_endpoints,1348
+spi4rx_compact,exceptions,11
+spi4rx_compact,hold_slack_ns,0.079053
+spi4rx_compact,max_delays_ns,59.29
+spi4rx_compact,period_ns,6.43
+spi4rx_compact,power_mw,413.403
+spi4rx_compact,setup_slack_ns,0.129217
+spi4rx_compact,synth_cells,22684
+spi4rx_compact,timed_endpoints,42822
+spi4rx_compact,wire_length_um,5.48854e+06
 spi4rx_eco,bench_cycles,4809
 spi4rx_eco,bench_rx_words_per_cycle,4
 spi4rx_eco,bench_seg_per_cycle,1
