@@ -794,7 +794,9 @@ not been run or does not pass.
      - sign-off ``timing`` of ``spi4rx_compact`` (``seg_*`` budget), flat timing of
        the compact block (``make flat-timing-compact``), ``report_checks -to`` the
        ``seg_data`` ports on ``build/compact/spi4rx/eco.odb``
-     - open
+     - fails: the top's sign-off timing passes (+0.129 ns), but flat timing of the
+       release run misses setup by 0.136 ns on ``seg_data[493]`` from
+       ``u_merge.ready_q`` (``runs/release_1_2.rst``); the fix is not made
    * - C4
      - The plan gives 539 segment pins with 27 control pins at 9.2 um. The floorplan
        places 534, 512 data and 22 control (``seg_valid``, ``seg_ready``, ``seg_port``
@@ -876,7 +878,8 @@ not been run or does not pass.
      - None needed.
      - sign-off ``timing`` (hold, fast corner) of ``spi4rx_compact``, ``make
        flat-timing-compact``
-     - open: the compact top's sign-off timing has not been run
+     - passes in the release run of 4fe7efb: hold +0.079 ns (top), +0.086 ns
+       (partition), flat +0.081 ns at the fast corner
    * - C9
      - Release 1.1 measured 0.149 % static IR drop in the partition (share 2.0 %) and
        0.108 % in the top (share 1.0 %). The compact partition's core is 7.1 % narrower
@@ -892,7 +895,8 @@ not been run or does not pass.
      - sign-off ``ir`` of ``spi4rx_port_compact`` and ``spi4rx_compact``. The grid
        check of the partition's sign-off run finds every VDD and VSS shape
        connected.
-     - open: no IR figure of the compact layouts yet
+     - passes in the release run of 4fe7efb: 0.148 % (partition), 0.166 % (top),
+       0.31 % together
    * - C10
      - The compact partition starts placement at 68.3 % (floorplan check) and 68.7 %
        (placer), against 62 % for partitions in the requirements, section 8. The

@@ -374,6 +374,12 @@ capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one
 Runs
 ====
 
+Release 1.2: ``make handoff THREADS=4`` ran in the fresh clone of the release run of
+4fe7efb (``runs/release_1_2.rst``) after ``make signoff`` had built and signed the
+compact layouts there. It wrote 28 files and the MANIFEST (1.2 GB), the compact block
+and the partition with its routed database and all four patches, and its check passed
+at both levels, in 53 s.
+
 Release 1.1: ``make handoff THREADS=4`` ran in the clean clone of the release run of
 cbdcbb0 (``runs/release_1_1.rst``), beside its sign-off runs, after the 1.1 layouts
 had been built there. It wrote 28 files and the MANIFEST (1.3 GB), the block with the

@@ -594,3 +594,14 @@ detailed router's violation count.
      - 0
      - 8,890,025 with the partitions
      - top_route
+   * - release 1.2: make signoff with the release bars on a fresh clone
+     - 4fe7efb
+     - compact partition and top
+     - whole sign-off; partition PASS, top FAIL on die area alone; flat setup FAIL
+     - +0.129 (top), +0.229 (partition); flat -0.136
+     - 0
+     - +0.079 (top), +0.086 (partition); flat +0.081
+     - n/a
+     - 0
+     - 913,864 of top cells, 1,170,482 a partition
+     - release_1_2

@@ -129,3 +129,12 @@ same way (0.009 to 0.018 um2 less), all 0.70 to 2.38 um below a north edge; only
 marker falls below 0.144 um2, the next smallest being 0.153 um2 (0.162 um2 streamed)
 in ``u_port0``. ``scripts/check_area_markers.py`` on the repeat run's report gives
 0.1449 um2 on the streamed GDS (pass) and 0.1330 um2 on the copy (fail).
+
+Release 1.2
+-----------
+
+The extra-rule run of the compact top (``make top-drc-compact``,
+``signoff/spi4rx_compact_drc.toml``, patience 24) was not started: the session that
+laid the compact block out had no two hours left with the machine alone. It stays
+without a verdict, and the M4.d row was not tried again on the new GDS. The compact
+partition passed the extra rules on its own (``runs/release_1_2.rst``).
