@@ -143,9 +143,11 @@ ECO_SIM_LIMIT := 900
 ECO_VOTING := +test=voting
 ECO_SYSTEM_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/spi4rx_port_eco.json"))["bench"]["plusargs"]))')
 # The system bench takes the clock-gate model in place of the wrapper, as the unit
-# benches do.
+# benches do. A tree with tb/spi4rx_tb_cases.sv also compiles the cases that it
+# switches on, which the sign-off command's build of the bench leaves out.
 eco_system_list = (echo $(PACKAGE); ls rtl/*.sv | grep -v -e '^$(PACKAGE)$$' -e '^rtl/clock_gate.sv$$' | sort; \
-    echo tests/unit/clock_gate_model.sv; echo tb/spi4rx_tb_pkg.sv; echo tb/spi4rx_tb.sv) > $(1)
+    echo tests/unit/clock_gate_model.sv; echo tb/spi4rx_tb_pkg.sv; ls tb/spi4rx_tb_cases.sv 2>/dev/null; \
+    echo tb/spi4rx_tb.sv) > $(1)
 eco_sim = cd $(1) && THREADS=$(UNIT_THREADS) UNIT_SIM_LIMIT=$(ECO_SIM_LIMIT) $(CURDIR)/tools/unit_sim.sh
 
 eco-bench: $(ECO_SRC)/patched

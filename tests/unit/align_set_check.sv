@@ -23,8 +23,9 @@ module align_set_check
 
   // SET FRESHNESS
   // The lane that completes a set confirmed its marker in the cycle before, with 10 to
-  // 14 bits written since it, and the cycle after a set withdraws every marker. The
-  // fresh term of the start condition is then never the one that holds a load back.
+  // 14 bits written since it in the 1.1 tree and 2 to 6 in the 1.3 tree, and the cycle
+  // after a set withdraws every marker. The fresh term of the start condition is then
+  // never the one that holds a load back.
   set_fresh : assert property (@(posedge rx_clk) disable iff (rx_rst) &armed |-> fresh)
     else $error("ALIGN SET STALE: every lane marked, newest marker %0d bits back", $sampled(newest_age));
 
