@@ -173,13 +173,14 @@ $(PORT)/views/spi4rx_port.lef: $(PORT)/views.stamp
 $(foreach corner,$(CORNERS),$(PORT)/views/spi4rx_port_$(corner).lib): $(PORT)/views/spi4rx_port.lef ;
 
 # COMPACT OUTLINE
-# Release 1.2 lays the 1.1 RTL out again at both levels on a smaller outline, in a
-# build of its own: every stage above, with each level's compact settings on top of
-# its own. make compact-route, compact-check and so on run the stage of that name.
+# Release 1.3 lays the RTL of the 1.3 tree out at both levels on the compact outline
+# of release 1.2, in a build of its own: every stage above, with each level's compact
+# settings on top of its own. make compact-route, compact-check and so on run the
+# stage of that name.
 COMPACT := $(BUILD)/compact
-compact_make = $(MAKE) BUILD=$(COMPACT) FLOW_VARIANT=compact RTL="$(ECO2_RTL)"
+compact_make = $(MAKE) BUILD=$(COMPACT) FLOW_VARIANT=compact RTL="$(MENDS_RTL)"
 
-compact-%: $$(ECO2_SRC)/patched
+compact-%: $$(MENDS_SRC)/patched
 	$(compact_make) $*
 
 # Rules outside the compact build only read its files.
@@ -249,11 +250,10 @@ test-check-routed:
 
 # CONTINUOUS INTEGRATION
 # Every step stops the run when it fails. A sign-off verdict of OPEN or PARTIAL passes.
-# The benches of every release run: release 1.0 with its ECO, release 1.1 on its own
-# tree and on the 1.0 RTL, and release 1.2, whose bench is the 1.1 bench. Only the
-# current release's layout is built, at full size; the layouts of 1.0 and 1.1 stay
-# make targets (route, eco, eco2 and the rest). The bench runs and the layout go side
-# by side.
+# The benches of every tree run: the 1.0 RTL with the 1.0 ECO's bench, the 1.1 tree
+# on its own and its cases on the 1.0 RTL, and the 1.3 tree on its own and its cases
+# on the 1.1 RTL. Only the layout of release 1.3 is built, at full size. The bench
+# runs and the layout go side by side.
 CI_BENCH := spi4rx_port:lock,design,bench spi4rx_port_compact:lock,design,bench,coverage \
     spi4rx_compact:lock,design,bench,coverage
 .PHONY: ci
@@ -261,6 +261,7 @@ ci:
 	python3 -m pytest model/tests -q
 	$(MAKE) test-unit unit fourstate latency eco-bench
 	$(MAKE) eco2-bench eco2-bench-old eco2-unit test-align-fresh
+	$(MAKE) mends-bench mends-bench-old mends-unit fourstate-mends
 	@mkdir -p $(BUILD)/signoff; pids=; $(foreach run,$(CI_BENCH),signoff run signoff/$(word 1,$(subst :, ,$(run))).toml \
 	    --only $(word 2,$(subst :, ,$(run))) --out $(BUILD)/signoff/ci_$(word 1,$(subst :, ,$(run)))_bench \
 	    > $(BUILD)/signoff/ci_$(word 1,$(subst :, ,$(run)))_bench.log 2>&1 & pids="$$pids $$!";) \
@@ -270,7 +271,7 @@ ci:
 	tail -n 20 $(BUILD)/signoff/ci_layout.log; [ $$failed -eq 0 ]
 	$(foreach level,$(LEVELS),signoff run signoff/$(level)_compact.toml --early $(COMPACT)/$(level)/place.def \
 	    --out $(BUILD)/signoff/ci_$(level)_compact_early &&) true
-	$(MAKE) test-check-floorplan compact-check test-eco-compare test-record-rows
+	$(MAKE) test-check-floorplan compact-check test-record-rows
 	$(MAKE) test-check-placed compact-check-placed
 	$(MAKE) test-check-routed compact-check-routed
 	$(MAKE) compact-test-scan-flush compact-scan-flush
@@ -279,13 +280,13 @@ ci:
 	    --out $(BUILD)/signoff/ci_$(level)_compact_mutants &&) true
 
 # SIGN-OFF
-# Release 1.2: both levels laid out on the compact outline from the 1.1 RTL, the
+# Release 1.3: both levels laid out on the compact outline from the 1.3 tree, the
 # sign-off command on the partition and then on the top, then the project's own
-# checks on the compact block and the unit runs of the 1.1 tree, whose RTL it carries.
-# A failing step does not stop the next, and the target fails at the end.
-# signoff-1.1 and signoff-1.0 run the configurations of the earlier releases the same
-# way. SIGNOFF_ARGS=--record keeps the figures of a release run in runs/. The 1.2
-# configurations run one at a time, so each takes 10 jobs.
+# checks on the compact block, and the unit runs and the four-state check of the 1.3
+# tree and of the 1.0 RTL. A failing step does not stop the next, and the target
+# fails at the end. signoff-1.1 and signoff-1.0 run the configurations of the earlier
+# releases the same way. SIGNOFF_ARGS=--record keeps the figures of a release run in
+# runs/. The compact configurations run one at a time, so each takes 10 jobs.
 SIGNOFF_JOBS ?= 10
 SIGNOFF_ARGS ?=
 signoff_pairs = for pair in $(1); do \
@@ -305,7 +306,7 @@ signoff:
 	$(MAKE) flat-timing-compact || failed=1; \
 	$(MAKE) measures-compact || failed=1; \
 	$(MAKE) compact-scan-flush || failed=1; \
-	$(MAKE) unit fourstate latency eco2-unit || failed=1; \
+	$(MAKE) unit fourstate latency mends-unit fourstate-mends || failed=1; \
 	[ $$failed -eq 0 ]
 
 signoff-1.1:
@@ -479,4 +480,5 @@ test-measures:
 
 include eco/eco.mk
 include eco/markers.mk
+include eco/mends.mk
 include scripts/handoff.mk

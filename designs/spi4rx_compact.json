@@ -1,33 +1,33 @@
 {
  "top": "spi4rx",
  "files": [
-  "build/eco2/src/rtl/spi4rx_pkg.sv",
-  "build/eco2/src/rtl/clock_gate.sv",
-  "build/eco2/src/rtl/sync_bit.sv",
-  "build/eco2/src/rtl/sync_bus.sv",
-  "build/eco2/src/rtl/reset_sync.sv",
-  "build/eco2/src/rtl/lane_capture.sv",
-  "build/eco2/src/rtl/vote_total.sv",
-  "build/eco2/src/rtl/vote_decide.sv",
-  "build/eco2/src/rtl/edge_vote.sv",
-  "build/eco2/src/rtl/phase_track.sv",
-  "build/eco2/src/rtl/lane_deskew.sv",
-  "build/eco2/src/rtl/lane_align.sv",
-  "build/eco2/src/rtl/lane_front.sv",
-  "build/eco2/src/rtl/word_decode.sv",
-  "build/eco2/src/rtl/burst_pack.sv",
-  "build/eco2/src/rtl/status_gen.sv",
-  "build/eco2/src/rtl/sram_pair_store.sv",
-  "build/eco2/src/rtl/tag_store.sv",
-  "build/eco2/src/rtl/port_buffer.sv",
-  "build/eco2/src/rtl/port_link.sv",
-  "build/eco2/src/rtl/port_regs.sv",
-  "build/eco2/src/rtl/port_read.sv",
-  "build/eco2/src/rtl/spi4rx_port.sv",
-  "build/eco2/src/rtl/axi_front.sv",
-  "build/eco2/src/rtl/read_sched.sv",
-  "build/eco2/src/rtl/seg_merge.sv",
-  "build/eco2/src/rtl/spi4rx.sv"
+  "build/mends/src/rtl/spi4rx_pkg.sv",
+  "build/mends/src/rtl/clock_gate.sv",
+  "build/mends/src/rtl/sync_bit.sv",
+  "build/mends/src/rtl/sync_bus.sv",
+  "build/mends/src/rtl/reset_sync.sv",
+  "build/mends/src/rtl/lane_capture.sv",
+  "build/mends/src/rtl/vote_total.sv",
+  "build/mends/src/rtl/vote_decide.sv",
+  "build/mends/src/rtl/edge_vote.sv",
+  "build/mends/src/rtl/phase_track.sv",
+  "build/mends/src/rtl/lane_deskew.sv",
+  "build/mends/src/rtl/lane_align.sv",
+  "build/mends/src/rtl/lane_front.sv",
+  "build/mends/src/rtl/word_decode.sv",
+  "build/mends/src/rtl/burst_pack.sv",
+  "build/mends/src/rtl/status_gen.sv",
+  "build/mends/src/rtl/sram_pair_store.sv",
+  "build/mends/src/rtl/tag_store.sv",
+  "build/mends/src/rtl/port_buffer.sv",
+  "build/mends/src/rtl/port_link.sv",
+  "build/mends/src/rtl/port_regs.sv",
+  "build/mends/src/rtl/port_read.sv",
+  "build/mends/src/rtl/spi4rx_port.sv",
+  "build/mends/src/rtl/axi_front.sv",
+  "build/mends/src/rtl/read_sched.sv",
+  "build/mends/src/rtl/seg_merge.sv",
+  "build/mends/src/rtl/spi4rx.sv"
  ],
  "inc": [],
  "clocks": [
@@ -97,8 +97,8 @@
  "bench": {
   "top": "spi4rx_tb",
   "files": [
-   "build/eco2/src/tb/spi4rx_tb_pkg.sv",
-   "build/eco2/src/tb/spi4rx_tb.sv"
+   "build/mends/src/tb/spi4rx_tb_pkg.sv",
+   "build/mends/src/tb/spi4rx_tb.sv"
   ],
   "inc": [],
   "data": [],
