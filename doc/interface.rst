@@ -97,13 +97,16 @@ Training
 --------
 
 The transmitter starts every training sequence with at least 11 idle control words,
-and the lanes may be skewed by up to 16 bit times. Each port aligns on the first
-training after it goes offline, and every later training either keeps its pointers or,
-if the lanes have moved, loads them again. From release 1.1 each training's set of
-markers is used once, so payload right after a training cannot realign a port. A
-training whose set fails the 26-bit spread check is dropped, and the port aligns at
-the next one. The design plan gives the cases in which a marker-like run in the
-payload just ahead of a training can still misplace one lane until the next training.
+and the lanes may be skewed by up to 16 bit times. After a receive reset, the first
+words that count toward the 11 are those at the sample pins in the receive cycle
+that starts at the first ``rxN_clk`` edge after ``rxN_rst_n`` rises. Each port
+aligns on the first training after it goes offline, and every later training either
+keeps its pointers or, if the lanes have moved, loads them again. Each training's
+set of markers is used once, and payload never realigns a port. A training whose set
+fails the 26-bit spread check is dropped, and the port aligns at the next one. A
+port that goes offline loses its alignment, and STATUS[1] stays 0 until a training
+aligns it. The words of a training are not decoded, and the burst right behind a
+training that realigns the port is delivered.
 
 Segment bus
 -----------
@@ -126,10 +129,10 @@ Output order:
 * Ports with a complete staged segment take the output round robin.
 * Any interleave of different regions of one port, and of different ports, is
   allowed within these two rules.
-* After a port's ``sts_online`` falls, no segment that the port had not yet
-  presented on ``seg_valid`` is issued. The port's terminators come before any
-  later segment of that port, lowest region first, and the port is read again only
-  once it is online with no open packet left.
+* After a port's ``sts_online`` falls, no segment that the top had not yet taken for
+  output is issued. The port's terminators come before any later segment of that
+  port, lowest region first, and the port is read again only once it is online with
+  no open packet left.
 
 With four ports backlogged and ``seg_ready`` high, the bus carries one segment per
 ``sys_clk`` cycle.
@@ -143,11 +146,12 @@ the pin falls, before the synchronized reset takes effect.
 Status channel
 --------------
 
-The frame format and the entry rule are given in the design plan. The entries of
-a region can change from frame to frame while its fill stays the same, because
-each entry counts the blocks that the region's entries of the four frames before
-allowed. An empty default region at the reset thresholds sends STARVING three
-times, HUNGRY and SATISFIED, and repeats.
+The frame format and the entry rule are given in the design plan. The entries of a
+region can change from frame to frame while its fill stays the same, because each
+entry counts the blocks that the region's entries of the four frames before allowed
+and the lines that the burst being received may still start. An empty default region
+at the reset thresholds sends STARVING three times, HUNGRY and SATISFIED, and
+repeats.
 
 No burst is dropped for lack of room while the transmitter keeps these rules:
 
@@ -166,8 +170,12 @@ The address is ``[11:10]`` port and ``[9:2]`` word offset in that port's registe
 come in either order or together. ``axi_wstrb`` applies per byte, and an address
 with ``[1:0]`` not 0 is served at its word address. BRESP and RRESP are 10 (SLVERR)
 when the port refuses the access and 00 otherwise. No AXI ready is high while
-``axi_clk`` or ``sys_clk`` logic is in reset, and a transaction already accepted when
-``sys_rst_n`` asserts ends with SLVERR (read data 0).
+``axi_clk`` logic is in reset. A ready raised before the system reset takes effect
+can still be high at the first ``axi_clk`` edge at which it is in effect, and is low
+at every later edge of the reset. A transfer taken at that edge, and every
+transaction whose response is not yet presented when the system reset takes effect,
+ends with SLVERR (read data 0). A response already presented is kept until its
+handshake.
 
 Partition ports
 ===============
@@ -318,7 +326,8 @@ All registers are in each port's ``port_regs``. Offsets are byte offsets (the
      - [7:0] STARVE_THR, [15:8] HUNGRY_THR
      - RW
      - 13, 11
-     - status thresholds in lines
+     - status thresholds in lines, compared with SIZE_M1 less the committed lines
+       not yet read
    * - 0x40 + 4r
      - REGION_r (r = 0 to 15)
      - [7:0] BASE, [15:8] SIZE_M1, [23:16] CHANNEL, [31] EN
@@ -329,7 +338,7 @@ All registers are in each port's ``port_regs``. Offsets are byte offsets (the
      - PHASE_L (L = 0 to 16)
      - [2:0] FORCED_PHASE, [3] FORCE, [10:8] point, [12] pending
      - RW, RW, RO, RO
-     - 0, 0, 4, 0
+     - 0, 0, 4, 1
      - forced sample point of lane L
 
 Bits not listed read 0 and ignore writes. An unmapped offset reads 0 with SLVERR,
@@ -345,19 +354,31 @@ Register rules:
 * An ERRORS bit is set by an event of the port (dip4_err, slip, overflow, abort,
   drop) and cleared by writing 1. An overflow inside a packet sets overflow, and a
   packet dropped whole at SOP, payload for a region without an open packet, and a
-  channel that no region serves set dropped burst. Events reach the register a few
-  cycles after they happen, and events of one class close together may arrive as
-  one.
+  channel that no region serves set dropped burst. An event reaches the register
+  at most 20 ``sys_clk`` cycles after the receive edge at which the port flags it,
+  counting a request that waits for the one in flight (5 cycles when none is in
+  flight). Events of one class close together may arrive as one, and an event still
+  on its way when a system reset ends is lost.
 * REGION_r and THRESH writes are refused with SLVERR, and have no effect, while
   ENABLE is 1. A REGION_r write whose resulting SIZE_M1 is below 7 is refused the
-  same way. Regions must not overlap and are not checked for it. Several enabled
-  regions with one channel are allowed, and the lowest-numbered one serves it.
+  same way. Enabled regions must not overlap and are not checked for it. Several
+  enabled regions with one channel are allowed, and the lowest-numbered one serves
+  it. Only the serving region's entries give credit for the channel, so a
+  transmitter's calendar must not map the slot of another region with that channel
+  to the channel.
 * A REGION_r or THRESH write while ENABLE is 0 is performed, and answered, only once
-  the read side has kept its online level low for 20 ``sys_clk`` cycles. That is at
-  most 26 cycles after the CONTROL write that cleared ENABLE and 20 cycles after the
-  end of a system reset, and at once when the port has been disabled for longer.
-  Other accesses are not delayed, but the register bus serves one access at a time,
-  so an access that follows a waiting write waits with it.
+  the read side has kept its online level low for 20 ``sys_clk`` cycles. The port
+  performs it at most 26 ``sys_clk`` cycles after the edge at which it performed the
+  CONTROL write that cleared ENABLE, at most 21 cycles after the edge at which its
+  system reset ends (the second ``sys_clk`` edge after ``sys_rst_n`` rises), and at
+  once when the port has been disabled for longer. Other accesses are not delayed,
+  but the register bus serves one access at a time, so an access that follows a
+  waiting write waits with it.
+* The port performs an access that does not wait at the second ``axi_clk`` edge
+  after the edge that accepts it. BVALID or RVALID rises at the first ``axi_clk``
+  edge after the port performs an access, so with BREADY or RREADY high the response
+  is taken at the second, and an access that does not wait at the fourth
+  ``axi_clk`` edge after its acceptance.
 * CONTROL and PHASE_L writes are always accepted. Clearing ENABLE takes the port
   offline and the top then issues its terminators. The receive side uses the
   carve and thresholds that were in the registers when the port last went online.
@@ -379,15 +400,17 @@ Contention
      - outcome
    * - AXI write and read of one register in the same cycle
      - the write is served first, and the read returns the written value
-   * - AXI writes and reads on different ports
-     - served one at a time in arrival order, write first in a tie
+   * - AXI writes and reads, on one port or several
+     - served one at a time in arrival order (a write arrives with the first of AW
+       and W), write first in a tie
    * - ERRORS write of 1 in the cycle of a new event on that bit
      - the event wins, the bit stays 1
    * - REGION_r or THRESH write while ENABLE is 1
      - SLVERR, no effect
    * - carve write right after the CONTROL write that clears ENABLE
      - accepted, and performed and answered after the wait of the register rule
-       (up to 26 ``sys_clk`` cycles after the CONTROL write)
+       (performed up to 26 ``sys_clk`` cycles after the port performs the CONTROL
+       write)
    * - PHASE_L write while its request is pending
      - the register takes the new value at once, the receive side gets it with
        one more request after the acknowledge, and values written in between are

@@ -102,7 +102,8 @@ set is a control word, otherwise it is a data word.
      - 1 payload control word, 0 idle or training control word
    * - [14:13]
      - EOPS
-     - status of the burst before this word: 00 no EOP, 01 EOP abort, 10 EOP
+     - status of the burst before this word: 00 no EOP, 01 EOP abort, 2 bytes
+       valid in the last data word, 10 EOP
        with 2 bytes valid in the last data word, 11 EOP with 1 byte valid
    * - [12]
      - SOP
@@ -116,8 +117,9 @@ set is a control word, otherwise it is a data word.
 
 The idle control word is ``0x000F``. Training uses the control word ``0x0FFF`` and
 the data word ``0xF000``. A training pattern is 10 training control words followed
-by 10 training data words. A training sequence is a run of at least 11 idle
-control words followed by one or more patterns. The idle run is a rule of this
+by 10 training data words. A training sequence is a run of at least 11 type-0
+control words with ADR 0, the first of which may carry the EOPS of the burst
+before, followed by one or more patterns. The idle run is a rule of this
 design, because alignment keys on it.
 
 Data words are payload only when the last control word was a payload control word.
@@ -133,10 +135,11 @@ DIP-4
 A 16-bit accumulator ``acc`` is 0 after every control word. Each payload data word
 ``w`` since the previous control word is taken in order, then the control word
 itself with its DIP-4 field set to 1111, each as ``acc = rotl1(acc) ^ w`` with
-``rotl1(acc) = {acc[14:0], acc[15]}``. The code is
-``DIP4[i] = acc[i] ^ acc[i+4] ^ acc[i+8] ^ acc[i+12]`` for i = 0 to 3. A control
-word whose field differs has a DIP-4 error. An idle control word is checked and
-covers itself only. Training words are not checked and restart the accumulator.
+``rotl1(acc) = {acc[14:0], acc[15]}``. The code is ``DIP4[i] = acc[i] ^ acc[i+4] ^
+acc[i+8] ^ acc[i+12]`` for i = 0 to 3. A control word whose field differs has a
+DIP-4 error. An idle control word is checked like any control word, so one that ends
+a burst covers the burst's data words. Training words are not checked and restart
+the accumulator.
 
 Worked values: the idle word gives 1111 (``0x000F``). A payload control word with
 SOP for channel 5 after idle words is ``0x9053``. After the data words ``0x0102``
@@ -226,9 +229,8 @@ queue's read position from the training markers, so that the bits of one word
 leave all 17 queues in the same cycle and slot.
 
 A lane marker is the first bit of a run of the lane's training level that lasts at
-least 10 bits and follows a long run of the other level. Traffic after an idle run
-almost never shows this on all lanes at once. The idle run sets up the markers as
-follows.
+least 10 bits and follows a long run of the other level. Payload never moves the
+pointers (below). The idle run sets up the markers as follows.
 
 .. list-table::
    :header-rows: 1
@@ -238,31 +240,42 @@ follows.
      - marker
    * - 0 to 3
      - 1
-     - falls to 0 after a run of 11 or more ones
+     - falls to 0 after a run of 20 or more ones
    * - 4 to 11
      - 0
      - falls to 0 at the end of a run of exactly 10 ones (the training control
        words) that follows a run of 11 or more zeros
    * - 12 to 15
      - 0
-     - rises to 1 after a run of 11 or more zeros
+     - rises to 1 after a run of 20 or more zeros
    * - 16 (RCTL)
      - 1
-     - falls to 0 after a run of 11 or more ones
+     - falls to 0 after a run of 20 or more ones
+
+The 20 bits are the idle words and the training control words of a sequence with
+11 idle words, less the first idle word, which may carry EOPS.
 
 Every lane therefore marks the first training data word. A lane arms when the run
-after its marker reaches 10 bits, which is 10 to 14 bits after the marker. When the
+after its marker reaches 2 bits, which is 2 to 6 bits after the marker. It drops
+the marker if that run ends before 10 bits, and 32 bits after the marker. When the
 last lane arms, ``lane_align`` compares the 17 marker positions. A set that is
-incomplete, or whose markers lie more than 26 bits apart, is ignored, and an armed
-lane drops its marker 40 bits after it. For a complete set the read pointers move
-so that the markers leave together, and the port is aligned.
+incomplete, or whose markers lie more than 26 bits apart, is ignored. For a
+complete set the read pointers move so that the markers leave together, and the
+port is aligned. A marker run that ends short in the cycle of the decision or in
+the three cycles after it takes the alignment back, and the port aligns at the
+next training sequence. A port that leaves online loses its alignment.
 
-Every later training sequence is checked the same way, and from release 1.1 each
-complete set is used once (Marker-set ECO). When the port is aligned
-and every marker lies the same distance ahead of its own read pointer, the
-pointers are kept. They move only for an inconsistent set. Moving them for a
-consistent set would shift the read position by one bit whenever a lane had
-crossed the phase wrap, and repeat or drop the word after the pattern.
+Every later training sequence is checked the same way, and each complete set is
+used once (Marker-set ECO). When the port is aligned and every marker lies the
+same distance ahead of its own read pointer, the pointers are kept. Moving them for
+a consistent set would shift the read position by one bit whenever a lane had
+crossed the phase wrap, and repeat or drop the word after the pattern. An aligned
+port moves them only for an inconsistent set that follows training words on its
+own lane bits within the last 8 receive cycles. A training word is a type 0
+control word with any of bits [12:4] set, or a data word after a type 0 control
+word. A set that moves a lane more than 15 bits against RCTL also needs such a
+word that is not exactly 0x0FFF or 0xF000, as lanes that moved show. Any other set
+is ignored, so payload never moves the pointers.
 
 The pattern alone cannot do this. Its transitions come every 10 bit times, so
 matching a lane to the nearest transition of another lane is ambiguous beyond
@@ -294,6 +307,12 @@ first) is ``{lane 15 bit k, ..., lane 0 bit k}`` with the control bit from lane 
 bit k. Per slot it decodes the word kind (payload data, control, idle, training),
 the control fields and the DIP-4 check, and registers the result for
 ``burst_pack``. Nothing is decoded while the port is not aligned.
+
+A training is not decoded either. The hold runs from its first training word to
+the first other control word after its data words, which is decoded. A training
+whose words are not exactly 0x0FFF and 0xF000 is held until the pointers load, or
+until an idle word once it has lasted 32 cycles. After a load the decoder holds
+until the first control word that is not a training control word.
 
 Receive latency
 ===============
@@ -350,9 +369,10 @@ shorter than the longest receive paths, which end in burst packing and the statu
 channel.
 
 A load of the read pointers reaches the read-ahead register one edge late, so the
-group read in the cycle of a load is not decoded. At the first alignment the port
-is still offline. A realignment in traffic follows an inconsistent set, whose words
-up to the load are already garbled, and it loses 4 more.
+group read in the cycle of a load is not decoded. The pointers load 2 edges after
+the latest lane arms. The first word decoded with them lies 6 to 10 words after the
+marker, at or before the word that follows a one-pattern training. The decoder
+holds the words of the training, so a realignment loses no word outside it.
 
 Buffer writes
 =============
@@ -498,7 +518,7 @@ delay a start, never overfill a region. When a
 line cannot start, the rest of the packet is dropped, its sticky error is set and
 a terminating line is written at the packet's end. A packet whose SOP line cannot
 start is dropped whole and counted as a dropped burst, and so is each later burst
-of it.
+of it. A SOP burst for that region starts a new packet.
 
 While the port is offline nothing is written, and every region's state and counts
 clear to 0.
@@ -681,7 +701,8 @@ Neither wait depends on how long a reset lasts.
      - reset, or sees A low: R low
    * - 4
      - sees R high: online
-     - sees A high: R rises, online
+     - sees A high: R rises, online, and alignment waits for the next training
+       sequence
 
 A slip error is the receive reset case without the reset. The receive side must
 then see A low before it raises R again, which the read side's 20-cycle hold
@@ -697,7 +718,10 @@ a receive reset longer than 16 system cycles also reads as a stopped clock
 Error events cross as one four-phase request per event class (DIP-4, slip,
 overflow, abort, dropped burst). Events of one class that arrive while its request
 is in flight fold into the next request, which is enough for the sticky ERRORS
-bits.
+bits. After a system reset the read side takes a request level that it finds high
+as answered, and while ``rx_clk`` reads as stopped it neither answers nor reports a
+request, so a receive side without a running clock sets no ERRORS bit. An event
+still on its way when a system reset ends is lost.
 
 Configuration and forced phases
 ===============================
@@ -807,7 +831,7 @@ are ignored and the lane's lock is clear.
 Resets
 ======
 
-Each domain has its own ``reset_sync``. It asserts at the first edge that samples
+Each domain has its own ``reset_sync``. It asserts at the second edge that samples
 the pin low and releases two edges after the pin rises. The clock gates OR the
 domain reset into their enable, so gated flops see the reset on the same edge as
 the others. In ``scan_mode`` the pin drives the reset directly.
@@ -830,7 +854,8 @@ leaves reset with A already low.
      - 8 ``sys_clk`` cycles
      - registers return to their reset values (ENABLE 0), every port goes
        offline, staging, open-packet records and ``seg_valid`` clear. AXI
-       readies stay low, and an AXI transaction already accepted ends with SLVERR.
+       readies are low from the second ``axi_clk`` edge of the reset on, and an AXI
+       transaction not yet answered when the reset takes effect ends with SLVERR.
        Packets open on ``seg_`` are left without eop, so the consumer of ``seg_``
        must be reset with it.
    * - ``axi_rst_n``
@@ -845,7 +870,11 @@ leaves reset with A already low.
        port returns online by the handshake and aligns at the next training
        sequence.
 
-A receive reset has no effect while ``rx_clk`` is stopped. A register request that
+A receive reset has no effect while ``rx_clk`` is stopped. After it, the first
+words that count toward a training's 11 idle words are those at the sample pins in
+the receive cycle that starts at the first ``rx_clk`` edge after ``rxN_rst_n``
+rises: the capture flops take them at the second edge, and the run counters start
+from them at the third, the first edge out of reset. A register request that
 is still held when ``sys_rst_n`` ends is served once after it, because
 ``reg_ack`` leaves reset low.
 
@@ -861,23 +890,33 @@ Status channel
 ==============
 
 ``status_gen`` reports each region on ``rx_stat`` as one 2-bit calendar entry.
-The free lines of a region are size - 1 - fill, taken as 0 when negative. The
-granted lines G of a region are the blocks that its own entries allowed in the
-four frames before the one being built, 4 for each STARVING and 2 for each HUNGRY
-(MaxBurst1 and MaxBurst2). A port that is not online and aligned forgets its
-grants, so G starts at 0.
+The free lines of a region are size - 1 - fill, where the fill counts every line
+started and not yet read, the open segment's included. The space of a region is
+size - 1 less the committed lines that the read side has not yet read. The granted
+lines G of a region are the blocks that its own entries allowed in the four frames
+before the one being built, 4 for each STARVING and 2 for each HUNGRY (MaxBurst1
+and MaxBurst2). R is the number of lines that the burst being received may still
+start, 4 less the lines it has started. R counts only for the burst's own region,
+and only while one of that region's two entries before those four frames granted.
+A port that is not online and aligned forgets its grants, so G starts at 0.
 
 .. list-table::
    :header-rows: 1
 
    * - condition
      - entry
-   * - free >= STARVE_THR and free - G >= 4
+   * - space >= STARVE_THR and free - G - R >= 4
      - 00 STARVING
-   * - otherwise free >= HUNGRY_THR and free - G >= 2
+   * - otherwise (space >= HUNGRY_THR or no committed line is unread) and
+       free - G - R >= 2
      - 01 HUNGRY
    * - otherwise, or region disabled
      - 10 SATISFIED
+
+The space tests are registered, so they use the counts of the cycle before, and
+the room tests use the current counts. A region whose committed lines have all
+been read passes the HUNGRY test whatever HUNGRY_THR is, so a threshold above
+SIZE_M1 cannot hold a packet open.
 
 An empty default region at the reset thresholds therefore repeats STARVING three
 times, HUNGRY and SATISFIED, 14 lines in every 5 frames.
@@ -901,9 +940,9 @@ a block, but a 1-byte packet fills a line with two words on the wire, so over th
 loop the wire allows far more lines than any region holds. Only the credit bounds
 them, and a headroom counted in bytes at the port rate does not.
 
-The count follows the last grant that region 0 can still spend, in receive edges after the
-edge that loads its entry into ``rx_stat``. Region 0 is the worst case, since its
-entry comes first in the frame.
+The count follows the last control word that a grant of region 0 can pay for, in
+receive edges after the edge that loads its entry into ``rx_stat``. Region 0 is the
+worst case, since its entry comes first in the frame.
 
 .. list-table::
    :header-rows: 1
@@ -917,9 +956,10 @@ entry comes first in the frame.
      - 1 + d
    * - the credit lasts until the next frame replaces it
      - 4.5
-   * - capture of the first data word of the last line
+   * - capture of the control word
      - 1
-   * - line start, at the queue limit (edge 7 at full depth)
+   * - decode at the queue limit (edge 8 at full depth) and the burst register of
+       ``status_gen``
      - 9
    * - status register and ``rx_stat``
      - 2
@@ -927,25 +967,34 @@ entry comes first in the frame.
      - 21.5 + d
 
 Entries of one region are 4.5 cycles apart, so the fifth entry after the grant
-(22.5 cycles) is the first one that sees all of its lines. Counted slot by slot,
-this holds while d is at most 7 slots, that is below 2 receive cycles. An entry
-therefore has up to four earlier grants in flight, plus its own. ``status_gen``
-subtracts those four (G above) and grants only what still fits, so the fill seen,
-G and the new grant together never exceed size - 1. This holds for every packet
-length and every threshold setting, and lines counted both in the fill and in G
-only make the rule cautious. The testbench's transmitter sends at the earliest one
-cycle after the DIP-2 cycle (d = 4 slots).
+(22.5 cycles) is the first one that sees every control word that the grant paid
+for. Counted slot by slot, this holds while d is at most 7 slots, that is below 2
+receive cycles. An entry therefore has up to four earlier grants whose control
+words may still be on their way, plus its own, and ``status_gen`` subtracts those
+four (G above).
+
+A burst's lines start after its control word, the last one 24 words (6 receive
+cycles) later for a burst of 4 blocks, so the lines of a grant can still start when
+the sixth entry after it is built. ``status_gen`` follows the words that
+``burst_pack`` takes and counts the lines that the burst being received may still
+start (R above). A grant within the four frames of G already covers its own burst,
+so R counts only while one of the region's two entries before those frames granted
+(32 flops). The fill seen, G, R and the new grant together never exceed size - 1.
+This holds for every packet length and every threshold setting, and lines counted
+twice only make the rule cautious. The testbench's transmitter sends at the
+earliest one cycle after the DIP-2 cycle (d = 4 slots).
 
 Each further 4.5 cycles of d puts one more grant in flight and needs one more frame
-in G (32 flops). With five frames the window covers d up to 23 slots, but the
-testbench's workload then fell to 3.991 words per cycle on one seed of six, so the
-window keeps four. A slower transmitter is not covered by the thresholds or by a larger
-region, and it needs a longer window.
+in G (32 flops). The window keeps four frames. A slower transmitter is not covered
+by the thresholds or by a larger region, and it needs a longer window.
 
-The thresholds do not carry the loop. They set how full a region may be and
-still ask for data. The reset values STARVE_THR = 13 and HUNGRY_THR = 11 let a
-default region of 15 usable lines report STARVING up to a fill of 2 and HUNGRY up
-to a fill of 4. The transmitter must use MaxBurst1 = 4 (one segment) and
+The thresholds do not carry the loop. They set how many committed lines a region
+may hold for the read side and still ask for data. The open segment is left out,
+because it waits for the blocks that the entry grants. The reset values
+STARVE_THR = 13 and HUNGRY_THR = 11 let a default region of 15 usable lines report
+STARVING with up to 2 committed lines unread and HUNGRY with up to 4. A region whose
+thresholds both exceed its SIZE_M1 reports HUNGRY only once the read side has taken
+every committed line. The transmitter must use MaxBurst1 = 4 (one segment) and
 MaxBurst2 = 2, or less.
 
 Sizes and margins
@@ -1345,10 +1394,10 @@ a second ECO. ``make eco2`` applies ``eco/markers_rtl.patch`` and
 Rule
 ----
 
-Between sets a lane still takes its newest marker, and an armed marker is still
-dropped 40 bits after it. A set that is complete, at most 14 bits fresh and within 26
-bits is still loaded or kept as in Training alignment and deskew. From release 1.1 a
-complete set is used once:
+Between sets a lane still takes its newest marker, and an armed marker is dropped 32
+bits after it (40 in release 1.1). A set that is complete, at most 6 bits fresh (14
+in release 1.1) and within 26 bits is loaded or kept as in Training alignment and
+deskew. From release 1.1 a complete set is used once:
 
 * While every lane holds a marker (``set_full``), no lane confirms a new one. A run
   of payload that ends in the cycle of the decision therefore cannot replace the
@@ -1381,14 +1430,15 @@ complete set is used once:
 The fix holds while the markers of a set lie within 16 bits, the specified skew, and
 rests on the 11 idle words ahead of every training. Rows T1 to T10 of the design
 review give the cases beyond it. A lane that wanders more than 16 bits from the
-earliest can still take a false marker before its set completes (T2). A false marker
-ahead of the training on a late lane can still complete a set, as in release 1.0 (T3,
-T6). On lanes 4 to 11 late by 1 to 4 bits, a real marker confirmed in the cycle of the
-decision is now blocked, so such a stale marker is loaded where release 1.0 loaded the
-real one (T4). A stale set that release 1.0 recovered within the same training now
-waits for the next one (T5). Telling a stale marker from a false one in the cycle of
-the decision needs every lane's age back in every lane within the cycle, which does
-not meet the receive clock.
+earliest can still take a false marker before its set completes (T2). A marker that
+a burst leaves on a late lane ahead of the training can still complete a set, which
+an aligned port ignores from release 1.3 (T3, T6). On lanes 4 to 11 late by 1 to 4
+bits, a real marker confirmed in the cycle of the decision is now blocked, so such a
+stale marker is loaded where release 1.0 loaded the real one (T4). A stale set that
+release 1.0 recovered within the same training now waits for the next one (T5).
+Telling a stale marker from a false one in the cycle of the decision needs every
+lane's age back in every lane within the cycle, which does not meet the receive
+clock.
 
 RTL change
 ----------
