@@ -313,23 +313,24 @@ not been run or does not pass.
    * - F10
      - ``+test=workload`` at seed 14 measured 3.977 words per receive cycle on the worst
        port where the target is 4.0. Port 3 sent 12 idle words (cycles 2,353 to 2,355)
-       because none of its six open packets had credit, which follows the status rule
-       (region 10, for example, had a fill of 2 lines and 12 lines granted in its last
-       four frames, so it reported SATISFIED). The bench counted every slot of the
-       window, idle and training slots included, which is not the requirement's
-       figure (words accepted per receive cycle while the transmitter offers payload).
+       because none of its six open packets had credit, which followed the status rule
+       of release 1.1 (region 10, for example, had a fill of 2 lines and 12 lines
+       granted in its last four frames, so it reported SATISFIED).
      - Moderate
-     - Bench fault, fixed in the bench: the window leaves out the slots in which the
-       transmitter offers no payload (idle and training words) and prints each port's
-       offered share for information. The receiver cannot refuse a word on the wire,
-       so the figure is 4.000 whenever the window's packets arrive intact, and the
-       check that none is lost carries the weight. Link use under flow control (the
-       status rule counts grants that the transmitter did not use) has no target in
-       the plan.
-     - ``+test=workload`` at seed 14; the sign-off ``bench`` figure at seed 1;
-       ``make seed-sweep-eco2``
-     - fixed in the bench: 4.000 words per receive cycle at seeds 1 to 24 on the 1.1
-       tree
+     - The figure counts the words that the port accepts per receive cycle over a
+       window of the workload. Training words, and idle words sent while no packet
+       waits, stay out of the window. Every idle word that the transmitter sends
+       because none of its open packets has credit counts as a word not accepted, so
+       a port that its own flow control slows down reads below 4.0. The status rule
+       of release 1.3 counts the committed lines for the thresholds and reserves the
+       lines of the burst being received, and the figure is 4.000 at seeds 1 to 24 on
+       the 1.3 tree. Beyond the sweep, a run of the workload alone at seeds 25 to 96
+       on the 1.3 tree read 3.998 at seeds 66 and 92 (one idle word for lack of
+       credit on one port), where the bench's own check of the figure fails.
+     - ``+test=workload`` at seeds 1 to 24 and 25 to 96; the sign-off ``bench``
+       figure at seed 1; ``make seed-sweep-mends``
+     - open: 4.000 at seeds 1 to 24 on the 1.3 tree (1,536 of 1,536 sweep runs
+       pass), 3.998 at seeds 66 and 92
    * - M1
      - A published pointer cleared on entering offline jumps while the other side still samples it.
      - Serious

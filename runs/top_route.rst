@@ -160,3 +160,32 @@ the band.
 
 The crossings, not the cells, set the band: at 309.96 um the top's cells fill about
 48 % of the band and strip rows at the start of placement.
+
+Segment output margin (release 1.3 trial)
+-----------------------------------------
+
+Flat timing of release 1.2 missed setup by 0.136 ns on the segment outputs at the
+west end, where the budget counts from the partitions' mean clock arrival, 0.5 ns
+ahead of the merge's registers. A trial on the 1.1 RTL (build/trial, both levels from
+synthesis, 6 threads) timed the segment outputs 0.6 ns tighter in the top's flow only,
+to make the repair shorten the select's paths. It could not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - worst setup (flow's extraction, segment outputs 0.6 ns tighter)
+   * - place, clock
+     - +0.10 ns, +0.04 ns
+   * - route
+     - -1.09 ns
+   * - eco
+     - -0.21 ns (``seg_data[2]``, ``[115]``, ``[108]``)
+
+The worst path starts at ``u_merge.ready_q`` (clock at 2.488 ns) and crosses the band
+through eleven repair inverters and buffers to the output multiplexer, 2.41 ns from
+the clock pin to the pin. Without the margin that is +0.39 ns, about what the 1.2 flat
+miss implies for the top's own timing of these outputs (-0.136 ns plus the 0.52 ns
+spread), so the margin bought nothing and was not kept.
+The miss needs a copy of the select near each slice, which is an RTL change outside
+release 1.3.
