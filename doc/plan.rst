@@ -1061,7 +1061,10 @@ tags save 1,280 flops against 12 bits.
 The synthesis of the design as built gives the cell area below, at the slow corner
 and before the scan swap, with the SRAMs left out. Each gate is counted with the
 registers whose inputs it feeds, and a gate that feeds several units is shared out
-evenly. These are synthesis estimates, and nothing of them has been placed.
+evenly. These are synthesis estimates, and nothing of them has been placed. The mends of
+release 1.3 add 112 registers to the partition, 37 in the lane alignment and the
+decoder and 75 in ``status_gen``, and its synthesis counts 8,518 registers in 63,132
+cells.
 
 .. list-table::
    :header-rows: 1
@@ -1528,9 +1531,9 @@ goal bounds ``cells_moved`` at 1,518, 2 % of its 75,924 standard cells.
 Compact outline
 ===============
 
-Release 1.2 lays the 1.1 RTL (both patch sets) out again at both levels on a smaller
+Release 1.2 laid the 1.1 RTL (both patch sets) out again at both levels on a smaller
 outline, with the same pins by interface, the same partitions in a row and the same
-testbench. ``make compact-route`` and the other ``compact-`` targets run every stage
+testbench, and release 1.3 lays the 1.3 tree out on it from synthesis. ``make compact-route`` and the other ``compact-`` targets run every stage
 of both levels in ``build/compact``, with the settings of ``flow/<level>/compact.tcl``
 on top of each level's own. The sign-off configurations are ``spi4rx_port_compact``
 and ``spi4rx_compact``. The die-area goal of 7 mm2 stays out of reach: after layout
@@ -1658,6 +1661,23 @@ more, which stays open in ``signoff/pending``.
   cells, as in release 1.1.
 * West pins: the AXI port, clocks, resets and scan ports beside the band on Metal3,
   at about 1.4 um.
+
+Release 1.3
+===========
+
+Release 1.3 mends faults of the 1.1 RTL that the rules of this plan and of the
+interface exclude: the AXI front's order and reset gating, alignment kept while a
+port is offline, a realigning training decoded with the old pointers, marker sets
+taken from payload, status credit that deadlocks or overgrants, and ERRORS bits set
+without a receive clock. The rules stand in their own sections (Training alignment
+and deskew, Word decode, Receive latency, Online handshake, Resets, Status channel,
+Status headroom) and in the interface. ``make mends-src`` applies
+``eco/mends_rtl.patch`` and ``eco/mends_bench.patch`` on top of the two earlier
+pairs, in copies under ``build/mends/src``, and the compact outline takes its RTL
+from there. The new system-bench cases are compiled where ``tb/spi4rx_tb_cases.sv``
+switches them on, which the project's runs do and the sign-off command's bench does
+not. The mends add about 3,800 cells to the partition, which starts placement at
+71.1 % on the compact outline.
 
 Test and scan
 =============
