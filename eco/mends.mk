@@ -36,10 +36,12 @@ $(MENDS_OLD_RTL)/patched: $(ECO2_SRC)/patched $(MENDS_BENCH_PATCH)
 # axi_reset is a listed miss: a ready raised at the edge before can still be high at
 # the first axi_clk edge after the system reset takes effect, so the run must fail
 # on that line alone until it is mended. errors_noclk needs rx0_clk never to have
-# run, so it is always a run of its own.
+# run, so it is always a run of its own. stale_rctl, far_move_repeat and
+# flawed_training hold the set rule's recent-word windows and the decoder's hold
+# after a load, which the sign-off bench does not reach.
 MENDS_SIM := $(abspath $(MENDS))/sim
 MENDS_RUNS := +test=axi_order +test=offline_realign +test=errors_noclk +test=train_realign +test=payload_marker \
-    +test=credit_deadlock +test=credit_overgrant
+    +test=credit_deadlock +test=credit_overgrant +test=stale_rctl +test=far_move_repeat +test=flawed_training
 MENDS_MISSES := +test=axi_reset
 MENDS_MISS_LINE := AXI ready high at an axi_clk edge with the system reset synchronizer asserted
 MENDS_SYSTEM_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/spi4rx_port_compact.json"))["bench"]["plusargs"]))') \
