@@ -6,11 +6,12 @@ Integration notes
 (``flow/spi4rx/compact.tcl``, COMPACT OUTLINE). Four copies of the partition
 ``spi4rx_port`` (1,221.12 x 1,632.96 um each) stand in a row along the south edge,
 port 0 at the west, and the top band of 309.96 um under the north edge merges their
-buffers onto the segment bus. The hand-off of release 1.2 is the compact layout of the
-1.1 RTL, with both RTL patch sets in the partition from synthesis on. ``make handoff
-HANDOFF_RELEASE=1.1`` writes the block of release 1.1 (5,360.64 x 2,060.10 um, the
-routed top of release 1.0 with the partitions of both ECOs), and
-``HANDOFF_RELEASE=1.0`` that of release 1.0. Every release keeps each pin's edge, order
+buffers onto the segment bus. The hand-off of release 1.3 is the compact layout of the
+1.3 tree, with its three RTL patch sets in the partition from synthesis on. The block
+of release 1.2 (the compact layout of the 1.1 RTL) is written by ``make handoff`` at
+commit 7efa2f1. ``make handoff HANDOFF_RELEASE=1.1`` writes the block of release 1.1
+(5,360.64 x 2,060.10 um, the routed top of release 1.0 with the partitions of both
+ECOs), and ``HANDOFF_RELEASE=1.0`` that of release 1.0. Every release keeps each pin's edge, order
 and layer; the compact block spreads the pins over its edges as the table gives.
 
 Pins
@@ -228,7 +229,11 @@ wire to one period of the domain and check no hold
 The plan counts 4 cycles for a reset to take effect and specifies 8 for every reset
 (Resets). A receive reset has no effect while its clock is stopped. A system reset
 leaves packets open on the segment bus without a terminator, so the consumer of
-``seg_`` must be reset by ``sys_rst_n`` together with the block.
+``seg_`` must be reset by ``sys_rst_n`` together with the block. An AXI ready raised
+before a system reset takes effect can still be high at the first ``axi_clk`` edge at
+which it is in effect, and a transfer taken there ends with SLVERR (interface,
+AXI4-Lite), so the AXI master should hold its requests while it drives
+``sys_rst_n`` low.
 
 Scan
 ====

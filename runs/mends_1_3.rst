@@ -6,7 +6,7 @@ The 1.3 tree is the 1.1 tree with a third pair of patches, ``eco/mends_rtl.patch
 and ``eco/mends_bench.patch`` (``make mends-src``, copies under
 ``build/mends/src``), and it is laid out again from synthesis on the compact outline
 of release 1.2 (``runs/release_1_3.rst``). The figures here come from the working
-build of 0231e08 to b4b285e, before the release run.
+build of a925b83 to b4b285e, before the release run.
 
 Benches first
 -------------
