@@ -605,3 +605,36 @@ detailed router's violation count.
      - 0
      - 913,864 of top cells, 1,170,482 a partition
      - release_1_2
+   * - trial: segment outputs 0.6 ns tighter in the top's flow, 1.1 RTL
+     - 7fd7272 (working tree)
+     - compact partition and top
+     - routed, ECO stage
+     - -0.21 (top, with the margin)
+     - -16.03
+     - +0.09
+     - n/a
+     - 0
+     - n/a
+     - top_route
+   * - release 1.3 layout of the 1.3 tree, before the load repair
+     - 9b37ece
+     - compact partition and top
+     - routed, ECO stage
+     - +0.06 (partition), +0.01 (top)
+     - 0
+     - +0.10 (partition), +0.09 (top)
+     - n/a
+     - 0
+     - 1,589,240 (partition)
+     - mends_1_3
+   * - release 1.3: make signoff with --record on a fresh clone
+     - 9b37ece, 7e78e0f (top)
+     - compact partition and top
+     - whole sign-off; partition PASS, top FAIL on mutants (80 %) and open on die area; flat setup FAIL
+     - +0.088 (partition), +0.019 (top); flat -0.509
+     - 0
+     - +0.095 (partition), +0.088 (top); flat +0.090
+     - n/a
+     - 0
+     - 1,204,174 a partition, 894,267 of top cells
+     - release_1_3

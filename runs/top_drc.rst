@@ -138,3 +138,13 @@ The extra-rule run of the compact top (``make top-drc-compact``,
 laid the compact block out had no two hours left with the machine alone. It stays
 without a verdict, and the M4.d row was not tried again on the new GDS. The compact
 partition passed the extra rules on its own (``runs/release_1_2.rst``).
+
+Release 1.3
+-----------
+
+The extra-rule run of the compact top was not started for release 1.3 either: the
+session's machine was busy with the layouts and both sign-off runs until its last
+hours, and the run needs it alone for over two hours. The whole top stays without a
+verdict on the extra rules, and the M4.d row of the 1.0 top was not tried again (its
+layout was not built in this session). The 1.3 partition passed the extra rules
+within its own sign-off run (``runs/release_1_3.rst``).
