@@ -205,8 +205,11 @@ In shift every partition port has 10.0 ns outside at 40 ns
 Resets
 ======
 
-Every reset pin is asynchronous, active low and feeds only the first stage of its
-domain's reset synchronizer, here or inside a partition. The constraints bound the
+Every reset pin is asynchronous, active low and feeds only the first stage of a
+reset synchronizer: ``sys_rst_n`` and ``axi_rst_n`` in the top, ``rx0_rst_n`` to
+``rx3_rst_n`` inside their partitions. The partitions take the system reset from the
+top's synchronizer through one flop each, three ``sys_clk`` edges after the top's
+own logic. The constraints bound the
 wire to one period of the domain and check no hold
 (``constraints/spi4rx.common.sdc``, RESETS).
 

@@ -169,13 +169,14 @@ The address is ``[11:10]`` port and ``[9:2]`` word offset in that port's registe
 ``axi_front`` serves one transaction at a time. A write needs AW and W, which may
 come in either order or together. ``axi_wstrb`` applies per byte, and an address
 with ``[1:0]`` not 0 is served at its word address. BRESP and RRESP are 10 (SLVERR)
-when the port refuses the access and 00 otherwise. No AXI ready is high while
-``axi_clk`` logic is in reset. A ready raised before the system reset takes effect
-can still be high at the first ``axi_clk`` edge at which it is in effect, and is low
-at every later edge of the reset. A transfer taken at that edge, and every
-transaction whose response is not yet presented when the system reset takes effect,
-ends with SLVERR (read data 0). A response already presented is kept until its
-handshake.
+when the port refuses the access and 00 otherwise. No AXI ready is high at an
+``axi_clk`` edge at which ``axi_clk`` logic or a port's register bank is in reset.
+The top's own ``sys_clk`` logic enters reset three ``sys_clk`` edges ahead of the
+register banks, and a ready raised before it can still be high at the first
+``axi_clk`` edge at which it is in effect. A transfer taken at that edge, and every
+transaction whose response is not yet presented when the top's system reset takes
+effect, ends with SLVERR (read data 0). A response already presented is kept until
+its handshake.
 
 Partition ports
 ===============
@@ -370,7 +371,7 @@ Register rules:
   the read side has kept its online level low for 20 ``sys_clk`` cycles. The port
   performs it at most 26 ``sys_clk`` cycles after the edge at which it performed the
   CONTROL write that cleared ENABLE, at most 21 cycles after the edge at which its
-  system reset ends (the second ``sys_clk`` edge after ``sys_rst_n`` rises), and at
+  system reset ends (the fifth ``sys_clk`` edge after ``sys_rst_n`` rises), and at
   once when the port has been disabled for longer. Other accesses are not delayed,
   but the register bus serves one access at a time, so an access that follows a
   waiting write waits with it.

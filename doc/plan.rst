@@ -836,6 +836,21 @@ the pin low and releases two edges after the pin rises. The clock gates OR the
 domain reset into their enable, so gated flops see the reset on the same edge as
 the others. In ``scan_mode`` the pin drives the reset directly.
 
+The system domain spans both levels, and only the top's ``reset_sync`` samples
+``sys_rst_n``. Each partition takes its output through one flop in the top, which
+the placer puts toward the partition's pin, and then through the partition's own
+``reset_sync``. The partitions' registers therefore enter and leave reset three
+edges after the top's, at the fifth edge that samples the pin, and the wire across
+the band is a timed path of one period. A three-flop chain in the top marks the same
+span (``bank_rst``). ``axi_front`` raises a ready only while both resets are low,
+and the ready falls at the next ``axi_clk`` edge, at least one ``sys_clk`` cycle
+before any register bank can enter reset. The top's own reset can rise on the
+``sys_clk`` edge half an AXI period before the next ``axi_clk`` edge, and a ready
+raised at the edge before is then still high. Gating the readies with it on their
+way out misses the 5.8 ns AXI output budget, and a later system reset in the top
+would let ``seg_valid`` outlast the reset's third cycle, so that case ends with
+SLVERR. The delays move both edges of a reset alike and leave its length unchanged.
+
 The minimum length counts one cycle because the pin is asynchronous and may miss
 an edge, two edges through ``reset_sync``, and one edge at the flops (the clock-gate
 latch is open in the low phase before it). That is 4 cycles. The handshake adds
@@ -854,8 +869,9 @@ leaves reset with A already low.
      - 8 ``sys_clk`` cycles
      - registers return to their reset values (ENABLE 0), every port goes
        offline, staging, open-packet records and ``seg_valid`` clear. AXI
-       readies are low from the second ``axi_clk`` edge of the reset on, and an AXI
-       transaction not yet answered when the reset takes effect ends with SLVERR.
+       readies are low from the second ``axi_clk`` edge of the reset on and at
+       every edge at which a register bank is in reset, and an AXI transaction
+       not yet answered when the reset takes effect ends with SLVERR.
        Packets open on ``seg_`` are left without eop, so the consumer of ``seg_``
        must be reset with it.
    * - ``axi_rst_n``

@@ -1,7 +1,15 @@
 diff -ruN a/rtl/axi_front.sv b/rtl/axi_front.sv
 --- a/rtl/axi_front.sv
 +++ b/rtl/axi_front.sv
-@@ -43,27 +43,38 @@
+@@ -3,6 +3,7 @@
+   input  logic                   axi_clk,
+   input  logic                   axi_rst,
+   input  logic                   sys_rst,
++  input  logic                   bank_rst,
+ 
+   input  logic [11:0]            axi_awaddr,
+   input  logic                   axi_awvalid,
+@@ -43,27 +44,42 @@
    state_t      state;
    logic [1:0]  port;                   // target of the access in progress
    logic        slverr;
@@ -13,15 +21,19 @@ diff -ruN a/rtl/axi_front.sv b/rtl/axi_front.sv
 +  logic        write_offered;          // AW and W both valid
 +  logic        read_older;             // the waiting read came before any waiting write
 +  logic        pick_read;
++  logic        sys_idle;               // no system reset at either level
 +
 +  // READIES
-+  // The system reset does not gate the readies on their way out. It can change on the
-+  // sys_clk edge half an AXI period before the capture edge, and the AXI output budget
-+  // leaves less than a flop's delay after that edge. A transfer taken at an edge where
-+  // the system reset has just taken effect ends with SLVERR in ACCESS.
++  // A ready is raised only while neither the system reset nor the partitions' copy of
++  // it is asserted. The partitions' register banks enter reset three sys_clk edges
++  // after the top's logic, so a ready raised at one axi_clk edge is gone before they
++  // do. The top's own system reset can still change on the sys_clk edge half an AXI
++  // period before the capture edge, which no registered ready can follow within the
++  // AXI output budget. A transfer taken there ends with SLVERR in ACCESS.
 +  assign axi_awready = awready_q & ~axi_rst;
 +  assign axi_wready = awready_q & ~axi_rst;
 +  assign axi_arready = arready_q & ~axi_rst;
++  assign sys_idle = ~sys_rst & ~bank_rst;
 +
 +  // ARRIVAL ORDER
 +  // A write arrives with the first of AW and W, and is taken once both are valid. A
@@ -52,7 +64,7 @@ diff -ruN a/rtl/axi_front.sv b/rtl/axi_front.sv
    // TRANSACTION SEQUENCE
    always_ff @(posedge axi_clk) begin
      if (axi_rst) begin
-@@ -83,19 +94,18 @@
+@@ -83,19 +99,18 @@
      end else begin
        case (state)
          IDLE: begin
@@ -60,10 +72,10 @@ diff -ruN a/rtl/axi_front.sv b/rtl/axi_front.sv
 -            awready_q <= 1'b1;
 -            state <= TAKE_WRITE;
 -          end else if (sys_up && axi_arvalid) begin
-+          if (!sys_rst && pick_read) begin
++          if (sys_idle && pick_read) begin
              arready_q <= 1'b1;
              state <= TAKE_READ;
-+          end else if (!sys_rst && write_offered) begin
++          end else if (sys_idle && write_offered) begin
 +            awready_q <= 1'b1;
 +            state <= TAKE_WRITE;
            end
@@ -77,7 +89,7 @@ diff -ruN a/rtl/axi_front.sv b/rtl/axi_front.sv
            port <= axi_awaddr[11:10];
            reg_write <= 1'b1;
            reg_addr <= axi_awaddr[9:2];
-@@ -105,7 +115,7 @@
+@@ -105,7 +120,7 @@
  
          TAKE_READ: begin
            arready_q <= 1'b0;
@@ -86,7 +98,7 @@ diff -ruN a/rtl/axi_front.sv b/rtl/axi_front.sv
            port <= axi_araddr[11:10];
            reg_write <= 1'b0;
            reg_addr <= axi_araddr[9:2];
-@@ -115,7 +125,7 @@
+@@ -115,7 +130,7 @@
          // Raise the request only once the port has dropped its last acknowledge,
          // which matters after an AXI reset that cut a handshake short.
          ACCESS: begin
@@ -496,6 +508,88 @@ diff -ruN a/rtl/port_link.sv b/rtl/port_link.sv
 +  assign sys_error_event = sys_rx_running ? (sys_event_req_sync & ~sys_event_ack) : '0;
  
  endmodule
+diff -ruN a/rtl/spi4rx.sv b/rtl/spi4rx.sv
+--- a/rtl/spi4rx.sv
++++ b/rtl/spi4rx.sv
+@@ -64,8 +64,17 @@
+   localparam int TAIL_SLOTS = 3;
+ 
+   // RESETS
+-  logic sys_rst;
+-  logic axi_rst;
++  // Each partition takes the system reset from the top's synchronizer through one flop
++  // here and its own synchronizer, so its registers enter and leave reset three
++  // sys_clk edges after the top's. The delay chain marks that span for the AXI front,
++  // which raises no ready while it could reach a register bank in reset. In scan mode
++  // the pin drives every system reset directly.
++  logic                sys_rst;
++  logic [2:0]          sys_rst_delay;
++  logic [PORTS-1:0]    port_rst_q;     // one per partition, placed toward its pin
++  logic [PORTS-1:0]    port_sys_rst_n;
++  logic                bank_rst;       // the partitions' system reset, as seen here
++  logic                axi_rst;
+ 
+   reset_sync u_sys_reset (
+     .clk       (sys_clk),
+@@ -74,6 +83,14 @@
+     .rst       (sys_rst)
+   );
+ 
++  always_ff @(posedge sys_clk) begin
++    sys_rst_delay <= {sys_rst_delay[1:0], sys_rst};
++    port_rst_q <= {PORTS{sys_rst}};
++  end
++
++  assign bank_rst = scan_mode ? ~sys_rst_n : sys_rst_delay[2];
++  assign port_sys_rst_n = scan_mode ? {PORTS{sys_rst_n}} : ~port_rst_q;
++
+   reset_sync u_axi_reset (
+     .clk       (axi_clk),
+     .rst_n_pin (axi_rst_n),
+@@ -98,6 +115,7 @@
+     .axi_clk     (axi_clk),
+     .axi_rst     (axi_rst),
+     .sys_rst     (sys_rst),
++    .bank_rst    (bank_rst),
+     .axi_awaddr  (axi_awaddr),
+     .axi_awvalid (axi_awvalid),
+     .axi_awready (axi_awready),
+@@ -166,7 +184,7 @@
+     .rx_sample     (rx0_sample),
+     .rx_stat       (rx0_stat),
+     .sys_clk       (sys_clk),
+-    .sys_rst_n     (sys_rst_n),
++    .sys_rst_n     (port_sys_rst_n[0]),
+     .scan_en       (scan_en),
+     .scan_mode     (scan_mode),
+     .scan_in       (6'd0),
+@@ -240,7 +258,7 @@
+     .rx_sample     (rx1_sample),
+     .rx_stat       (rx1_stat),
+     .sys_clk       (sys_clk),
+-    .sys_rst_n     (sys_rst_n),
++    .sys_rst_n     (port_sys_rst_n[1]),
+     .scan_en       (scan_en),
+     .scan_mode     (scan_mode),
+     .scan_in       (6'd0),
+@@ -314,7 +332,7 @@
+     .rx_sample     (rx2_sample),
+     .rx_stat       (rx2_stat),
+     .sys_clk       (sys_clk),
+-    .sys_rst_n     (sys_rst_n),
++    .sys_rst_n     (port_sys_rst_n[2]),
+     .scan_en       (scan_en),
+     .scan_mode     (scan_mode),
+     .scan_in       (6'd0),
+@@ -388,7 +406,7 @@
+     .rx_sample     (rx3_sample),
+     .rx_stat       (rx3_stat),
+     .sys_clk       (sys_clk),
+-    .sys_rst_n     (sys_rst_n),
++    .sys_rst_n     (port_sys_rst_n[3]),
+     .scan_en       (scan_en),
+     .scan_mode     (scan_mode),
+     .scan_in       (6'd0),
 diff -ruN a/rtl/spi4rx_port.sv b/rtl/spi4rx_port.sv
 --- a/rtl/spi4rx_port.sv
 +++ b/rtl/spi4rx_port.sv

@@ -27,10 +27,10 @@ reason = "reset pin into the AXI domain's reset synchronizer"
 
 [[crossing]]
 scheme = "other"
-from = ["sys_rst_n", "rx0_rst_n", "rx1_rst_n", "rx2_rst_n", "rx3_rst_n"]
-to = ["u_port*.sys_rst_n", "u_port*.rx_rst_n"]
+from = ["rx0_rst_n", "rx1_rst_n", "rx2_rst_n", "rx3_rst_n"]
+to = ["u_port*.rx_rst_n"]
 modes = ["func"]
-reason = "each partition takes its reset pins raw into its own reset synchronizers, which its own run checks"
+reason = "each partition takes its receive reset pin raw into its own reset synchronizer, which its own run checks"
 
 # UNUSED PORTS
 [[allow]]
