@@ -38,10 +38,14 @@ $(MENDS_OLD_RTL)/patched: $(ECO2_SRC)/patched $(MENDS_BENCH_PATCH)
 # on that line alone until it is mended. errors_noclk needs rx0_clk never to have
 # run, so it is always a run of its own. stale_rctl, far_move_repeat and
 # flawed_training hold the set rule's recent-word windows and the decoder's hold
-# after a load, which the sign-off bench does not reach.
+# after a load, which the sign-off bench does not reach. single_bin_windows,
+# first_frames, payload_set, deep_wraps and short_run_wrap hold a bin's bit 5 in the
+# vote, the status entries right after alignment, RCTL's training-word test, deep
+# queues across backward wraps and a short marker run across a wrap.
 MENDS_SIM := $(abspath $(MENDS))/sim
 MENDS_RUNS := +test=axi_order +test=offline_realign +test=errors_noclk +test=train_realign +test=payload_marker \
-    +test=credit_deadlock +test=credit_overgrant +test=stale_rctl +test=far_move_repeat +test=flawed_training
+    +test=credit_deadlock +test=credit_overgrant +test=stale_rctl +test=far_move_repeat +test=flawed_training \
+    +test=single_bin_windows +test=first_frames +test=payload_set +test=deep_wraps +test=short_run_wrap
 MENDS_MISSES := +test=axi_reset
 MENDS_MISS_LINE := AXI ready high at an axi_clk edge with the system reset synchronizer asserted
 MENDS_SYSTEM_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/spi4rx_port_compact.json"))["bench"]["plusargs"]))') \
