@@ -148,3 +148,35 @@ hours, and the run needs it alone for over two hours. The whole top stays withou
 verdict on the extra rules, and the M4.d row of the 1.0 top was not tried again (its
 layout was not built in this session). The 1.3 partition passed the extra rules
 within its own sign-off run (``runs/release_1_3.rst``).
+
+Retry with signoff 1.6d
+-----------------------
+
+``signoff run signoff/spi4rx_compact_drc.toml --only drc`` ran on the top of release
+1.4 (working build, the same routed DEF as the release run) until it had written its
+copy of the GDS, and was then stopped, beside the release run. A count of the shapes
+in the copy and in the streamed GDS, flattened, gives the same numbers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - ``drc/checked.gds``
+     - ``final.gds``
+   * - Metal4
+     - 884,182
+     - 884,182
+   * - Via3
+     - 1,142,289
+     - 1,142,289
+   * - Via4
+     - 586,490
+     - 586,490
+   * - Metal5
+     - 384,262
+     - 384,262
+
+The copy now keeps the partitions whole, so the cause of the M4.d marker appears to
+be gone. The extra rules on a whole top were not run to a verdict: groups 0 and 4 had
+not ended after 71 minutes in earlier runs, and the machine was busy with the release
+run. The pending row stays open without the ``tool:`` reason.
