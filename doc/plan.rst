@@ -1692,7 +1692,7 @@ Status headroom) and in the interface. ``make mends-src`` applies
 pairs, in copies under ``build/mends/src``, and the compact outline takes its RTL
 from there. The new system-bench cases are compiled where ``tb/spi4rx_tb_cases.sv``
 switches them on, which the project's runs do and the sign-off command's bench does
-not (the top's configuration adds them as an extra bench, Release 1.4). The mends add about 3,800 cells to the partition, which starts placement at
+not. The mends add about 3,800 cells to the partition, which starts placement at
 71.1 % on the compact outline.
 
 Release 1.4
@@ -1702,9 +1702,7 @@ Release 1.4 changes the top alone. The partitions take the system reset from the
 top's synchronizer through a flop in the top, and ``axi_front`` holds its readies
 while the partitions' register banks may be in reset (Resets). The change sits in
 the 1.3 patch pair, the partition's synthesized netlist is the one of release 1.3, and
-the top is laid out again from synthesis on the compact outline. The top's sign-off
-configuration compiles the cases of the 1.3 bench patch as an extra bench for
-coverage and mutants.
+the top is laid out again from synthesis on the compact outline.
 
 Test and scan
 =============

@@ -101,9 +101,20 @@ the receive side's copy of the read count only while the port is offline, when
 again before the port comes online. A scratch run put it into all four ports, and 17
 cases at seed 1 gave the same outputs cycle by cycle as the design. It has no case.
 
-The top's sign-off configuration compiles the cases of the 1.3 bench patch as an extra
-bench, for coverage and mutants (the command leaves an extra bench out of a release
-run's bars). ``axi_reset`` stays out of it.
+A trial gave the top's sign-off configuration the cases of the 1.3 bench patch as an
+extra bench (12 runs, ``axi_reset`` left out) and ran ``--only mutants``. The command
+stopped it::
+
+    ERROR mutants      0 of 1 items passed, 3946 s
+            error run: make had not finished after 60 minutes (patience = 3 triples every time-out)
+
+Verilator wrote 86 MB of C++ for that bench against 78 MB for the sign-off bench, and
+the bench's own file (``Vbench_spi4rx_tb__0.cpp``) alone took 29 minutes to compile at
+-O1 for the sign-off bench, beside the release run. With the cases it had not ended
+after 60 minutes. The coverage check builds the same bench once more, and CI runs
+both. The extra bench was taken out again, so the new cases run in ``make
+mends-bench`` only, and the top's mutant figure still comes from the sign-off bench
+alone.
 
 Not done
 --------
@@ -112,4 +123,5 @@ Not done
   ``reg_slverr`` and ``reg_rdata``, ``lane_align``'s ``age`` bound in ``fresh``) have
   no case; that draw passed at 85 %.
 * The mutant evidence above comes from copies of the RTL made by hand, not from the
-  command's own mutant run, which the release run gives.
+  command's own mutant run, which could not build a bench with the cases within its
+  time-out.
