@@ -280,7 +280,7 @@ ci:
 	    --out $(BUILD)/signoff/ci_$(level)_compact_mutants &&) true
 
 # SIGN-OFF
-# Release 1.3: both levels laid out on the compact outline from the 1.3 tree, the
+# Release 1.4: both levels laid out on the compact outline from the 1.3 tree, the
 # sign-off command on the partition and then on the top, then the project's own
 # checks on the compact block, and the unit runs and the four-state check of the 1.3
 # tree and of the 1.0 RTL. A failing step does not stop the next, and the target

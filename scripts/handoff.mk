@@ -1,11 +1,12 @@
 # HAND-OFF
 # The block as the chip top receives it: the routed top with the partitions of the
 # release, their views and constraints, and the partition's routed database with the
-# patches of its RTL. The release is 1.3, the compact layout of the 1.3 tree;
+# patches of its RTL. The release is 1.4, the compact layout of the 1.3 tree with the
+# top's system reset of 1.4;
 # HANDOFF_RELEASE=1.1 and 1.0 write the earlier blocks, the routed top of release 1.0
 # with the partitions of both ECOs or of the starved-window ECO alone.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_RELEASE ?= 1.3
+HANDOFF_RELEASE ?= 1.4
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_PORT := $(ECO_PORT)
 HANDOFF_TOP := $(ECO_TOP)
