@@ -35,19 +35,23 @@ $(MENDS_OLD_RTL)/patched: $(ECO2_SRC)/patched $(MENDS_BENCH_PATCH)
 # tree, with the new runs. On the 1.1 RTL each new run must fail with its own line.
 # axi_reset is a listed miss: a ready raised at the edge before can still be high at
 # the first axi_clk edge after the system reset takes effect, so the run must fail
-# on that line alone until it is mended. errors_noclk needs rx0_clk never to have
-# run, so it is always a run of its own. stale_rctl, far_move_repeat and
-# flawed_training hold the set rule's recent-word windows and the decoder's hold
-# after a load, which the sign-off bench does not reach. single_bin_windows,
-# first_frames, payload_set, deep_wraps and short_run_wrap hold a bin's bit 5 in the
-# vote, the status entries right after alignment, RCTL's training-word test, deep
-# queues across backward wraps and a short marker run across a wrap.
+# on that line alone until it is mended. far_move_repeat at seed 23 is another: a
+# marker that payload forms on lane 13 right after the realigning training ends
+# short while the aligner watches the set's runs, and the port loses its alignment.
+# errors_noclk needs rx0_clk never to have run, so it is always a run of its own.
+# stale_rctl, far_move_repeat and flawed_training hold the set rule's recent-word
+# windows and the decoder's hold after a load, which the sign-off bench does not
+# reach. single_bin_windows, first_frames, payload_set, deep_wraps and
+# short_run_wrap hold a bin's bit 5 in the vote, the status entries right after
+# alignment, RCTL's training-word test, deep queues across backward wraps and a
+# short marker run across a wrap.
 MENDS_SIM := $(abspath $(MENDS))/sim
 MENDS_RUNS := +test=axi_order +test=offline_realign +test=errors_noclk +test=train_realign +test=payload_marker \
     +test=credit_deadlock +test=credit_overgrant +test=stale_rctl +test=far_move_repeat +test=flawed_training \
     +test=single_bin_windows +test=first_frames +test=payload_set +test=deep_wraps +test=short_run_wrap
 MENDS_MISSES := +test=axi_reset
 MENDS_MISS_LINE := AXI ready high at an axi_clk edge with the system reset synchronizer asserted
+MENDS_FAR_LINE := port 1 status channel: framing slot repeated
 MENDS_SYSTEM_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/spi4rx_port_compact.json"))["bench"]["plusargs"]))') \
     $(ECO2_RUNS)
 mends_run_dir = $(subst +,_,$(subst +test=,,$(1)))
@@ -64,6 +68,11 @@ mends-bench: $(MENDS_SRC)/patched
 	grep -q "$(MENDS_MISS_LINE)" $(MENDS_SIM)/patched/axi_reset/sim.log
 	! grep "^BENCH FAIL at" $(MENDS_SIM)/patched/axi_reset/sim.log | grep -v "$(MENDS_MISS_LINE)"
 	@echo "mends-bench: axi_reset fails on its listed miss alone"
+	! ($(call eco_sim,$(MENDS_SRC)) $(MENDS_SIM)/patched/far_move_repeat_23 spi4rx_tb system.f 23 +test=far_move_repeat)
+	grep -q "$(MENDS_FAR_LINE)" $(MENDS_SIM)/patched/far_move_repeat_23/sim.log
+	! grep "^BENCH FAIL at" $(MENDS_SIM)/patched/far_move_repeat_23/sim.log | grep -v -e "$(MENDS_FAR_LINE)" \
+	    -e "bytes never delivered" -e "packets still owed" -e "packets garbled or lost"
+	@echo "mends-bench: far_move_repeat at seed 23 fails on its listed miss alone"
 
 mends-bench-old: $(MENDS_OLD_RTL)/patched
 	@(cd $(MENDS_OLD_RTL) && $(call eco_system_list,system.f))

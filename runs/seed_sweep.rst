@@ -133,3 +133,53 @@ sign-off list with ``phases+marker_wrap+train_repeat`` as the last, ``phases`` a
 ``train_repeat`` passes at every seed, alone and in the sign-off run. An earlier start
 of the same sweep, at 21:46, failed 345 runs because another make rebuilt the patched
 tree under it; it is not counted.
+
+Release 1.4 tree
+~~~~~~~~~~~~~~~~
+
+``make seed-sweep-mends SWEEP_JOBS=4`` ran at f4de1ce on the 1.3 tree with the top's
+reset change of release 1.4, 72 runs a seed (the unit runs, the sign-off list, the
+1.1 system runs and every 1.3 case but ``axi_reset``), one simulator thread each, in
+25 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree, seeds
+     - runs
+     - passed
+     - failed
+   * - 1.4, 1 to 24
+     - 1,728
+     - 1,727
+     - 1 (``far_move_repeat`` at seed 23)
+
+``far_move_repeat`` (added after the 1.3 sweep) fails at seed 23 on the 1.4 tree and
+on the 1.3 RTL alike, and at seeds 47 and 53 of a scratch run at seeds 25 to 60 (3 of
+60 seeds)::
+
+    BENCH FAIL at 4284952: port 1 status channel: framing slot repeated
+    BENCH FAIL at 14171720: port 1 channel 7: packet 4 of 81 bytes never delivered
+    BENCH FAIL at 14171720: 3 packets still owed after 1500 cycles
+
+The second training realigns port 1 (a 17-bit move of RCTL and lanes 0 to 3) at
+receive cycle 662, and the aligner then watches the runs after the set's markers for
+three cycles. The payload right behind the training's 16 idles keeps lane 13 low for
+21 bits and then high for 3, the marker shape of lanes 12 to 15, so ``lane_deskew``
+confirms a new marker on lane 13 at cycle 663. Its ``run_short`` covers the run after
+the lane's newest marker, whichever it is, and this 3-bit run ends at 664, so
+``lane_align`` (``run_failed``) takes the alignment back. The port stays online and
+not aligned with no training to follow, and nothing more is decoded. This breaks the
+plan's rule that only a marker run of the decided set that ends short takes the
+alignment back. Lanes 13 and 14 can be hit here, whenever the first payload words
+behind a realigning training hold the lane low and the next run ends within the
+watch.
+
+A scratch change to ``lane_deskew`` (a flop per lane that marks the age as counted
+from the last complete set's marker, set by ``set_full`` and cleared by ``confirm``,
+and ``run_short`` reported only then) passed the case at seeds 1 to 60, the 38 system
+runs at seed 1 as before, 15 alignment cases at seeds 2 to 8 and the lane units. It
+changes the partition, which was not laid out or signed off again in this session, so
+the run stays a listed miss: ``make mends-bench`` requires it to fail at seed 23 on
+these lines alone. No case covers the change's term for the decision cycle, and its
+synthesis and timing were not tried.
