@@ -180,3 +180,16 @@ The copy now keeps the partitions whole, so the cause of the M4.d marker appears
 be gone. The extra rules on a whole top were not run to a verdict: groups 0 and 4 had
 not ended after 71 minutes in earlier runs, and the machine was busy with the release
 run. The pending row stays open without the ``tool:`` reason.
+
+Stricter antenna rules at the partitions' edges
+-----------------------------------------------
+
+The sign-off command reads each partition through its abstract, which carries no
+antenna values, and the kit's antenna deck passes a net whose driver only a higher
+metal joins. A scratch copy of the kit's antenna deck that counts no gate as
+protected by such a driver ran on the top's GDS of release 1.4 (the release run's
+``final.gds``, same checksum), with KLayout in batch mode on one core, beside the
+release run: 81.2 million polygons, 78 minutes, 6.4 GB at most, and no marker in any
+of its rules (Ant.a to Ant.i). The flow puts an antenna diode beside each partition
+input and each gate that a partition drives. The copy of the deck is not kept in the
+project and the run is not part of ``make``; it had no bad input to fail on.
