@@ -638,3 +638,25 @@ detailed router's violation count.
      - 0
      - 1,204,174 a partition, 894,267 of top cells
      - release_1_3
+   * - top with the partitions' reset from its synchronizer (working build)
+     - 4228251
+     - compact top
+     - routed, ECO stage; sign-off slack, electrical, crossings; flat timing
+     - +0.07 (top); flat +0.060
+     - 0
+     - flat +0.095
+     - n/a
+     - 0
+     - n/a
+     - reset_1_4
+   * - release 1.4: make signoff with --record on a fresh clone
+     - f4de1ce (partition), 8fbcfd5 (top)
+     - compact partition and top
+     - whole sign-off; partition PASS, top OPEN on mutants (80 %) and die area; flat timing passes
+     - +0.088 (partition), +0.058 (top); flat +0.060
+     - 0
+     - +0.095 (partition), +0.095 (top); flat +0.095
+     - n/a
+     - 0
+     - 1,204,174 a partition, 903,524 of top cells
+     - release_1_4
