@@ -80,6 +80,7 @@ mends-bench-old: $(MENDS_OLD_RTL)/patched
 	grep -q "answered before the read of 444, which arrived" $(MENDS_SIM)/old/axi_order/sim.log
 	! ($(call eco_sim,$(MENDS_OLD_RTL)) $(MENDS_SIM)/old/axi_reset spi4rx_tb system.f 1 +test=axi_reset)
 	grep -q "answered 00 after it, expected SLVERR" $(MENDS_SIM)/old/axi_reset/sim.log
+	grep -q "AXI ready high at an axi_clk edge with a register bank in reset" $(MENDS_SIM)/old/axi_reset/sim.log
 	! ($(call eco_sim,$(MENDS_OLD_RTL)) $(MENDS_SIM)/old/offline_realign spi4rx_tb system.f 1 +test=offline_realign)
 	grep -q "with no training since it went offline" $(MENDS_SIM)/old/offline_realign/sim.log
 	! ($(call eco_sim,$(MENDS_OLD_RTL)) $(MENDS_SIM)/old/errors_noclk spi4rx_tb system.f 1 +test=errors_noclk)
