@@ -1,33 +1,33 @@
 {
  "top": "spi4rx",
  "files": [
-  "build/mends/src/rtl/spi4rx_pkg.sv",
-  "build/mends/src/rtl/clock_gate.sv",
-  "build/mends/src/rtl/sync_bit.sv",
-  "build/mends/src/rtl/sync_bus.sv",
-  "build/mends/src/rtl/reset_sync.sv",
-  "build/mends/src/rtl/lane_capture.sv",
-  "build/mends/src/rtl/vote_total.sv",
-  "build/mends/src/rtl/vote_decide.sv",
-  "build/mends/src/rtl/edge_vote.sv",
-  "build/mends/src/rtl/phase_track.sv",
-  "build/mends/src/rtl/lane_deskew.sv",
-  "build/mends/src/rtl/lane_align.sv",
-  "build/mends/src/rtl/lane_front.sv",
-  "build/mends/src/rtl/word_decode.sv",
-  "build/mends/src/rtl/burst_pack.sv",
-  "build/mends/src/rtl/status_gen.sv",
-  "build/mends/src/rtl/sram_pair_store.sv",
-  "build/mends/src/rtl/tag_store.sv",
-  "build/mends/src/rtl/port_buffer.sv",
-  "build/mends/src/rtl/port_link.sv",
-  "build/mends/src/rtl/port_regs.sv",
-  "build/mends/src/rtl/port_read.sv",
-  "build/mends/src/rtl/spi4rx_port.sv",
-  "build/mends/src/rtl/axi_front.sv",
-  "build/mends/src/rtl/read_sched.sv",
-  "build/mends/src/rtl/seg_merge.sv",
-  "build/mends/src/rtl/spi4rx.sv"
+  "build/align/src/rtl/spi4rx_pkg.sv",
+  "build/align/src/rtl/clock_gate.sv",
+  "build/align/src/rtl/sync_bit.sv",
+  "build/align/src/rtl/sync_bus.sv",
+  "build/align/src/rtl/reset_sync.sv",
+  "build/align/src/rtl/lane_capture.sv",
+  "build/align/src/rtl/vote_total.sv",
+  "build/align/src/rtl/vote_decide.sv",
+  "build/align/src/rtl/edge_vote.sv",
+  "build/align/src/rtl/phase_track.sv",
+  "build/align/src/rtl/lane_deskew.sv",
+  "build/align/src/rtl/lane_align.sv",
+  "build/align/src/rtl/lane_front.sv",
+  "build/align/src/rtl/word_decode.sv",
+  "build/align/src/rtl/burst_pack.sv",
+  "build/align/src/rtl/status_gen.sv",
+  "build/align/src/rtl/sram_pair_store.sv",
+  "build/align/src/rtl/tag_store.sv",
+  "build/align/src/rtl/port_buffer.sv",
+  "build/align/src/rtl/port_link.sv",
+  "build/align/src/rtl/port_regs.sv",
+  "build/align/src/rtl/port_read.sv",
+  "build/align/src/rtl/spi4rx_port.sv",
+  "build/align/src/rtl/axi_front.sv",
+  "build/align/src/rtl/read_sched.sv",
+  "build/align/src/rtl/seg_merge.sv",
+  "build/align/src/rtl/spi4rx.sv"
  ],
  "inc": [],
  "clocks": [
@@ -97,8 +97,8 @@
  "bench": {
   "top": "spi4rx_tb",
   "files": [
-   "build/mends/src/tb/spi4rx_tb_pkg.sv",
-   "build/mends/src/tb/spi4rx_tb.sv"
+   "build/align/src/tb/spi4rx_tb_pkg.sv",
+   "build/align/src/tb/spi4rx_tb.sv"
   ],
   "inc": [],
   "data": [],

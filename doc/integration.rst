@@ -6,10 +6,10 @@ Integration notes
 (``flow/spi4rx/compact.tcl``, COMPACT OUTLINE). Four copies of the partition
 ``spi4rx_port`` (1,221.12 x 1,632.96 um each) stand in a row along the south edge,
 port 0 at the west, and the top band of 309.96 um under the north edge merges their
-buffers onto the segment bus. The hand-off of release 1.4 is the compact layout of the
-1.3 tree with the top's system reset of release 1.4, with its three RTL patch sets in
-the partition from synthesis on. The block of release 1.3 is written by ``make
-handoff`` at commit 2f813e7, and that of release 1.2 (the compact layout of the 1.1
+buffers onto the segment bus. The hand-off of release 1.5 is the compact layout of the
+1.5 tree, with its four RTL patch sets in the partition from synthesis on. The block
+of release 1.4 is written by ``make handoff`` at commit 1e742da, that of release 1.3
+at commit 2f813e7, and that of release 1.2 (the compact layout of the 1.1
 RTL) at commit 7efa2f1. ``make handoff HANDOFF_RELEASE=1.1`` writes the block of release 1.1
 (5,360.64 x 2,060.10 um, the routed top of release 1.0 with the partitions of both
 ECOs), and ``HANDOFF_RELEASE=1.0`` that of release 1.0. Every release keeps each pin's edge, order

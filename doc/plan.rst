@@ -261,21 +261,46 @@ the marker if that run ends before 10 bits, and 32 bits after the marker. When t
 last lane arms, ``lane_align`` compares the 17 marker positions. A set that is
 incomplete, or whose markers lie more than 26 bits apart, is ignored. For a
 complete set the read pointers move so that the markers leave together, and the
-port is aligned. A marker run that ends short in the cycle of the decision or in
-the three cycles after it takes the alignment back, and the port aligns at the
-next training sequence. A port that leaves online loses its alignment.
+port is aligned. A marker run of the set that ends short in the cycle of the
+decision or in the three cycles after it takes the alignment back, and the port
+aligns at the next training sequence. A marker that payload forms on an early lane
+in those cycles is not one of the set, so it drops itself when its run ends short
+and leaves the alignment alone. A port that leaves online loses its alignment.
 
 Every later training sequence is checked the same way, and each complete set is
 used once (Marker-set ECO). When the port is aligned and every marker lies the
 same distance ahead of its own read pointer, the pointers are kept. Moving them for
 a consistent set would shift the read position by one bit whenever a lane had
 crossed the phase wrap, and repeat or drop the word after the pattern. An aligned
-port moves them only for an inconsistent set that follows training words on its
-own lane bits within the last 8 receive cycles. A training word is a type 0
-control word with any of bits [12:4] set, or a data word after a type 0 control
-word. A set that moves a lane more than 15 bits against RCTL also needs such a
-word that is not exactly 0x0FFF or 0xF000, as lanes that moved show. Any other set
-is ignored, so payload never moves the pointers.
+port moves them only for an inconsistent set that shows training words on its own
+lane bits. A training word is a type 0 control word with any of bits [12:4] set, a
+data word after a type 0 control word, or a control word right after a type 1
+control word. Payload has none of them, because a type 1 control word is always
+followed by data.
+
+The lane bits lag each marker by the lane's queue fill, 8 to 24 bits, so the
+decoder often meets a training's words only after its set. Training words
+therefore count in two ways: decoded in the last 8 receive cycles, or formed by the
+set itself. Each marker fixes its lane's level for the 20 bits before it (10 bits
+of ones on lanes 4 to 11) and the 10 bits from it, and its gap (marker position
+minus read pointer) places those bits on the lane bits of the present pointers.
+The set forms a training word if lane 15's marker lies 0 to 19 bits after RCTL's or
+2 to 29 bits before it, or if the runs of RCTL, lane 15 and one of lanes 4 to 12
+overlap.
+
+A set that moves a lane more than 15 bits against RCTL also needs the training
+mixed. A mixed word is a training word other than 0x0FFF or 0xF000, or a type 1
+control word right after a training control word, which is how the training data
+words show where RCTL moved later. Again the decoded words of the last 8 cycles
+count, and so do mixed words that the set forms: lane 15 0 to 19 bits after RCTL
+with another lane after RCTL, or lane 15 1 to 19 bits before RCTL with its marker
+right behind the ones of one of lanes 4 to 12. A control word after a type 1 control
+word does not count as mixed, because a marker that a burst left on lane 15 forms
+it too. A marker that a burst left on a late
+lane ahead of the training lies at least 31 bits before the lane's own training
+marker, so a set that takes it moves that lane 15 bits or more early, which this
+rule allows only where the training shows mixed. Any other set is ignored, so
+payload never moves the pointers.
 
 The pattern alone cannot do this. Its transitions come every 10 bit times, so
 matching a lane to the nearest transition of another lane is ambiguous beyond
@@ -312,7 +337,10 @@ A training is not decoded either. The hold runs from its first training word to
 the first other control word after its data words, which is decoded. A training
 whose words are not exactly 0x0FFF and 0xF000 is held until the pointers load, or
 until an idle word once it has lasted 32 cycles. After a load the decoder holds
-until the first control word that is not a training control word.
+until the first control word that is not a training control word. The words decoded
+in the cycle before a load came from the old pointers, where lanes that moved can
+mix the training into payload control and data words, so the decoder passes on
+only their type 0 control words, which can carry the EOPS of the burst before.
 
 Receive latency
 ===============
@@ -1703,6 +1731,18 @@ top's synchronizer through a flop in the top, and ``axi_front`` holds its readie
 while the partitions' register banks may be in reset (Resets). The change sits in
 the 1.3 patch pair, the partition's synthesized netlist is the one of release 1.3, and
 the top is laid out again from synthesis on the compact outline.
+
+Release 1.5
+===========
+
+Release 1.5 mends two faults of the aligner in the 1.3 tree. A training after a
+legal lane move was ignored when its words reached the decoder only after the set,
+or when RCTL alone had moved more than 15 bits, and a marker that payload formed
+right after a realigning training took the alignment back. The rules are those of
+Training alignment and deskew. ``make align-src`` applies ``eco/align_rtl.patch``
+and ``eco/align_bench.patch`` on top of the 1.3 pair, in copies under
+``build/align/src``, and both levels are laid out again from synthesis on the
+compact outline.
 
 Test and scan
 =============

@@ -1,0 +1,113 @@
+# RELEASE 1.5 TREE
+# The 1.3 tree with the aligner mends of release 1.5, in copies under build/align.
+# Both patches apply with no fuzz on top of the release 1.3 and 1.4 sets, and release
+# 1.5 lays this tree out again from synthesis on the compact outline.
+ALIGN := $(BUILD)/align
+ALIGN_SRC := $(ALIGN)/src
+ALIGN_OLD_RTL := $(ALIGN)/old_rtl
+ALIGN_RTL_PATCH := eco/align_rtl.patch
+ALIGN_BENCH_PATCH := eco/align_bench.patch
+ALIGN_NEW_RTL := $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\.sv\)$$|\1|p' $(ALIGN_RTL_PATCH) 2>/dev/null)
+ALIGN_RTL := $(ALIGN_SRC)/$(PACKAGE) $(addprefix $(ALIGN_SRC)/,$(sort $(filter-out $(PACKAGE),$(RTL) $(ECO_NEW_RTL) \
+    $(ECO2_NEW_RTL) $(MENDS_NEW_RTL) $(ALIGN_NEW_RTL))))
+
+.PHONY: align-src align-bench align-bench-old align-unit fourstate-align seed-sweep-align
+
+align-src: $(ALIGN_SRC)/patched
+
+# PATCHED COPIES
+# The old-RTL tree is the 1.3 tree with the new bench cases alone.
+$(ALIGN_SRC)/patched: $(MENDS_SRC)/patched $(ALIGN_RTL_PATCH) $(ALIGN_BENCH_PATCH)
+	rm -rf $(ALIGN_SRC) && mkdir -p $(ALIGN_SRC)/tests
+	cp -r $(MENDS_SRC)/rtl $(MENDS_SRC)/tb $(ALIGN_SRC)/ && cp -r $(MENDS_SRC)/tests/unit $(ALIGN_SRC)/tests/
+	patch -d $(ALIGN_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_RTL_PATCH)
+	patch -d $(ALIGN_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_BENCH_PATCH)
+	touch $@
+
+$(ALIGN_OLD_RTL)/patched: $(MENDS_SRC)/patched $(ALIGN_BENCH_PATCH)
+	rm -rf $(ALIGN_OLD_RTL) && mkdir -p $(ALIGN_OLD_RTL)/tests
+	cp -r $(MENDS_SRC)/rtl $(MENDS_SRC)/tb $(ALIGN_OLD_RTL)/ && cp -r $(MENDS_SRC)/tests/unit $(ALIGN_OLD_RTL)/tests/
+	patch -d $(ALIGN_OLD_RTL) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_BENCH_PATCH)
+	touch $@
+
+# BENCHES
+# Every system run of the sign-off bench list and of the earlier trees passes on the
+# 1.5 tree, with far_move_repeat at seed 23 and the new runs. On the 1.3 RTL each new
+# run must fail with its own line. latest_lane_early and rctl_move_late hold trainings
+# after legal lane moves whose words reach the decoder only after the set, or show
+# only across RCTL. rctl_far_slip holds a set spread by 25 bits, which loads and
+# slips. realign_payload_marker holds a payload marker that ends short right after a
+# realigning training.
+#
+# Two listed misses must fail on their own lines. axi_reset keeps that of release 1.4.
+# latest_lane_early at seed 6 moves lane 15 13 bits earlier, so the training control
+# words show as type 1 control words on the old pointers, and the first of them
+# reaches the decoder before the set completes. The packets arrive, but the port also
+# sets dropped burst beside the DIP-4 error.
+ALIGN_SIM := $(abspath $(ALIGN))/sim
+ALIGN_RUNS := +test=latest_lane_early +test=rctl_move_late +test=rctl_far_slip +test=realign_payload_marker
+ALIGN_SYSTEM_RUNS := $(sort $(MENDS_SYSTEM_RUNS) $(MENDS_RUNS) $(ALIGN_RUNS))
+ALIGN_CASES := $(subst +test=,,$(ALIGN_RUNS))
+ALIGN_OLD_LINE_latest_lane_early := packets garbled or lost
+ALIGN_OLD_LINE_rctl_move_late := packets garbled or lost
+ALIGN_OLD_LINE_rctl_far_slip := no slip in ERRORS
+ALIGN_OLD_LINE_realign_payload_marker := after the training loaded the set
+ALIGN_MISS_LINE := lane 15 moved from 13 to 1 bits.*, ERRORS 11$$
+
+align-bench: $(ALIGN_SRC)/patched
+	@(cd $(ALIGN_SRC) && $(call eco_system_list,system.f))
+	@failed=0; \
+	$(foreach run,$(ALIGN_SYSTEM_RUNS),\
+	    ($(call eco_sim,$(ALIGN_SRC)) $(ALIGN_SIM)/patched/$(call mends_run_dir,$(run)) spi4rx_tb system.f 1 $(run)) \
+	    || failed=$$((failed + 1));) \
+	($(call eco_sim,$(ALIGN_SRC)) $(ALIGN_SIM)/patched/far_move_repeat_23 spi4rx_tb system.f 23 +test=far_move_repeat) \
+	    || failed=$$((failed + 1)); \
+	echo "align-bench: $$(($(words $(ALIGN_SYSTEM_RUNS)) + 1)) system runs on the 1.5 tree, $$failed failed"; \
+	[ $$failed -eq 0 ]
+	! ($(call eco_sim,$(ALIGN_SRC)) $(ALIGN_SIM)/patched/axi_reset spi4rx_tb system.f 1 $(MENDS_MISSES))
+	grep -q "$(MENDS_MISS_LINE)" $(ALIGN_SIM)/patched/axi_reset/sim.log
+	! grep "^BENCH FAIL at" $(ALIGN_SIM)/patched/axi_reset/sim.log | grep -v "$(MENDS_MISS_LINE)"
+	@echo "align-bench: axi_reset fails on its listed miss alone"
+	! ($(call eco_sim,$(ALIGN_SRC)) $(ALIGN_SIM)/patched/latest_lane_early_6 spi4rx_tb system.f 6 +test=latest_lane_early)
+	grep -q "$(ALIGN_MISS_LINE)" $(ALIGN_SIM)/patched/latest_lane_early_6/sim.log
+	! grep "^BENCH FAIL at" $(ALIGN_SIM)/patched/latest_lane_early_6/sim.log | grep -v "$(ALIGN_MISS_LINE)"
+	@echo "align-bench: latest_lane_early at seed 6 fails on its listed miss alone"
+
+align-bench-old: $(ALIGN_OLD_RTL)/patched
+	@(cd $(ALIGN_OLD_RTL) && $(call eco_system_list,system.f))
+	@failed=0; \
+	$(foreach case,$(ALIGN_CASES),\
+	    if ($(call eco_sim,$(ALIGN_OLD_RTL)) $(ALIGN_SIM)/old/$(case) spi4rx_tb system.f 1 +test=$(case)); then \
+	        echo "$(case) passes on the 1.3 RTL"; failed=1; \
+	    elif ! grep -q "$(ALIGN_OLD_LINE_$(case))" $(ALIGN_SIM)/old/$(case)/sim.log; then \
+	        echo "$(case) fails on the 1.3 RTL without its line"; failed=1; fi;) \
+	[ $$failed -eq 0 ]
+	@echo "align-bench-old: every new case fails on the 1.3 RTL"
+
+# UNIT RUNS
+# Every unit run at seed 1 on the 1.5 tree, with the set check bound wherever the
+# aligner is, and the latency bound from them.
+ALIGN_UNIT := $(abspath $(ALIGN))/unit
+ALIGN_LISTS := $(abspath $(ALIGN))/lists
+align_list = $(ALIGN_LISTS)/$(notdir $(call unit_list,$(1)))
+
+align-unit: $(ALIGN_SRC)/patched
+	@rm -rf $(ALIGN_LISTS) && mkdir -p $(ALIGN_LISTS)
+	@cd $(ALIGN_SRC) && for list in tests/unit/*.f; do cp $$list $(ALIGN_LISTS)/ && \
+	    if grep -qx rtl/lane_align.sv $$list; then echo $(ECO2_SET_CHECK) >> $(ALIGN_LISTS)/$${list##*/}; fi; done
+	@grep -lqx $(ECO2_SET_CHECK) $(ALIGN_LISTS)/*.f
+	@failed=0; $(foreach run,$(UNIT_RUNS),(cd $(ALIGN_SRC) && THREADS=$(UNIT_THREADS) $(CURDIR)/tools/unit_sim.sh \
+	    $(call unit_dir,$(run),$(ALIGN_UNIT)) $(call unit_bench,$(run)) $(call align_list,$(call unit_bench,$(run))) \
+	    $(call unit_seed,$(run)) $(addprefix +test=,$(call unit_test,$(run)))) || failed=$$((failed + 1));) \
+	echo "align-unit: $(words $(UNIT_RUNS)) runs on the 1.5 tree, $$failed failed"; [ $$failed -eq 0 ]
+	@$(call latency_judge,$(call unit_dir,$(LATENCY_FRONT),$(ALIGN_UNIT))/sim.log,$(foreach run,$(LATENCY_BACK),$(call \
+	    unit_dir,$(run),$(ALIGN_UNIT))/sim.log),$(LATENCY_PENDING))
+
+# FOUR-STATE RESET CHECK
+fourstate-align: $(ALIGN_SRC)/patched
+	taskset -c $(UNIT_CORES) env FOURSTATE_SRC=$(ALIGN_SRC) FOURSTATE_BUILD=$(abspath $(ALIGN))/fourstate tools/fourstate.sh
+
+# SEED SWEEP
+seed-sweep-align: $(ALIGN_SRC)/patched
+	$(MAKE) seed-sweep SWEEP_SRC=$(ALIGN_SRC) SWEEP_EXTRA="$(ECO2_RUNS) $(MENDS_RUNS) $(ALIGN_RUNS)" \
+	    SWEEP_SEEDS="$(shell seq -s ' ' 1 24)"
