@@ -12,7 +12,7 @@ diff -ruN a/rtl/lane_align.sv b/rtl/lane_align.sv
    logic [2:0]                   training_recent;  // cycles left in which a set may move the pointers
    logic [2:0]                   mixed_recent;     // cycles left in which a set may move them far
    logic                         start;
-@@ -90,26 +94,88 @@
+@@ -90,26 +94,84 @@
    //
    // A marker that a burst left on a late lane ahead of the training sits a whole
    // burst and idle run further back, 31 bits or more. An aligned port therefore
@@ -40,22 +40,18 @@ diff -ruN a/rtl/lane_align.sv b/rtl/lane_align.sv
    end
  
 +  // TRAINING SHAPES
-+  // Each marker's shape fixes the lane's level around it, and its gap places that on
-+  // the lane bits of the present pointers. Lanes 0 to 3 and RCTL hold 1 and lanes 12
-+  // to 15 hold 0 for the 20 bits before their markers, lanes 4 to 11 hold 1 for the
-+  // 10 bits before theirs, and every lane holds its data level for 10 bits from it.
-+  // The words that these levels form are on the lane bits, decoded or still in the
-+  // queues, so they show a training before the decoder reaches it.
++  // Each marker fixes its lane's level for the 20 bits before it (10 bits of ones on
++  // lanes 4 to 11) and for the 10 bits from it, and its gap places these bits on the
++  // lane bits of the present pointers. The words they form show a training before
++  // the decoder reaches it, which lags the markers by the queue fill.
 +  //
-+  // The set forms a training word if lane 15's marker lies 0 to 19 bits after RCTL's
-+  // (a data word after a type 0 control word), 2 to 29 bits before it (a control word
-+  // after a type 1 control word), or if the runs of RCTL, lane 15 and one of lanes 4 to
-+  // 12 overlap (a type 0 control word with bits [12:4] set). Payload forms none of
-+  // them, because a type 1 control word is always followed by data. The second kind
-+  // does not count as mixed, as a marker that a burst left on lane 15 forms it too. The words are mixed if lane 15 lies 0 to 19 bits after RCTL and
-+  // another lane lies after RCTL too (a data word other than F000), or if lane 15
-+  // lies 1 to 19 bits before RCTL and its rise follows a training control word (a
-+  // type 1 control word right after it).
++  // Lane 15 0 to 19 bits after RCTL forms a data word after a type 0 control word,
++  // lane 15 2 to 29 bits before RCTL a control word after a type 1 control word, and
++  // overlapping runs of RCTL, lane 15 and one of lanes 4 to 12 a type 0 control word
++  // with bits [12:4] set. Payload forms none of them. The words are mixed where
++  // another lane also lies after RCTL in the first case, or where lane 15 rises right
++  // after the ones of one of lanes 4 to 12, 1 to 19 bits before RCTL. The second case
++  // never counts as mixed, because a marker that a burst left on lane 15 forms it too.
 +  always_comb begin
 +    logic [6:0] lane15;
 +    logic       data_after;
@@ -109,7 +105,7 @@ diff -ruN a/rtl/lane_align.sv b/rtl/lane_align.sv
    always_ff @(posedge rx_clk) begin
      if (rx_rst) begin
        training_recent <= 3'd0;
-@@ -129,7 +195,8 @@
+@@ -129,7 +191,8 @@
    end
  
    assign start = &armed && fresh && spread_ok && !align_load
