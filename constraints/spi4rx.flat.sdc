@@ -16,4 +16,8 @@ foreach port {0 1 2 3} {
         $bank.region_enable* $bank.starve_thr* $bank.hungry_thr*"]
     set_max_delay [expr {2 * $rx_period}] -ignore_clock_latency -from $config_registers -to [get_clocks $clock]
     set_false_path -hold -from $config_registers -to [get_clocks $clock]
+
+    # The read side takes them in two system periods, as in the partition
+    set_multicycle_path 2 -setup -from $config_registers -to [get_cells u_port$port/u_read.*]
+    set_multicycle_path 1 -hold -from $config_registers -to [get_cells u_port$port/u_read.*]
 }

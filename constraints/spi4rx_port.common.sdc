@@ -35,6 +35,13 @@ set config_registers [get_cells {u_regs.region_base* u_regs.region_size_m1* u_re
 set_max_delay [expr {2 * $rx_period}] -ignore_clock_latency -from $config_registers -to [get_clocks rx_clk]
 set_false_path -hold -from $config_registers -to [get_clocks rx_clk]
 
+# The read side takes the carve into its issue and channel registers, which it holds
+# clear while it is not online. The bank changes the carve only when that clear is
+# high in the following cycle, so each of these paths has two periods. The partition
+# bench's configuration check asserts it at every change.
+set_multicycle_path 2 -setup -from $config_registers -to [get_cells u_read.*]
+set_multicycle_path 1 -hold -from $config_registers -to [get_cells u_read.*]
+
 # RESETS
 # The reset pins are asynchronous and feed only the first stage of their domain's
 # reset synchronizer, so the wire is bounded to one period of that domain and hold

@@ -838,13 +838,24 @@ receive side keeps them, so the bound only limits their settling. If the paths d
 not fit, the bank's outputs need a placement region near the centre rather than a
 looser bound.
 
+The read side takes the carve into its issue registers and the channel of each
+line, through a selection by the requested region. These registers are held clear
+while the read side is not online, and the carve changes only with A low, which
+keeps them clear in the cycle after the change as well. The paths from the REGION
+registers into ``u_read`` therefore have two system periods (a multicycle path of
+2, hold at the launch edge), in the partition's constraints and in the flat
+constraints. Timed at one period, the path from ``rd_region`` through the selection
+of a base that lies in the bank at the south of the partition missed setup by
+0.76 ns in the first layout of release 1.5.
+
 The partition's unit testbench checks both sides (``config_hold_check`` in
 ``spi4rx_port_tb``). At every system edge out of reset each bus keeps its value
 unless A was low at each of the 20 edges before or the system reset was asserted.
 Each bus keeps its value from the first edge of a session to its last, unless a
 system reset came in between or more than 16 system periods passed between two
-receive edges, and the session must then end within three receive edges. The
-top-level testbench cannot see inside the design, so the check is not part of it.
+receive edges, and the session must then end within three receive edges. At every
+change the read side's clear must be high in the following cycle. The top-level
+testbench cannot see inside the design, so the check is not part of it.
 
 A forced phase (17 x {FORCE, FORCED_PHASE}) crosses by request and acknowledge. A
 write toggles the request with the data held, the receive side samples the data

@@ -84,6 +84,25 @@ align-bench-old: $(ALIGN_OLD_RTL)/patched
 	[ $$failed -eq 0 ]
 	@echo "align-bench-old: every new case fails on the 1.3 RTL"
 
+# READ-SIDE CARVE CHECK
+# The partition bench's configuration check must fail on a copy that binds the read
+# side's clear low, at the carve changes of its config_edges run.
+ALIGN_BAD := $(abspath $(ALIGN))/bad
+ALIGN_BAD_LINE := carve changed while the read side may take it
+
+.PHONY: test-read-clear
+test-read-clear: $(ALIGN_SRC)/patched
+	@rm -rf $(ALIGN_BAD) && mkdir -p $(ALIGN_BAD)
+	sed 's/(u_read.clear)/(1'"'"'b0)/' $(ALIGN_SRC)/tests/unit/spi4rx_port_tb.sv > $(ALIGN_BAD)/spi4rx_port_tb.sv
+	! cmp -s $(ALIGN_SRC)/tests/unit/spi4rx_port_tb.sv $(ALIGN_BAD)/spi4rx_port_tb.sv
+	sed 's#^tests/unit/spi4rx_port_tb.sv$$#$(ALIGN_BAD)/spi4rx_port_tb.sv#' $(ALIGN_SRC)/tests/unit/spi4rx_port.f \
+	    > $(ALIGN_BAD)/spi4rx_port.f
+	grep -q "^$(ALIGN_BAD)/spi4rx_port_tb.sv$$" $(ALIGN_BAD)/spi4rx_port.f
+	! (cd $(ALIGN_SRC) && THREADS=$(UNIT_THREADS) $(CURDIR)/tools/unit_sim.sh $(ALIGN_BAD)/run spi4rx_port_tb \
+	    $(ALIGN_BAD)/spi4rx_port.f 1 +test=config_edges)
+	grep -q "$(ALIGN_BAD_LINE)" $(ALIGN_BAD)/run/sim.log
+	@echo "test-read-clear: the configuration check fails with the read side's clear bound low"
+
 # UNIT RUNS
 # Every unit run at seed 1 on the 1.5 tree, with the set check bound wherever the
 # aligner is, and the latency bound from them.

@@ -345,6 +345,35 @@ diff -ruN a/tb/spi4rx_tb_cases.svh b/tb/spi4rx_tb_cases.svh
 +    skewed_start(MARKER_PORT, skew, 4'b0010);
 +    realign_marker_rounds(MARKER_PORT, 24);
 +  endtask
+diff -ruN a/tests/unit/config_hold_check.sv b/tests/unit/config_hold_check.sv
+--- a/tests/unit/config_hold_check.sv
++++ b/tests/unit/config_hold_check.sv
+@@ -1,10 +1,11 @@
+-// Checks that the carve and thresholds stay still while the receive side reads them.
++// Checks that the carve and thresholds stay still while the receive and read sides use them.
+ module config_hold_check
+   import spi4rx_pkg::*;
+ (
+   input  logic                    sys_clk,
+   input  logic                    sys_rst,        // synchronized system reset
+   input  logic                    ack,            // A
++  input  logic                    read_clear,     // the read side holds its registers clear
+   input  logic                    rx_clk,
+   input  logic                    ready,          // R
+   input  logic                    rx_online,
+@@ -51,6 +52,12 @@
+     if (!sys_rst_last && config_bus !== sys_bus_last) begin
+       system_changes++;
+     end
++
++    // The read side takes the carve two edges after a change at the earliest
++    if (config_bus !== sys_bus_last && !read_clear) begin
++      $error("carve changed while the read side may take it at the next edge");
++      errors++;
++    end
+     if (sys_rst) begin
+       reset_edge = sys_edges;
+     end
 diff -ruN a/tests/unit/rx_back_tb.sv b/tests/unit/rx_back_tb.sv
 --- a/tests/unit/rx_back_tb.sv
 +++ b/tests/unit/rx_back_tb.sv
@@ -356,3 +385,14 @@ diff -ruN a/tests/unit/rx_back_tb.sv b/tests/unit/rx_back_tb.sv
      .region_channel (region_channel),
      .region_enable  (region_enable),
      .dec_ctl        (dec_ctl),
+diff -ruN a/tests/unit/spi4rx_port_tb.sv b/tests/unit/spi4rx_port_tb.sv
+--- a/tests/unit/spi4rx_port_tb.sv
++++ b/tests/unit/spi4rx_port_tb.sv
+@@ -66,6 +66,7 @@
+     .sys_clk        (sys_clk),
+     .sys_rst        (sys_rst),
+     .ack            (u_link.sys_ready_ack),
++    .read_clear     (u_read.clear),
+     .rx_clk         (rx_clk),
+     .ready          (u_link.rx_ready_req),
+     .rx_online      (rx_online),
