@@ -1753,7 +1753,9 @@ right after a realigning training took the alignment back. The rules are those o
 Training alignment and deskew. ``make align-src`` applies ``eco/align_rtl.patch``
 and ``eco/align_bench.patch`` on top of the 1.3 pair, in copies under
 ``build/align/src``, and both levels are laid out again from synthesis on the
-compact outline.
+compact outline. The mends add about 900 cells to the partition (64,018 synthesized),
+which starts placement at 72.2 %. The carve's paths into the read side have two
+system periods (Configuration and forced phases).
 
 Test and scan
 =============

@@ -183,3 +183,29 @@ changes the partition, which was not laid out or signed off again in this sessio
 the run stays a listed miss: ``make mends-bench`` requires it to fail at seed 23 on
 these lines alone. No case covers the change's term for the decision cycle, and its
 synthesis and timing were not tried.
+
+Release 1.5 tree
+~~~~~~~~~~~~~~~~
+
+``make seed-sweep SWEEP_JOBS=4`` ran on a copy of the 1.5 tree as of d5ab094, with
+``SWEEP_EXTRA`` holding the 1.1 runs, every 1.3 case but ``axi_reset`` and
+``errors_noclk``, and the four new cases, 75 runs a seed, one simulator thread each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree, seeds
+     - runs
+     - passed
+     - failed
+   * - 1.5, 1 to 24
+     - 1,800
+     - 1,798
+     - 2 (``latest_lane_early`` at seeds 6 and 17)
+
+``far_move_repeat`` passes at every seed. Both failures are rounds that move lane 15
+13 or 14 bits earlier, where the packets arrive but the port sets dropped burst beside
+the DIP-4 flag (``runs/align_1_5.rst``); seed 6 is a listed miss of ``make
+align-bench``. The later commits change a comment of ``lane_align`` and add a line to
+the partition bench's configuration check, so the three runs of that bench were
+repeated at seeds 1 to 24 with it: 72 of 72 pass.

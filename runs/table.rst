@@ -660,3 +660,47 @@ detailed router's violation count.
      - 0
      - 1,204,174 a partition, 903,524 of top cells
      - release_1_4
+   * - 1.5 tree, first layout (release clone, stopped at the top's routing)
+     - 4c7333a
+     - compact partition
+     - ECO stage
+     - -0.76 (``rd_region`` to ``u_read.issue_addr``)
+     - -3.08
+     - +0.10
+     - n/a
+     - 0
+     - 1,624,623
+     - align_1_5
+   * - the same, setup repair at placement closing the ends within reach (trial)
+     - 4c7333a and a hook
+     - compact partition
+     - ECO stage
+     - -1.14
+     - -6.01
+     - +0.10
+     - n/a
+     - 0
+     - 1,615,451
+     - align_1_5
+   * - the same, with more repair rounds (trial)
+     - 4c7333a and a hook
+     - compact partition
+     - ECO stage
+     - -0.60
+     - -2.52
+     - +0.11
+     - n/a
+     - 0
+     - 1,610,104
+     - align_1_5
+   * - the same flow with the carve's multicycle path into the read side (trial)
+     - 4c7333a and the constraint of aa007bd
+     - compact partition
+     - ECO stage
+     - +0.05
+     - 0
+     - +0.09
+     - n/a
+     - 0
+     - 1,632,033
+     - align_1_5
