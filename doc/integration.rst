@@ -383,6 +383,11 @@ capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one
 Runs
 ====
 
+Release 1.5: ``make handoff THREADS=4`` ran in the fresh clone of the release run of
+aa007bd (``runs/release_1_5.rst``) after ``make signoff``. It wrote 32 files and the
+MANIFEST (1.3 GB), the compact block of 1.5 and the partition with its routed
+database and the four patch sets, and its check passed at both levels.
+
 Release 1.4: ``make handoff THREADS=4`` ran in the fresh clone of the release run of
 8fbcfd5 (``runs/release_1_4.rst``) after ``make signoff``. It wrote 30 files and the
 MANIFEST (1.3 GB), the compact block with the top of 1.4 and the partition with its

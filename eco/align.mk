@@ -37,7 +37,9 @@ $(ALIGN_OLD_RTL)/patched: $(MENDS_SRC)/patched $(ALIGN_BENCH_PATCH)
 # after legal lane moves whose words reach the decoder only after the set, or show
 # only across RCTL. rctl_far_slip holds a set spread by 25 bits, which loads and
 # slips. realign_payload_marker holds a payload marker that ends short right after a
-# realigning training.
+# realigning training. short_marker_lanes, which also passes on the 1.3 RTL, ends a
+# marker run after 9 bits on each lane in turn at a first alignment, as no sign-off
+# run does for most lanes.
 #
 # Two listed misses must fail on their own lines. axi_reset keeps that of release 1.4.
 # latest_lane_early at seed 6 moves lane 15 13 bits earlier, so the training control
@@ -45,9 +47,9 @@ $(ALIGN_OLD_RTL)/patched: $(MENDS_SRC)/patched $(ALIGN_BENCH_PATCH)
 # reaches the decoder before the set completes. The packets arrive, but the port also
 # sets dropped burst beside the DIP-4 error.
 ALIGN_SIM := $(abspath $(ALIGN))/sim
-ALIGN_RUNS := +test=latest_lane_early +test=rctl_move_late +test=rctl_far_slip +test=realign_payload_marker
+ALIGN_CASES := latest_lane_early rctl_move_late rctl_far_slip realign_payload_marker
+ALIGN_RUNS := $(addprefix +test=,$(ALIGN_CASES)) +test=short_marker_lanes
 ALIGN_SYSTEM_RUNS := $(sort $(MENDS_SYSTEM_RUNS) $(MENDS_RUNS) $(ALIGN_RUNS))
-ALIGN_CASES := $(subst +test=,,$(ALIGN_RUNS))
 ALIGN_OLD_LINE_latest_lane_early := packets garbled or lost
 ALIGN_OLD_LINE_rctl_move_late := packets garbled or lost
 ALIGN_OLD_LINE_rctl_far_slip := no slip in ERRORS

@@ -1,7 +1,7 @@
 diff -ruN a/tb/spi4rx_tb.sv b/tb/spi4rx_tb.sv
 --- a/tb/spi4rx_tb.sv
 +++ b/tb/spi4rx_tb.sv
-@@ -2674,6 +2674,10 @@
+@@ -2674,6 +2674,11 @@
        "payload_set": test_payload_set();
        "deep_wraps": test_deep_wraps();
        "short_run_wrap": test_short_run_wrap();
@@ -9,13 +9,14 @@ diff -ruN a/tb/spi4rx_tb.sv b/tb/spi4rx_tb.sv
 +      "rctl_move_late": test_rctl_move_late();                      // RCTL moves 16 or 17 bits later, training realigns
 +      "rctl_far_slip": test_rctl_far_slip();                        // RCTL 25 bits off, loaded set slips
 +      "realign_payload_marker": test_realign_payload_marker();      // short run in the burst after a realigning load
++      "short_marker_lanes": test_short_marker_lanes();              // a 9-bit marker run on each lane in turn
  `endif
        default: fail($sformatf("unknown test %s", name));
      endcase
 diff -ruN a/tb/spi4rx_tb_cases.svh b/tb/spi4rx_tb_cases.svh
 --- a/tb/spi4rx_tb_cases.svh
 +++ b/tb/spi4rx_tb_cases.svh
-@@ -1972,3 +1972,329 @@
+@@ -1972,3 +1972,361 @@
      sys_cycles(150);
      reg_expect(SHORT_PORT, STATUS, 32'h2, 32'h2, "aligned by a whole training after the short runs");
    endtask
@@ -345,6 +346,38 @@ diff -ruN a/tb/spi4rx_tb_cases.svh b/tb/spi4rx_tb_cases.svh
 +    skewed_start(MARKER_PORT, skew, 4'b0010);
 +    realign_marker_rounds(MARKER_PORT, 24);
 +  endtask
++
++  // SHORT MARKER RUNS
++  // A first alignment must not stand when the marker run of any one lane ends after
++  // 9 bits. Each round restarts every port's receive side and gives each port another
++  // lane, so that over 17 rounds every port meets every lane, RCTL among them.
++  task automatic test_short_marker_lanes();
++    TxItem item;
++    int lane;
++    start_up(16);
++    ready_mode = 1;
++    for (int round = 0; round < 17; round++) begin
++      for (int p = 0; p < 4; p++) begin
++        model[p].train_interval = 0;
++        pulse_rx_reset(p, RX_RESET_CYCLES);
++      end
++      for (int p = 0; p < 4; p++) begin
++        item = new();
++        item.kind = ITEM_TRAINING;
++        item.count = 1;
++        item.short_lane = (round + 4 * p) % 17;
++        model[p].items.push_back(item);
++      end
++      sys_cycles(150);
++      for (int p = 0; p < 4; p++) begin
++        lane = (round + 4 * p) % 17;
++        reg_expect(p, STATUS, 32'h2, 32'h0, $sformatf("aligned after a 9-bit marker run on lane %0d", lane));
++        model[p].train_interval = 400;
++      end
++      bring_up(4'hF);
++    end
++  endtask
++
 diff -ruN a/tests/unit/config_hold_check.sv b/tests/unit/config_hold_check.sv
 --- a/tests/unit/config_hold_check.sv
 +++ b/tests/unit/config_hold_check.sv

@@ -148,6 +148,30 @@ is bound low.
      - -0.13
      - +0.05, +0.09
 
+Mutants
+-------
+
+The top's sign-off run of release 1.5 left seven survivors in the draw of all
+modules (76.7 % of 30, one more proved equivalent). Six are the mutations of
+release 1.4 in the same instances; the seventh is a line of this change, ``run_end_short`` of
+``u_port1``'s lane 4 held at 0, so that the lane never reports a short marker run.
+The sign-off bench's ``deskew`` ends a marker run after 9 bits on lanes 13, 3, 10
+and 6 only. A new case, ``short_marker_lanes``, does it at a first alignment on every
+lane of every port in turn and expects the alignment not to stand. On a copy of the
+1.5 tree with lane 4's ``run_end_short`` held at 0 in every port it fails three times::
+
+    BENCH FAIL at 2932280: port 1 aligned after a 9-bit marker run on lane 4: read 00000007, ...
+
+and it passes on the 1.5 tree at seeds 1 to 3 and on the 1.3 RTL, since the rule is
+older than this change. It runs in ``make align-bench``; like every project case it
+is not in the sign-off bench, so the figure stays.
+
+The control draw (80 % of 20, bar 70 %) kept release 1.4's three survivors
+(``port_regs``' ``access`` twice, ``lane_align``'s ``age`` bound), which have no
+case, and a fourth: lane 15's bit of slot 0 inverted in ``lane_front``'s training-word
+test. On a copy with that bit inverted in every port, ``payload_marker`` and
+``stale_rctl`` fail.
+
 Unchecked and open
 ------------------
 

@@ -704,3 +704,14 @@ detailed router's violation count.
      - 0
      - 1,632,033
      - align_1_5
+   * - release 1.5: make signoff with --record on a fresh clone
+     - aa007bd
+     - compact partition and top
+     - whole sign-off; partition PASS, top OPEN on mutants (76.7 %) and die area; flat timing passes
+     - +0.179 (partition), +0.076 (top); flat +0.075
+     - 0
+     - +0.084 (partition), +0.081 (top); flat +0.084
+     - n/a
+     - 0
+     - 1,246,966 a partition, 909,091 of top cells
+     - release_1_5
