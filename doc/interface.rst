@@ -355,10 +355,11 @@ Register rules:
 * An ERRORS bit is set by an event of the port (dip4_err, slip, overflow, abort,
   drop) and cleared by writing 1. An overflow inside a packet sets overflow, and a
   packet dropped whole at SOP, payload for a region without an open packet, and a
-  channel that no region serves set dropped burst. An event reaches the register
-  at most 20 ``sys_clk`` cycles after the receive edge at which the port flags it,
-  counting a request that waits for the one in flight (5 cycles when none is in
-  flight). Events of one class close together may arrive as one, and an event still
+  channel that no region serves set dropped burst, except that a payload control
+  word that fails DIP-4 sets DIP-4 alone (its data is discarded all the same). An
+  event reaches the register at most 20 ``sys_clk`` cycles after the receive edge
+  at which the port flags it, counting a request that waits for the one in flight
+  (5 cycles when none is in flight). Events of one class close together may arrive as one, and an event still
   on its way when a system reset ends is lost.
 * REGION_r and THRESH writes are refused with SLVERR, and have no effect, while
   ENABLE is 1. A REGION_r write whose resulting SIZE_M1 is below 7 is refused the

@@ -546,7 +546,13 @@ delay a start, never overfill a region. When a
 line cannot start, the rest of the packet is dropped, its sticky error is set and
 a terminating line is written at the packet's end. A packet whose SOP line cannot
 start is dropped whole and counted as a dropped burst, and so is each later burst
-of it. A SOP burst for that region starts a new packet.
+of it. A SOP burst for that region starts a new packet. A burst without SOP for a
+region with no open packet, or for a channel that no region serves, is discarded
+and counted as a dropped burst unless its payload control word fails DIP-4: such a
+word is not trusted for its channel, and the DIP-4 event alone reports it. Where a
+lane moved far, training words straddling it can read as payload control words on
+the old pointers before the training realigns the port; they fail DIP-4 and raise
+nothing else.
 
 While the port is offline nothing is written, and every region's state and counts
 clear to 0.

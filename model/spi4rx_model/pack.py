@@ -234,10 +234,12 @@ class Port:
         if decoded.kind != "control":
             return
 
+        # A payload control word that fails DIP-4 raises the DIP-4 event alone.
         region = self.lookup(f.channel)
         if region is None:
             self.burst = "drop"
-            self.events.append("drop")
+            if not decoded.dip_error:
+                self.events.append("drop")
             return
         state = self.state[region]
         if f.sop:
@@ -250,7 +252,8 @@ class Port:
                 state.sticky = True
         elif state.state == "idle":
             self.burst = "drop"
-            self.events.append("drop")
+            if not decoded.dip_error:
+                self.events.append("drop")
             return
         self.burst = region
 

@@ -93,6 +93,16 @@ def test_payload_without_sop_and_unknown_channel_are_dropped():
     assert port.events == ["drop", "drop"]
 
 
+def test_payload_control_word_with_dip4_error_raises_dip4_alone():
+    for channel in (1, 99):
+        word = w.control_word(1, channel=channel) ^ 0x0001
+        stream = [(True, word)] + [(False, 7)] * 8
+        stream += [(True, w.control_word(0, w.EOPS_TWO, payload_words=[7] * 8))]
+        port, segments = segments_of(stream)
+        assert segments == []
+        assert port.events == ["dip4_err"], channel
+
+
 def test_overflow_keeps_a_line_for_the_terminator():
     regions = pack.default_regions()
     regions[1] = pack.Region(base=16, size_m1=7, channel=1)
