@@ -20,3 +20,29 @@
          end
        end
      end
+--- a/tb/spi4rx_tb.sv
++++ b/tb/spi4rx_tb.sv
+@@ -871,6 +871,8 @@
+     model[0].items[1].flip_control_bit = 4;
+     model[0].items[4].flip_control_bit = 5;
+     run_cycles(200);
++    // Each of them fails DIP-4, which it raises alone.
++    reg_expect(0, ERRORS, 32'h11, 32'h1, "DIP-4 error flag alone after continuation control words with a bit error");
+ 
+     // Channel 13 continues into the open packet of channel 12, then ends on its own
+     model[0].items.push_back(burst_item(0, 12, 1, 32, 2'b00));
+@@ -899,6 +901,14 @@
+     run_cycles(100);
+     reg_expect(0, ERRORS, 32'h10, 32'h10, "dropped burst flag");
+ 
++    // Burst without SOP, with a good DIP-4, for a served channel with no open packet
++    reg_write(0, ERRORS, 32'h1F);
++    expect_clean_errors(0, 5'b11111, "clearing ERRORS before a burst without SOP");
++    model[0].items.push_back(burst_item(0, 14, 0, 8, 2'b10));
++    model[0].queue_packet(14, 30, 32);
++    run_cycles(100);
++    reg_expect(0, ERRORS, 32'h1F, 32'h10, "dropped burst flag alone after a burst without SOP");
++
+     // Region overflow while seg_ready is held low
+     traffic(4'b1110, 0);
+     drain();
