@@ -31,17 +31,24 @@
  
      // Channel 13 continues into the open packet of channel 12, then ends on its own
      model[0].items.push_back(burst_item(0, 12, 1, 32, 2'b00));
-@@ -899,6 +901,14 @@
+@@ -899,6 +901,21 @@
      run_cycles(100);
      reg_expect(0, ERRORS, 32'h10, 32'h10, "dropped burst flag");
  
-+    // Burst without SOP, with a good DIP-4, for a served channel with no open packet
-+    reg_write(0, ERRORS, 32'h1F);
-+    expect_clean_errors(0, 5'b11111, "clearing ERRORS before a burst without SOP");
-+    model[0].items.push_back(burst_item(0, 14, 0, 8, 2'b10));
-+    model[0].queue_packet(14, 30, 32);
-+    run_cycles(100);
-+    reg_expect(0, ERRORS, 32'h1F, 32'h10, "dropped burst flag alone after a burst without SOP");
++    // Burst without SOP, with a good DIP-4, for a served channel with no open packet,
++    // its control word in each slot
++    for (int slot = 0; slot < 4; slot++) begin
++      reg_write(0, ERRORS, 32'h1F);
++      expect_clean_errors(0, 5'b11111, "clearing ERRORS before a burst without SOP");
++      item = new();
++      item.kind = ITEM_IDLES;
++      item.count = slot + 1;
++      model[0].items.push_back(item);
++      model[0].items.push_back(burst_item(0, 14, 0, 8, 2'b10));
++      model[0].queue_packet(14, 30, 32);
++      run_cycles(100);
++      reg_expect(0, ERRORS, 32'h1F, 32'h10, $sformatf("dropped burst flag alone after a burst without SOP (%0d idles)", slot + 1));
++    end
 +
      // Region overflow while seg_ready is held low
      traffic(4'b1110, 0);
