@@ -6,11 +6,12 @@ Integration notes
 (``flow/spi4rx/compact.tcl``, COMPACT OUTLINE). Four copies of the partition
 ``spi4rx_port`` (1,221.12 x 1,632.96 um each) stand in a row along the south edge,
 port 0 at the west, and the top band of 309.96 um under the north edge merges their
-buffers onto the segment bus. The hand-off of release 1.5 is the compact layout of the
-1.5 tree, with its four RTL patch sets in the partition from synthesis on. The block
-of release 1.4 is written by ``make handoff`` at commit 1e742da, that of release 1.3
-at commit 2f813e7, and that of release 1.2 (the compact layout of the 1.1
-RTL) at commit 7efa2f1. ``make handoff HANDOFF_RELEASE=1.1`` writes the block of release 1.1
+buffers onto the segment bus. The hand-off of release 1.6 is the compact layout of the
+1.6 tree, with its five RTL patch sets in the partition from synthesis on. The block
+of release 1.5 is written by ``make handoff`` at commit aa007bd, that of release 1.4
+at commit 1e742da, that of release 1.3 at commit 2f813e7, and that of release 1.2
+(the compact layout of the 1.1 RTL) at commit 7efa2f1. ``make handoff
+HANDOFF_RELEASE=1.1`` writes the block of release 1.1
 (5,360.64 x 2,060.10 um, the routed top of release 1.0 with the partitions of both
 ECOs), and ``HANDOFF_RELEASE=1.0`` that of release 1.0. Every release keeps each pin's edge, order
 and layer; the compact block spreads the pins over its edges as the table gives.
@@ -382,6 +383,11 @@ capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one
 
 Runs
 ====
+
+Release 1.6: ``make handoff THREADS=4`` ran in a clone of a71f58b with the build folders
+of the release run of 740abd9 (``runs/release_1_6.rst``). It wrote 34 files and the
+MANIFEST (1.3 GB), the compact block of 1.6 and the partition with its routed
+database and the five patch sets, and its check passed at both levels.
 
 Release 1.5: ``make handoff THREADS=4`` ran in the fresh clone of the release run of
 aa007bd (``runs/release_1_5.rst``) after ``make signoff``. It wrote 32 files and the

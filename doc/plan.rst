@@ -1763,6 +1763,19 @@ compact outline. The mends add about 900 cells to the partition (64,018 synthesi
 which starts placement at 72.2 %. The carve's paths into the read side have two
 system periods (Configuration and forced phases).
 
+Release 1.6
+===========
+
+Release 1.6 changes one rule of ``burst_pack`` in the 1.5 tree: a payload control
+word that fails DIP-4 raises the DIP-4 event alone, where its burst would otherwise
+count as dropped (Buffer writes, Overflow). Where lane 15 moved 10 or more bits
+earlier, the training's control words read as type 1 control words on the old
+pointers until the set loads, and some reached the decoder before the set
+completes; all of them fail DIP-4. ``eco/align_drop_rtl.patch`` and
+``eco/align_drop_bench.patch`` apply after the 1.5 pair in ``build/align/src``, and
+both levels are laid out again from synthesis on the compact outline, where the
+partition starts placement at 71.7 %.
+
 Test and scan
 =============
 

@@ -209,3 +209,25 @@ the DIP-4 flag (``runs/align_1_5.rst``); seed 6 is a listed miss of ``make
 align-bench``. The later commits change a comment of ``lane_align`` and add a line to
 the partition bench's configuration check, so the three runs of that bench were
 repeated at seeds 1 to 24 with it: 72 of 72 pass.
+
+Release 1.6 tree
+~~~~~~~~~~~~~~~~
+
+``make seed-sweep-align SWEEP_JOBS=4`` ran on the 1.6 tree as of eed52ae (the release
+commit), with the 1.1 runs, the 1.3 cases as before and the five cases of release 1.5
+(``short_marker_lanes`` among them), 77 runs a seed (39 of the system bench), one
+simulator thread each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree, seeds
+     - runs
+     - passed
+     - failed
+   * - 1.6, 1 to 24
+     - 1,848
+     - 1,848
+     - 0
+
+``latest_lane_early`` passes at every seed, 6 and 17 among them (``runs/drop_1_6.rst``).

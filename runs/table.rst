@@ -715,3 +715,36 @@ detailed router's violation count.
      - 0
      - 1,246,966 a partition, 909,091 of top cells
      - release_1_5
+   * - 1.6 tree: layout from synthesis in the release clone (make signoff, stopped during the top's sign-off)
+     - eed52ae
+     - compact partition and top
+     - ECO stage at both levels; partition sign-off FAIL on mutants (83.3 %)
+     - +0.08 (partition), +0.06 (top)
+     - 0
+     - +0.11 (partition), +0.09 (top)
+     - n/a
+     - 0
+     - 1,620,054 (partition), 8,871,957 (top)
+     - drop_1_6
+   * - release 1.6: make signoff with --record on the same clone
+     - 740abd9
+     - compact partition and top
+     - whole sign-off; partition FAIL on mutants (83.3 %), top FAIL on levels, OPEN on mutants and die area; flat timing passes
+     - +0.150 (partition), +0.098 (top); flat +0.095
+     - 0
+     - +0.106 (partition), +0.092 (top); flat +0.097
+     - n/a
+     - 0
+     - 1,234,988 a partition, 895,796 of top cells
+     - release_1_6
+   * - release 1.6: partition sign-off with --record on the release layout
+     - a71f58b
+     - compact partition
+     - whole sign-off; PASS (a71f58b)
+     - +0.150
+     - 0
+     - +0.106
+     - n/a
+     - 0
+     - 1,234,988
+     - release_1_6
