@@ -1,36 +1,55 @@
-# RELEASE 1.5 TREE
-# The 1.3 tree with the aligner mends of release 1.5 and the dropped-burst rule of
-# release 1.6, in copies under build/align. The patches apply with no fuzz on top of
-# the release 1.3 and 1.4 sets, and release 1.6 lays this tree out again from
-# synthesis on the compact outline. The 1.5 tree, without the last patch, keeps the
-# cases that the 1.6 rule mends.
+# RELEASE 1.7 TREE
+# The 1.3 tree with the aligner mends of release 1.5, the dropped-burst rule of
+# release 1.6 and the held sets and recent markers of release 1.7, in copies under
+# build/align. The patches apply with no fuzz on top of the release 1.3 and 1.4 sets,
+# and release 1.7 lays this tree out again from synthesis on the compact outline.
+# The 1.5 tree keeps the cases that the 1.6 rule mends, and the 1.6 tree those that
+# the 1.7 rules mend.
 ALIGN := $(BUILD)/align
 ALIGN_SRC := $(ALIGN)/src
 ALIGN_OLD_RTL := $(ALIGN)/old_rtl
 ALIGN_BEFORE := $(ALIGN)/before
+ALIGN_PRIOR := $(ALIGN)/prior
 ALIGN_RTL_PATCH := eco/align_rtl.patch
 ALIGN_DROP_PATCH := eco/align_drop_rtl.patch
+ALIGN_FAR_PATCH := eco/align_far_rtl.patch
 ALIGN_BENCH_PATCH := eco/align_bench.patch
 ALIGN_DROP_BENCH_PATCH := eco/align_drop_bench.patch
-ALIGN_NEW_RTL := $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\.sv\)$$|\1|p' $(ALIGN_RTL_PATCH) $(ALIGN_DROP_PATCH) 2>/dev/null)
+ALIGN_FAR_BENCH_PATCH := eco/align_far_bench.patch
+ALIGN_NEW_RTL := $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\.sv\)$$|\1|p' $(ALIGN_RTL_PATCH) $(ALIGN_DROP_PATCH) \
+    $(ALIGN_FAR_PATCH) 2>/dev/null)
 ALIGN_RTL := $(ALIGN_SRC)/$(PACKAGE) $(addprefix $(ALIGN_SRC)/,$(sort $(filter-out $(PACKAGE),$(RTL) $(ECO_NEW_RTL) \
     $(ECO2_NEW_RTL) $(MENDS_NEW_RTL) $(ALIGN_NEW_RTL))))
 
-.PHONY: align-src align-bench align-bench-old align-bench-before align-unit fourstate-align seed-sweep-align
+.PHONY: align-src align-bench align-bench-old align-bench-before align-bench-prior align-unit fourstate-align \
+    seed-sweep-align
 
 align-src: $(ALIGN_SRC)/patched
 
 # PATCHED COPIES
 # The old-RTL tree is the 1.3 tree with the new bench cases alone, the before tree
-# the 1.5 tree.
-$(ALIGN_SRC)/patched: $(MENDS_SRC)/patched $(ALIGN_RTL_PATCH) $(ALIGN_DROP_PATCH) $(ALIGN_BENCH_PATCH) \
-    $(ALIGN_DROP_BENCH_PATCH)
+# the 1.5 tree, and the prior tree the 1.6 RTL with every bench patch.
+$(ALIGN_SRC)/patched: $(MENDS_SRC)/patched $(ALIGN_RTL_PATCH) $(ALIGN_DROP_PATCH) $(ALIGN_FAR_PATCH) \
+    $(ALIGN_BENCH_PATCH) $(ALIGN_DROP_BENCH_PATCH) $(ALIGN_FAR_BENCH_PATCH)
 	rm -rf $(ALIGN_SRC) && mkdir -p $(ALIGN_SRC)/tests
 	cp -r $(MENDS_SRC)/rtl $(MENDS_SRC)/tb $(ALIGN_SRC)/ && cp -r $(MENDS_SRC)/tests/unit $(ALIGN_SRC)/tests/
 	patch -d $(ALIGN_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_RTL_PATCH)
 	patch -d $(ALIGN_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_DROP_PATCH)
+	patch -d $(ALIGN_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_FAR_PATCH)
 	patch -d $(ALIGN_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_BENCH_PATCH)
 	patch -d $(ALIGN_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_DROP_BENCH_PATCH)
+	patch -d $(ALIGN_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_FAR_BENCH_PATCH)
+	touch $@
+
+$(ALIGN_PRIOR)/patched: $(MENDS_SRC)/patched $(ALIGN_RTL_PATCH) $(ALIGN_DROP_PATCH) $(ALIGN_BENCH_PATCH) \
+    $(ALIGN_DROP_BENCH_PATCH) $(ALIGN_FAR_BENCH_PATCH)
+	rm -rf $(ALIGN_PRIOR) && mkdir -p $(ALIGN_PRIOR)/tests
+	cp -r $(MENDS_SRC)/rtl $(MENDS_SRC)/tb $(ALIGN_PRIOR)/ && cp -r $(MENDS_SRC)/tests/unit $(ALIGN_PRIOR)/tests/
+	patch -d $(ALIGN_PRIOR) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_RTL_PATCH)
+	patch -d $(ALIGN_PRIOR) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_DROP_PATCH)
+	patch -d $(ALIGN_PRIOR) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_BENCH_PATCH)
+	patch -d $(ALIGN_PRIOR) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_DROP_BENCH_PATCH)
+	patch -d $(ALIGN_PRIOR) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_FAR_BENCH_PATCH)
 	touch $@
 
 $(ALIGN_BEFORE)/patched: $(MENDS_SRC)/patched $(ALIGN_RTL_PATCH) $(ALIGN_BENCH_PATCH)
@@ -48,7 +67,7 @@ $(ALIGN_OLD_RTL)/patched: $(MENDS_SRC)/patched $(ALIGN_BENCH_PATCH)
 
 # BENCHES
 # Every system run of the sign-off bench list and of the earlier trees passes on the
-# 1.6 tree, with far_move_repeat at seed 23 and the new runs. On the 1.3 RTL each new
+# 1.7 tree, with far_move_repeat at seed 23 and the new runs. On the 1.3 RTL each new
 # run must fail with its own line. latest_lane_early and rctl_move_late hold trainings
 # after legal lane moves whose words reach the decoder only after the set, or show
 # only across RCTL. rctl_far_slip holds a set spread by 25 bits, which loads and
@@ -61,9 +80,17 @@ $(ALIGN_OLD_RTL)/patched: $(MENDS_SRC)/patched $(ALIGN_BENCH_PATCH)
 # earlier, so that the training control words show as type 1 control words with a
 # DIP-4 error on the old pointers before the set completes. The listed miss axi_reset
 # keeps that of release 1.4 and must fail on its own line.
+#
+# far_lane_early moves one of lanes 0 to 3 and 13 to 15 17 to 20 bits earlier, to 2
+# to 4 bits before the others, which show no mixed training word before the set.
+# stale_marker_late moves one of lanes 0 to 3 14 to 17 bits later and sends a burst
+# that leaves a marker on it 31 bits ahead of its training marker. Both must fail on
+# the 1.6 tree with the line of a garbled or lost packet.
 ALIGN_SIM := $(abspath $(ALIGN))/sim
 ALIGN_CASES := latest_lane_early rctl_move_late rctl_far_slip realign_payload_marker
-ALIGN_RUNS := $(addprefix +test=,$(ALIGN_CASES)) +test=short_marker_lanes
+ALIGN_FAR_CASES := far_lane_early stale_marker_late
+ALIGN_RUNS := $(addprefix +test=,$(ALIGN_CASES) $(ALIGN_FAR_CASES)) +test=short_marker_lanes
+ALIGN_PRIOR_LINE := packets garbled or lost
 ALIGN_SYSTEM_RUNS := $(sort $(MENDS_SYSTEM_RUNS) $(MENDS_RUNS) $(ALIGN_RUNS))
 ALIGN_OLD_LINE_latest_lane_early := packets garbled or lost
 ALIGN_OLD_LINE_rctl_move_late := packets garbled or lost
@@ -83,7 +110,7 @@ align-bench: $(ALIGN_SRC)/patched
 	$(foreach seed,$(ALIGN_LANE15_SEEDS),\
 	    ($(call eco_sim,$(ALIGN_SRC)) $(ALIGN_SIM)/patched/latest_lane_early_$(seed) spi4rx_tb system.f $(seed) \
 	    +test=latest_lane_early) || failed=$$((failed + 1));) \
-	echo "align-bench: $$(($(words $(ALIGN_SYSTEM_RUNS)) + 3)) system runs on the 1.6 tree, $$failed failed"; \
+	echo "align-bench: $$(($(words $(ALIGN_SYSTEM_RUNS)) + 3)) system runs on the 1.7 tree, $$failed failed"; \
 	[ $$failed -eq 0 ]
 	! ($(call eco_sim,$(ALIGN_SRC)) $(ALIGN_SIM)/patched/axi_reset spi4rx_tb system.f 1 $(MENDS_MISSES))
 	grep -q "$(MENDS_MISS_LINE)" $(ALIGN_SIM)/patched/axi_reset/sim.log
@@ -100,6 +127,13 @@ align-bench-before: $(ALIGN_BEFORE)/patched
 	    grep -q "$(ALIGN_BEFORE_LINE)" $(ALIGN_SIM)/before/latest_lane_early_$(seed)/sim.log && \
 	    ! grep "^BENCH FAIL at" $(ALIGN_SIM)/before/latest_lane_early_$(seed)/sim.log | grep -v "$(ALIGN_BEFORE_LINE)" &&) true
 	@echo "align-bench-before: latest_lane_early fails at seeds $(ALIGN_LANE15_SEEDS) on the 1.5 tree with its line"
+
+align-bench-prior: $(ALIGN_PRIOR)/patched
+	@(cd $(ALIGN_PRIOR) && $(call eco_system_list,system.f))
+	$(foreach case,$(ALIGN_FAR_CASES),\
+	    ! ($(call eco_sim,$(ALIGN_PRIOR)) $(ALIGN_SIM)/prior/$(case) spi4rx_tb system.f 1 +test=$(case)) && \
+	    grep -q "^BENCH FAIL at [0-9]*: $(case): .*$(ALIGN_PRIOR_LINE)" $(ALIGN_SIM)/prior/$(case)/sim.log &&) true
+	@echo "align-bench-prior: $(ALIGN_FAR_CASES) fail on the 1.6 tree with their line"
 
 align-bench-old: $(ALIGN_OLD_RTL)/patched
 	@(cd $(ALIGN_OLD_RTL) && $(call eco_system_list,system.f))
@@ -132,7 +166,7 @@ test-read-clear: $(ALIGN_SRC)/patched
 	@echo "test-read-clear: the configuration check fails with the read side's clear bound low"
 
 # UNIT RUNS
-# Every unit run at seed 1 on the 1.6 tree, with the set check bound wherever the
+# Every unit run at seed 1 on the 1.7 tree, with the set check bound wherever the
 # aligner is, and the latency bound from them.
 ALIGN_UNIT := $(abspath $(ALIGN))/unit
 ALIGN_LISTS := $(abspath $(ALIGN))/lists
@@ -146,7 +180,7 @@ align-unit: $(ALIGN_SRC)/patched
 	@failed=0; $(foreach run,$(UNIT_RUNS),(cd $(ALIGN_SRC) && THREADS=$(UNIT_THREADS) $(CURDIR)/tools/unit_sim.sh \
 	    $(call unit_dir,$(run),$(ALIGN_UNIT)) $(call unit_bench,$(run)) $(call align_list,$(call unit_bench,$(run))) \
 	    $(call unit_seed,$(run)) $(addprefix +test=,$(call unit_test,$(run)))) || failed=$$((failed + 1));) \
-	echo "align-unit: $(words $(UNIT_RUNS)) runs on the 1.6 tree, $$failed failed"; [ $$failed -eq 0 ]
+	echo "align-unit: $(words $(UNIT_RUNS)) runs on the 1.7 tree, $$failed failed"; [ $$failed -eq 0 ]
 	@$(call latency_judge,$(call unit_dir,$(LATENCY_FRONT),$(ALIGN_UNIT))/sim.log,$(foreach run,$(LATENCY_BACK),$(call \
 	    unit_dir,$(run),$(ALIGN_UNIT))/sim.log),$(LATENCY_PENDING))
 
