@@ -85,12 +85,18 @@ $(ALIGN_OLD_RTL)/patched: $(MENDS_SRC)/patched $(ALIGN_BENCH_PATCH)
 # to 4 bits before the others, which show no mixed training word before the set.
 # stale_marker_late moves one of lanes 0 to 3 14 to 17 bits later and sends a burst
 # that leaves a marker on it 31 bits ahead of its training marker. Both must fail on
-# the 1.6 tree with the line of a garbled or lost packet.
+# the 1.6 tree with the line of a garbled or lost packet. far_lane_edge moves a lane
+# to 0 or 1 bits, the skew's limit before the others, which a held set would deliver
+# too late. stale_marker_edge is stale_marker_late with the lane 15 or 16 bits late,
+# where the stale marker lies within the skew of the newest; it is a listed miss and
+# must fail on its own line.
 ALIGN_SIM := $(abspath $(ALIGN))/sim
 ALIGN_CASES := latest_lane_early rctl_move_late rctl_far_slip realign_payload_marker
 ALIGN_FAR_CASES := far_lane_early stale_marker_late
-ALIGN_RUNS := $(addprefix +test=,$(ALIGN_CASES) $(ALIGN_FAR_CASES)) +test=short_marker_lanes
+ALIGN_RUNS := $(addprefix +test=,$(ALIGN_CASES) $(ALIGN_FAR_CASES)) +test=far_lane_edge +test=short_marker_lanes
 ALIGN_PRIOR_LINE := packets garbled or lost
+ALIGN_EDGE_MISS := stale_marker_edge
+ALIGN_EDGE_LINE := ^BENCH FAIL at [0-9]*: stale_marker_edge: port 0 round 0, .*packets garbled or lost
 ALIGN_SYSTEM_RUNS := $(sort $(MENDS_SYSTEM_RUNS) $(MENDS_RUNS) $(ALIGN_RUNS))
 ALIGN_OLD_LINE_latest_lane_early := packets garbled or lost
 ALIGN_OLD_LINE_rctl_move_late := packets garbled or lost
@@ -116,6 +122,9 @@ align-bench: $(ALIGN_SRC)/patched
 	grep -q "$(MENDS_MISS_LINE)" $(ALIGN_SIM)/patched/axi_reset/sim.log
 	! grep "^BENCH FAIL at" $(ALIGN_SIM)/patched/axi_reset/sim.log | grep -v "$(MENDS_MISS_LINE)"
 	@echo "align-bench: axi_reset fails on its listed miss alone"
+	! ($(call eco_sim,$(ALIGN_SRC)) $(ALIGN_SIM)/patched/$(ALIGN_EDGE_MISS) spi4rx_tb system.f 1 +test=$(ALIGN_EDGE_MISS))
+	grep -q "$(ALIGN_EDGE_LINE)" $(ALIGN_SIM)/patched/$(ALIGN_EDGE_MISS)/sim.log
+	@echo "align-bench: $(ALIGN_EDGE_MISS) fails on its listed miss"
 
 # On the 1.5 tree latest_lane_early fails at seeds 6 and 17 on the dropped-burst
 # flag alone.

@@ -31,12 +31,14 @@
  );
 --- a/tb/spi4rx_tb.sv
 +++ b/tb/spi4rx_tb.sv
-@@ -2695,6 +2695,8 @@
+@@ -2695,6 +2695,10 @@
        "rctl_move_late": test_rctl_move_late();                      // RCTL moves 16 or 17 bits later, training realigns
        "rctl_far_slip": test_rctl_far_slip();                        // RCTL 25 bits off, loaded set slips
        "realign_payload_marker": test_realign_payload_marker();      // short run in the burst after a realigning load
 +      "far_lane_early": test_far_lane_early();                      // late lane moves 17 to 20 bits earlier, training realigns
 +      "stale_marker_late": test_stale_marker_late();                // payload marker 31 bits ahead of the training one
++      "stale_marker_edge": test_stale_marker_edge();                // the same, lane 15 or 16 bits late (listed miss)
++      "far_lane_edge": test_far_lane_edge();                        // lane moves to the skew limit before the others
        "short_marker_lanes": test_short_marker_lanes();              // a 9-bit marker run on each lane in turn
  `endif
        default: fail($sformatf("unknown test %s", name));
@@ -63,7 +65,7 @@
    // A sweep prints the verdict of every round, while fail() prints only the first
    // three messages of a kind
    function automatic void verdict(string message);
-@@ -2299,6 +2303,128 @@
+@@ -2299,6 +2303,188 @@
      realign_marker_rounds(MARKER_PORT, 24);
    endtask
  
@@ -147,7 +149,7 @@
 +    return item;
 +  endfunction
 +
-+  task automatic stale_marker_rounds(int port, int rounds);
++  task automatic stale_marker_rounds(int port, int rounds, int early_low, int early_high, int late_low, int late_high);
 +    int base [17];
 +    int moved [17];
 +    int lane;
@@ -161,9 +163,9 @@
 +      lane = round == 0 ? 3 : model[port].random_range(0, 3);
 +      for (int other = 0; other < 17; other++)
 +        base[other] = STALE_MARKER_SKEW + model[port].random_range(0, 1);
-+      base[lane] = STALE_MARKER_SKEW - model[port].random_range(5, 7);
++      base[lane] = STALE_MARKER_SKEW - model[port].random_range(early_low, early_high);
 +      moved = base;
-+      moved[lane] = STALE_MARKER_SKEW + model[port].random_range(9, 10);
++      moved[lane] = STALE_MARKER_SKEW + model[port].random_range(late_low, late_high);
 +      model[port].skew = base;
 +      restart_port(port);
 +
@@ -186,7 +188,67 @@
 +  task automatic test_stale_marker_late();
 +    int skew [17] = '{17{0}};
 +    skewed_start(STALE_MARKER_PORT, skew, 4'b0001);
-+    stale_marker_rounds(STALE_MARKER_PORT, 6);
++    stale_marker_rounds(STALE_MARKER_PORT, 6, 5, 7, 9, 10);
++  endtask
++
++  // The same with the lane moving to 15 or 16 bits after the others, from 0 or 1
++  // before them. The payload marker then lies 15 to 17 bits before the newest, where
++  // it looks like a lane that moved early, and the set is loaded on it. This is a
++  // listed miss, which must fail.
++  task automatic test_stale_marker_edge();
++    int skew [17] = '{17{0}};
++    skewed_start(STALE_MARKER_PORT, skew, 4'b0001);
++    stale_marker_rounds(STALE_MARKER_PORT, 4, 0, 1, 15, 16);
++  endtask
++
++  // Lanes at 16 or 17 bits and one of lanes 0 to 3 and 13 to 15 at 9 to 12. That
++  // lane moves 8 to 12 bits earlier, to 0 or 1, the specified skew before the
++  // others, where a payload marker ahead of a training on a late lane could also
++  // lie. Its set must be decided at once, so that the burst right behind the
++  // training is delivered.
++  task automatic edge_early_rounds(int port, int rounds);
++    int base [17];
++    int moved [17];
++    int lane;
++    int idles;
++    int patterns;
++    int channel;
++    int failures;
++    longint mark;
++    string round_text;
++    bit ok;
++    for (int round = 0; round < rounds; round++) begin
++      lane = round == 0 ? 0 : model[port].random_range(0, 6);
++      if (lane > 3)
++        lane += 9;
++      for (int other = 0; other < 17; other++)
++        base[other] = 16 + model[port].random_range(0, 1);
++      base[lane] = model[port].random_range(9, 12);
++      moved = base;
++      moved[lane] = model[port].random_range(0, 1);
++      model[port].skew = base;
++      restart_port(port);
++
++      idles = model[port].random_range(11, 16);
++      patterns = model[port].random_range(1, 3);
++      channel = model[port].random_range(1, 15);
++      round_text = $sformatf("port %0d round %0d, lane %0d moved %0d bits earlier, from %0d to %0d bits, in an online idle run (skews were %s, now %s), training of %0d idles and %0d pattern%s, SOP burst on channel %0d",
++                             port, round, lane, base[lane] - moved[lane], base[lane], moved[lane], skew_list(base),
++                             skew_list(moved), idles, patterns, patterns > 1 ? "s" : "", channel);
++      failures = fail_count;
++      queue_round_packets(port, 3);
++      move_in_idles(port, moved);
++      realign_traffic(port, idles, patterns, burst_item(port, channel, 1, 16, 2'b00), mark);
++      wait_sent(port);
++      drain(ROUND_DRAIN);
++      judge_round(port, failures, 5'b00001, round_text, ok);
++    end
++  endtask
++
++  task automatic test_far_lane_edge();
++    int skew [17] = '{17{0}};
++    skewed_start(FAR_EARLY_PORT, skew, 4'b0001);
++    edge_early_rounds(FAR_EARLY_PORT, 6);
 +  endtask
 +
    // SHORT MARKER RUNS
