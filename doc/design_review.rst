@@ -613,13 +613,23 @@ not been run or does not pass.
        ahead, where N is the number of payload words after it.
      - Moderate
      - None that keeps 11 idle words. A spread check cannot tell a stale marker 21
-       bits old from an early lane at the aligned limit of 27.
+       bits old from an early lane at the aligned limit of 27. Release 1.7 holds a
+       set whose marker lies more than 17 bits before the newest and moved 5 or more
+       bits early, for 6 cycles in which that lane may replace it with a marker at
+       least 21 bits newer (plan, Training alignment and deskew). Within 17 bits the
+       set is decided at once, because it shows the same markers and lane bits as a
+       lane that moved early into that place.
      - Model, stale marker on lane 8, 0 or 16, L of 0 to 16, 20 payload lengths, 4
        seeds, aligned and not (2,720 cases per lane). Lane 8: release 1.0 fails every
        case from L = 5, and the revised rule also fails from L = 1 (T4). Lanes 0 and
        16: wrong loads and slips are the same under both rules (360 and 264).
-       ``lane_front_tb +test=marker_ahead``.
-     - open
+       ``lane_front_tb +test=marker_ahead``. ``+test=stale_marker_late`` (one of
+       lanes 0 to 3 moved to 9 or 10 bits behind the others, a burst's marker on it
+       31 bits ahead of its own) fails on the 1.6 tree and passes on the 1.7 tree.
+     - open: passes in the 1.7 tree where the stale marker lies more than 17 bits
+       before the newest; within 17 bits (the lane's own marker 13 to 16 bits after
+       the newest, 4 to 16 on lanes 4 to 11) the set is still loaded, and the model
+       and the unit test were not written
    * - T4
      - Regression. Lane 8 lags by 1 to 4 bits and its payload ends with 11 zeros and
        exactly 10 ones. Take a lag of 2 bits. Lane 8 confirms its stale marker (word 60,

@@ -6,9 +6,10 @@ Integration notes
 (``flow/spi4rx/compact.tcl``, COMPACT OUTLINE). Four copies of the partition
 ``spi4rx_port`` (1,221.12 x 1,632.96 um each) stand in a row along the south edge,
 port 0 at the west, and the top band of 309.96 um under the north edge merges their
-buffers onto the segment bus. The hand-off of release 1.6 is the compact layout of the
-1.6 tree, with its five RTL patch sets in the partition from synthesis on. The block
-of release 1.5 is written by ``make handoff`` at commit aa007bd, that of release 1.4
+buffers onto the segment bus. The hand-off of release 1.7 is the compact layout of the
+1.7 tree, with its six RTL patch sets in the partition from synthesis on. The block
+of release 1.6 is written by ``make handoff`` at commit a71f58b, that of release 1.5
+at commit aa007bd, that of release 1.4
 at commit 1e742da, that of release 1.3 at commit 2f813e7, and that of release 1.2
 (the compact layout of the 1.1 RTL) at commit 7efa2f1. ``make handoff
 HANDOFF_RELEASE=1.1`` writes the block of release 1.1

@@ -257,11 +257,11 @@ The 20 bits are the idle words and the training control words of a sequence with
 
 Every lane therefore marks the first training data word. A lane arms when the run
 after its marker reaches 2 bits, which is 2 to 6 bits after the marker. It drops
-the marker if that run ends before 10 bits, and 32 bits after the marker. When the
-last lane arms, ``lane_align`` compares the 17 marker positions. A set that is
-incomplete, or whose markers lie more than 26 bits apart, is ignored. For a
-complete set the read pointers move so that the markers leave together, and the
-port is aligned. A marker run of the set that ends short in the cycle of the
+the marker if that run ends before 10 bits, and 32 bits after the marker unless the
+set is held (below). When the last lane arms, ``lane_align`` compares the 17 marker
+positions. A set that is incomplete, or whose markers lie more than 26 bits apart,
+is ignored. For a complete set the read pointers move so that the markers leave
+together, and the port is aligned. A marker run of the set that ends short in the cycle of the
 decision or in the three cycles after it takes the alignment back, and the port
 aligns at the next training sequence. A marker that payload forms on an early lane
 in those cycles is not one of the set, so it drops itself when its run ends short
@@ -288,19 +288,39 @@ The set forms a training word if lane 15's marker lies 0 to 19 bits after RCTL's
 2 to 29 bits before it, or if the runs of RCTL, lane 15 and one of lanes 4 to 12
 overlap.
 
+Held sets. The training markers of all lanes lie within the specified skew of
+16 bits, which the markers' ages show as 17 where a phase wrap fell between them. A
+marker more than 17 bits before the newest of its set that has also moved 5 or more
+bits early against RCTL is one that payload left on a late lane ahead of the
+training, and the lane's own marker is still to come within the skew (RCTL counts
+so where any lane moved). Such a set is held for 6 receive cycles: no lane confirms
+a new marker except those lanes, which may replace theirs with one at least 21 bits
+newer (the next pattern of a training lies 20 bits on), and no marker is dropped for
+its age. A set that then holds no such marker is decided at once, as below. One that
+still does at the end is decided as it stood when it filled, so a set beyond the
+skew is loaded and slips as before. The training words of the decoder hold the
+training until the load, and the burst behind it is read on the new pointers.
+
 A set that moves a lane more than 15 bits against RCTL also needs the training
-mixed. A mixed word is a training word other than 0x0FFF or 0xF000, or a type 1
-control word right after a training control word, which is how the training data
-words show where RCTL moved later. Again the decoded words of the last 8 cycles
+mixed, or every such lane's marker within 11 bits of the newest (2 bits on lanes 4
+to 11) with RCTL's there too. A payload marker lies at least 30 bits before its
+lane's training marker (21 on lanes 4 to 11, whose marker needs a run of 11 zeros
+and 10 ones), so within the skew at least 13 bits (4) before the newest, and such a
+lane has truly moved. A mixed word is a training word other than 0x0FFF or 0xF000,
+or a type 1 control word right after a training control word, which is how the
+training data words show where RCTL moved later. Again the decoded words of the last 8 cycles
 count, and so do mixed words that the set forms: lane 15 0 to 19 bits after RCTL
 with another lane after RCTL, or lane 15 1 to 19 bits before RCTL with its marker
 right behind the ones of one of lanes 4 to 12. A control word after a type 1 control
 word does not count as mixed, because a marker that a burst left on lane 15 forms
-it too. A marker that a burst left on a late
-lane ahead of the training lies at least 31 bits before the lane's own training
-marker, so a set that takes it moves that lane 15 bits or more early, which this
-rule allows only where the training shows mixed. Any other set is ignored, so
-payload never moves the pointers.
+it too. A marker that a burst left on a late lane ahead of the training lies at
+least 30 bits before the lane's own training marker. Where it lies more than 17
+bits before the newest, the set is held until the lane's own marker replaces it.
+Where it lies within 17 bits, the lane's own marker lies 13 to 16 bits after the
+newest, and the set moves the lane more than 16 bits early, which this rule allows
+only where the training shows mixed, unless the lane had also moved 14 bits or more
+later (Release 1.7). Any other set is ignored, so payload never moves the
+pointers.
 
 The pattern alone cannot do this. Its transitions come every 10 bit times, so
 matching a lane to the nearest transition of another lane is ambiguous beyond
@@ -1466,8 +1486,10 @@ deskew. From release 1.1 a complete set is used once:
 * While every lane holds a marker (``set_full``), no lane confirms a new one. A run
   of payload that ends in the cycle of the decision therefore cannot replace the
   marker that the load in the next cycle reads.
-* ``set_done`` is ``set_full`` registered. In its cycle every lane's marker is
-  withdrawn from the aligner, so nothing is decided again, and the armed flags clear
+* ``set_done`` is the decision registered, one cycle after ``set_full`` rises unless
+  the set is held (from release 1.7, Training alignment and deskew), when only the
+  held lanes may confirm. In its cycle every lane's marker is withdrawn from the
+  aligner, so nothing is decided again, and the armed flags clear
   at the edge that ends it, whether the set was loaded, kept or ignored. A lane whose
   run completes in that cycle arms alone and is ignored.
 
@@ -1775,6 +1797,28 @@ completes; all of them fail DIP-4. ``eco/align_drop_rtl.patch`` and
 ``eco/align_drop_bench.patch`` apply after the 1.5 pair in ``build/align/src``, and
 both levels are laid out again from synthesis on the compact outline, where the
 partition starts placement at 71.7 %.
+
+Release 1.7
+===========
+
+Release 1.7 mends two faults of the aligner in the 1.6 tree. A lane of 0 to 3 or 13
+to 15 that moved 17 to 20 bits earlier showed no mixed training word before its set,
+whose lanes then all lie within a few bits, and the training was ignored. A lane of
+0 to 3 that moved 14 to 17 bits later took the marker that a burst had left on it
+31 bits ahead of its own, since the set filled before the lane's training marker
+came. The rules are those of Training alignment and deskew (held sets, recent
+markers). ``eco/align_far_rtl.patch`` and ``eco/align_far_bench.patch`` apply after
+the 1.6 pair in ``build/align/src``, and both levels are laid out again from
+synthesis on the compact outline. The rules add about 2,000 cells to the partition
+(66,022 synthesized), which starts placement at 73.2 %.
+
+A stale marker within 17 bits of the newest remains possible where the lane's own
+marker lies 13 to 16 bits after the newest (4 to 16 on lanes 4 to 11). Up to the
+set and for the 16 bits after it, such a set shows the same markers and lane bits as
+a lane that moved early into that place and whose own payload marks 30 bits later,
+which must keep its alignment. Waiting for the lane's next marker would lose the
+burst right behind a training of one pattern there, so such a set is decided at
+once, by the rule of moves within 15 bits.
 
 Test and scan
 =============
