@@ -87,13 +87,16 @@ $(ALIGN_OLD_RTL)/patched: $(MENDS_SRC)/patched $(ALIGN_BENCH_PATCH)
 # that leaves a marker on it 31 bits ahead of its training marker. Both must fail on
 # the 1.6 tree with the line of a garbled or lost packet. far_lane_edge moves a lane
 # to 0 or 1 bits, the skew's limit before the others, which a held set would deliver
-# too late. stale_marker_edge is stale_marker_late with the lane 15 or 16 bits late,
+# too late. stale_marker_kept leaves the lane of stale_marker_late 14 to 16 bits late,
+# where the payload marker is not held and the pointers must be kept.
+# stale_marker_edge is stale_marker_late with the lane 15 or 16 bits late,
 # where the stale marker lies within the skew of the newest; it is a listed miss and
 # must fail on its own line.
 ALIGN_SIM := $(abspath $(ALIGN))/sim
 ALIGN_CASES := latest_lane_early rctl_move_late rctl_far_slip realign_payload_marker
 ALIGN_FAR_CASES := far_lane_early stale_marker_late
-ALIGN_RUNS := $(addprefix +test=,$(ALIGN_CASES) $(ALIGN_FAR_CASES)) +test=far_lane_edge +test=short_marker_lanes
+ALIGN_RUNS := $(addprefix +test=,$(ALIGN_CASES) $(ALIGN_FAR_CASES)) +test=far_lane_edge +test=stale_marker_kept \
+    +test=short_marker_lanes
 ALIGN_PRIOR_LINE := packets garbled or lost
 ALIGN_EDGE_MISS := stale_marker_edge
 ALIGN_EDGE_LINE := ^BENCH FAIL at [0-9]*: stale_marker_edge: port 0 round 0, .*packets garbled or lost

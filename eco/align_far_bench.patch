@@ -31,13 +31,14 @@
  );
 --- a/tb/spi4rx_tb.sv
 +++ b/tb/spi4rx_tb.sv
-@@ -2695,6 +2695,10 @@
+@@ -2695,6 +2695,11 @@
        "rctl_move_late": test_rctl_move_late();                      // RCTL moves 16 or 17 bits later, training realigns
        "rctl_far_slip": test_rctl_far_slip();                        // RCTL 25 bits off, loaded set slips
        "realign_payload_marker": test_realign_payload_marker();      // short run in the burst after a realigning load
 +      "far_lane_early": test_far_lane_early();                      // late lane moves 17 to 20 bits earlier, training realigns
 +      "stale_marker_late": test_stale_marker_late();                // payload marker 31 bits ahead of the training one
 +      "stale_marker_edge": test_stale_marker_edge();                // the same, lane 15 or 16 bits late (listed miss)
++      "stale_marker_kept": test_stale_marker_kept();                // the same on a lane 14 to 16 bits late that stays
 +      "far_lane_edge": test_far_lane_edge();                        // lane moves to the skew limit before the others
        "short_marker_lanes": test_short_marker_lanes();              // a 9-bit marker run on each lane in turn
  `endif
@@ -65,7 +66,7 @@
    // A sweep prints the verdict of every round, while fail() prints only the first
    // three messages of a kind
    function automatic void verdict(string message);
-@@ -2299,6 +2303,188 @@
+@@ -2299,6 +2303,200 @@
      realign_marker_rounds(MARKER_PORT, 24);
    endtask
  
@@ -149,7 +150,8 @@
 +    return item;
 +  endfunction
 +
-+  task automatic stale_marker_rounds(int port, int rounds, int early_low, int early_high, int late_low, int late_high);
++  task automatic stale_marker_rounds(int port, int rounds, int early_low, int early_high, int late_low, int late_high,
++                                     bit keep = 0);
 +    int base [17];
 +    int moved [17];
 +    int lane;
@@ -162,10 +164,12 @@
 +    for (int round = 0; round < rounds; round++) begin
 +      lane = round == 0 ? 3 : model[port].random_range(0, 3);
 +      for (int other = 0; other < 17; other++)
-+        base[other] = STALE_MARKER_SKEW + model[port].random_range(0, 1);
++        base[other] = STALE_MARKER_SKEW + (keep ? 0 : model[port].random_range(0, 1));
 +      base[lane] = STALE_MARKER_SKEW - model[port].random_range(early_low, early_high);
 +      moved = base;
 +      moved[lane] = STALE_MARKER_SKEW + model[port].random_range(late_low, late_high);
++      if (keep)
++        base[lane] = moved[lane];
 +      model[port].skew = base;
 +      restart_port(port);
 +
@@ -199,6 +203,15 @@
 +    int skew [17] = '{17{0}};
 +    skewed_start(STALE_MARKER_PORT, skew, 4'b0001);
 +    stale_marker_rounds(STALE_MARKER_PORT, 4, 0, 1, 15, 16);
++  endtask
++
++  // The other lanes at 7 bits and the lane staying at 21 to 23, so that the payload
++  // marker lies 15 to 17 bits before the newest and 31 bits early against the lane's
++  // pointer, and the training must keep the pointers.
++  task automatic test_stale_marker_kept();
++    int skew [17] = '{17{0}};
++    skewed_start(STALE_MARKER_PORT, skew, 4'b0001);
++    stale_marker_rounds(STALE_MARKER_PORT, 12, 0, 0, 14, 16, 1);
 +  endtask
 +
 +  // Lanes at 16 or 17 bits and one of lanes 0 to 3 and 13 to 15 at 9 to 12. That
