@@ -27,43 +27,30 @@ ALIGN_RTL := $(ALIGN_SRC)/$(PACKAGE) $(addprefix $(ALIGN_SRC)/,$(sort $(filter-o
 align-src: $(ALIGN_SRC)/patched
 
 # PATCHED COPIES
-# The old-RTL tree is the 1.3 tree with the new bench cases alone, the before tree
-# the 1.5 tree, and the prior tree the 1.6 RTL with every bench patch.
-$(ALIGN_SRC)/patched: $(MENDS_SRC)/patched $(ALIGN_RTL_PATCH) $(ALIGN_DROP_PATCH) $(ALIGN_FAR_PATCH) \
-    $(ALIGN_BENCH_PATCH) $(ALIGN_DROP_BENCH_PATCH) $(ALIGN_FAR_BENCH_PATCH)
-	rm -rf $(ALIGN_SRC) && mkdir -p $(ALIGN_SRC)/tests
-	cp -r $(MENDS_SRC)/rtl $(MENDS_SRC)/tb $(ALIGN_SRC)/ && cp -r $(MENDS_SRC)/tests/unit $(ALIGN_SRC)/tests/
-	patch -d $(ALIGN_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_RTL_PATCH)
-	patch -d $(ALIGN_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_DROP_PATCH)
-	patch -d $(ALIGN_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_FAR_PATCH)
-	patch -d $(ALIGN_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_BENCH_PATCH)
-	patch -d $(ALIGN_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_DROP_BENCH_PATCH)
-	patch -d $(ALIGN_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_FAR_BENCH_PATCH)
-	touch $@
-
-$(ALIGN_PRIOR)/patched: $(MENDS_SRC)/patched $(ALIGN_RTL_PATCH) $(ALIGN_DROP_PATCH) $(ALIGN_BENCH_PATCH) \
+# Each tree is a copy of the 1.3 tree with its patches applied in order. The old-RTL
+# tree is the 1.3 tree with the new bench cases alone, the before tree the 1.5 tree,
+# and the prior tree the 1.6 RTL with every bench patch.
+ALIGN_TREE_PATCHES := $(ALIGN_RTL_PATCH) $(ALIGN_DROP_PATCH) $(ALIGN_FAR_PATCH) $(ALIGN_BENCH_PATCH) \
     $(ALIGN_DROP_BENCH_PATCH) $(ALIGN_FAR_BENCH_PATCH)
-	rm -rf $(ALIGN_PRIOR) && mkdir -p $(ALIGN_PRIOR)/tests
-	cp -r $(MENDS_SRC)/rtl $(MENDS_SRC)/tb $(ALIGN_PRIOR)/ && cp -r $(MENDS_SRC)/tests/unit $(ALIGN_PRIOR)/tests/
-	patch -d $(ALIGN_PRIOR) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_RTL_PATCH)
-	patch -d $(ALIGN_PRIOR) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_DROP_PATCH)
-	patch -d $(ALIGN_PRIOR) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_BENCH_PATCH)
-	patch -d $(ALIGN_PRIOR) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_DROP_BENCH_PATCH)
-	patch -d $(ALIGN_PRIOR) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_FAR_BENCH_PATCH)
-	touch $@
+ALIGN_PRIOR_PATCHES := $(filter-out $(ALIGN_FAR_PATCH),$(ALIGN_TREE_PATCHES))
+ALIGN_BEFORE_PATCHES := $(ALIGN_RTL_PATCH) $(ALIGN_BENCH_PATCH)
+ALIGN_OLD_PATCHES := $(ALIGN_BENCH_PATCH)
 
-$(ALIGN_BEFORE)/patched: $(MENDS_SRC)/patched $(ALIGN_RTL_PATCH) $(ALIGN_BENCH_PATCH)
-	rm -rf $(ALIGN_BEFORE) && mkdir -p $(ALIGN_BEFORE)/tests
-	cp -r $(MENDS_SRC)/rtl $(MENDS_SRC)/tb $(ALIGN_BEFORE)/ && cp -r $(MENDS_SRC)/tests/unit $(ALIGN_BEFORE)/tests/
-	patch -d $(ALIGN_BEFORE) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_RTL_PATCH)
-	patch -d $(ALIGN_BEFORE) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_BENCH_PATCH)
-	touch $@
+align_copy = rm -rf $(1) && mkdir -p $(1)/tests && \
+    cp -r $(MENDS_SRC)/rtl $(MENDS_SRC)/tb $(1)/ && cp -r $(MENDS_SRC)/tests/unit $(1)/tests/ && \
+    $(foreach patch,$(2),patch -d $(1) -p1 --fuzz=0 --no-backup-if-mismatch < $(patch) &&) touch $(1)/patched
 
-$(ALIGN_OLD_RTL)/patched: $(MENDS_SRC)/patched $(ALIGN_BENCH_PATCH)
-	rm -rf $(ALIGN_OLD_RTL) && mkdir -p $(ALIGN_OLD_RTL)/tests
-	cp -r $(MENDS_SRC)/rtl $(MENDS_SRC)/tb $(ALIGN_OLD_RTL)/ && cp -r $(MENDS_SRC)/tests/unit $(ALIGN_OLD_RTL)/tests/
-	patch -d $(ALIGN_OLD_RTL) -p1 --fuzz=0 --no-backup-if-mismatch < $(ALIGN_BENCH_PATCH)
-	touch $@
+$(ALIGN_SRC)/patched: $(MENDS_SRC)/patched $(ALIGN_TREE_PATCHES)
+	$(call align_copy,$(ALIGN_SRC),$(ALIGN_TREE_PATCHES))
+
+$(ALIGN_PRIOR)/patched: $(MENDS_SRC)/patched $(ALIGN_PRIOR_PATCHES)
+	$(call align_copy,$(ALIGN_PRIOR),$(ALIGN_PRIOR_PATCHES))
+
+$(ALIGN_BEFORE)/patched: $(MENDS_SRC)/patched $(ALIGN_BEFORE_PATCHES)
+	$(call align_copy,$(ALIGN_BEFORE),$(ALIGN_BEFORE_PATCHES))
+
+$(ALIGN_OLD_RTL)/patched: $(MENDS_SRC)/patched $(ALIGN_OLD_PATCHES)
+	$(call align_copy,$(ALIGN_OLD_RTL),$(ALIGN_OLD_PATCHES))
 
 # BENCHES
 # Every system run of the sign-off bench list and of the earlier trees passes on the
