@@ -385,6 +385,11 @@ capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one
 Runs
 ====
 
+Release 1.7: ``make handoff THREADS=4`` ran in the clone of the release run of
+2eb3210 (``runs/release_1_7.rst``) after ``make signoff``. It wrote 36 files and the
+MANIFEST (1.4 GB), the compact block of 1.7 and the partition with its routed
+database and the six patch sets, and its check passed at both levels.
+
 Release 1.6: ``make handoff THREADS=4`` ran in a clone of a71f58b with the build folders
 of the release run of 740abd9 (``runs/release_1_6.rst``). It wrote 34 files and the
 MANIFEST (1.3 GB), the compact block of 1.6 and the partition with its routed

@@ -1810,7 +1810,7 @@ came. The rules are those of Training alignment and deskew (held sets, recent
 markers). ``eco/align_far_rtl.patch`` and ``eco/align_far_bench.patch`` apply after
 the 1.6 pair in ``build/align/src``, and both levels are laid out again from
 synthesis on the compact outline. The rules add about 2,000 cells to the partition
-(66,022 synthesized), which starts placement at 73.2 %.
+(66,018 synthesized), which starts placement at 73.2 %.
 
 A stale marker within 17 bits of the newest remains possible where the lane's own
 marker lies 13 to 16 bits after the newest (4 to 16 on lanes 4 to 11). Up to the

@@ -40,7 +40,7 @@ Change
   that then has no such marker is decided at once; one that still has is decided at
   the end as it stood when it filled.
 
-The partition grows by about 2,000 cells (66,022 synthesized against 64,050).
+The partition grows by about 2,000 cells (66,018 synthesized against 64,050).
 
 Trials
 ------
@@ -72,7 +72,7 @@ tree.
 Cases
 -----
 
-``eco/align_far_bench.patch`` adds four system cases on port 0 and binds the held
+``eco/align_far_bench.patch`` adds five system cases on port 0 and binds the held
 flag into the set check of the unit runs. Rounds failed, seeds 1 to 3:
 
 .. list-table::
@@ -83,24 +83,68 @@ flag into the set check of the unit runs. Rounds failed, seeds 1 to 3:
      - 1.7 tree
    * - ``far_lane_early``: a lane of 0 to 3 or 13 to 15 moved 17 to 20 bits earlier
      - 18 of 18
-     - 0 of 18, and passes at seeds 1 to 12
+     - 0 of 18, and passes at seeds 1 to 24
    * - ``stale_marker_late``: a lane of 0 to 3 moved 14 to 17 bits later, to 9 or
        10 behind, payload marker 31 bits ahead
      - 18 of 18
-     - 0 of 18, and passes at seeds 1 to 12
+     - 0 of 18, and passes at seeds 1 to 24
    * - ``far_lane_edge``: a lane moved 8 to 12 bits earlier to the skew's limit
      - 0 of 18
-     - 0 of 18
+     - 0 of 18, and passes at seeds 1 to 24
+   * - ``stale_marker_kept``: as ``stale_marker_late`` with the lane staying 14 to
+       16 behind, 12 rounds, seeds 1 and 2
+     - 0 of 24
+     - 0 of 24, and passes at seeds 1 to 24
    * - ``stale_marker_edge``: as ``stale_marker_late`` with the lane 15 or 16
        behind
      - 12 of 12
      - 12 of 12 (listed miss)
 
 ``make align-bench-prior`` runs the first two on the 1.6 tree, where both fail with
-``packets garbled or lost``. ``make align-bench`` runs all 43 system runs of the
+``packets garbled or lost``. ``make align-bench`` runs all 44 system runs of the
 earlier trees and the new cases on the 1.7 tree, which pass, and
 ``stale_marker_edge`` and ``axi_reset``, which fail on their listed lines. ``make
-align-unit`` passes its 38 runs with the set check bound (latency 12 edges).
+align-unit`` passes its 38 runs with the set check bound (latency 12 edges), and ``make
+seed-sweep-align`` passes 1,920 of 1,920 runs at seeds 1 to 24 (``runs/seed_sweep.rst``).
+
+Mutants
+-------
+
+The sign-off draws of the 1.7 RTL (``runs/release_1_7.rst``) were tried in hand-made
+copies of the 1.7 tree against every system run of ``make align-bench`` and every
+unit run of ``make align-unit``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw, mutant
+     - caught by
+   * - partition: ``training_recent != 0`` inverted in the start rule
+     - ``rctl_far_slip``, ``lane_front_tb +test=align``
+   * - partition: ``word_decode``'s ``fresh_q`` inverted
+     - ``flawed_training`` and 13 ``rx_back_tb`` runs
+   * - top: ``held`` inverted as the enable of the held lanes' mask
+     - ``stale_marker_late``
+   * - top: ``recent_ok``'s clear held at 1
+     - ``stale_marker_kept`` (24 of 24 rounds at seeds 1 and 2)
+   * - top: ``newest_age[2]`` held at 1 in the recent compare
+     - ``stale_marker_kept`` (1 round at seed 1, 2 at seed 2), which was written
+       for these two
+   * - partition: bit 6 of lane 10's move inverted in the test of ``moves_ok``
+     - none
+   * - partition: bit 0 of ``mixed_recent - 1`` held at 0
+     - none, as in release 1.6
+   * - partition: the two terms of ``shapes_mixed`` (tried on every lane of 4 to 11
+       at once)
+     - none, as in release 1.6
+
+The ``moves_ok`` mutant failed ``latest_lane_early`` in release 1.6. In the 1.7 rule
+a move within 15 bits also passes the recent-marker term wherever RCTL's marker lies
+within 11 bits of the newest, and where it lies further back a move earlier shows
+mixed training control words before the set and a move later forms the mixed set
+shape, so no case reaches the term alone. A case with RCTL 13 to 15 bits early and a
+lane moving 5 to 10 bits earlier passed on the mutant, with mixed words decoded
+before every set, and was not kept. This is reasoning, not a proof.
 
 Not mended
 ----------

@@ -231,3 +231,25 @@ simulator thread each:
      - 0
 
 ``latest_lane_early`` passes at every seed, 6 and 17 among them (``runs/drop_1_6.rst``).
+
+Release 1.7 tree
+~~~~~~~~~~~~~~~~
+
+``make seed-sweep-align SWEEP_JOBS=3`` ran on the 1.7 tree as of 2eb3210, with the
+runs of the 1.6 sweep and the three passing cases of release 1.7
+(``far_lane_early``, ``stale_marker_late``, ``far_lane_edge``), 80 runs a seed (42 of
+the system bench), one simulator thread each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree, seeds
+     - runs
+     - passed
+     - failed
+   * - 1.7, 1 to 24
+     - 1,920
+     - 1,920
+     - 0
+
+The listed miss ``stale_marker_edge`` is not in the sweep (``runs/align_1_7.rst``).

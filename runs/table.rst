@@ -748,3 +748,36 @@ detailed router's violation count.
      - 0
      - 1,234,988
      - release_1_6
+   * - 1.7 tree: system runs of the first rule (sets beyond 16 bits held, loaded at the end)
+     - draft, not committed
+     - system bench
+     - workload, latency+wander and phases+marker_wrap+train_repeat failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - align_1_7
+   * - 1.7 tree: layout from synthesis
+     - d81c013
+     - compact partition and top
+     - ECO stage at both levels
+     - +0.08 (partition), +0.07 (top)
+     - 0
+     - +0.10 (partition), +0.09 (top)
+     - n/a
+     - 0
+     - 1,641,134 (partition), 8,893,517 (top)
+     - release_1_7
+   * - release 1.7: make signoff with --record on that layout
+     - 2eb3210
+     - compact partition and top
+     - whole sign-off; partition PASS, top OPEN on mutants and die area; flat timing passes
+     - +0.133 (partition), +0.248 (top); flat +0.135
+     - 0
+     - +0.097 (partition), +0.080 (top); flat +0.083
+     - n/a
+     - 0
+     - 1,256,067 a partition, 917,357 of top cells
+     - release_1_7
