@@ -305,8 +305,8 @@ A set that moves a lane more than 15 bits against RCTL also needs the training
 mixed, or every such lane's marker within 11 bits of the newest (2 bits on lanes 4
 to 11) with RCTL's there too. A payload marker lies at least 30 bits before its
 lane's training marker (21 on lanes 4 to 11, whose marker needs a run of 11 zeros
-and 10 ones), so within the skew at least 13 bits (4) before the newest, and such a
-lane has truly moved. A mixed word is a training word other than 0x0FFF or 0xF000,
+and 10 ones), so within the skew at least 14 bits (5) before the newest, or 13 (4)
+by the ages where a phase wrap falls between them, and such a lane has truly moved. A mixed word is a training word other than 0x0FFF or 0xF000,
 or a type 1 control word right after a training control word, which is how the
 training data words show where RCTL moved later. Again the decoded words of the last 8 cycles
 count, and so do mixed words that the set forms: lane 15 0 to 19 bits after RCTL
