@@ -154,5 +154,12 @@ to 16 bits after the newest (4 to 16 on lanes 4 to 11), is still loaded where th
 lane moved 14 bits or more later. Up to the set and for the 16 bits after it, such a
 set shows the same markers and lane bits as a lane that moved early into that place
 and whose own payload marks 30 bits later, which must keep its alignment
-(``far_lane_edge`` and ``realign_payload_marker``). The reference model keeps the
+(``far_lane_edge`` and ``realign_payload_marker``).
+
+The mirror case: a lane that moves more than 15 bits earlier to 12 to 16 bits before
+the newest is not recent and needs mixed words. A probe of ``far_lane_early`` on a
+copy of the 1.7 tree, with the other lanes at 16 or 17 bits and the lane moved 16 to
+18 bits earlier to 0 to 2 bits, failed 2 of 72 rounds at seeds 1 to 12, both lane 15
+moved from 18 to 1 bits, where no mixed word reached the decoder before the set. The
+probe is not a case of the tree. The reference model keeps the
 alignment rule of release 1.1 and was not changed.
