@@ -173,7 +173,7 @@ $(PORT)/views/spi4rx_port.lef: $(PORT)/views.stamp
 $(foreach corner,$(CORNERS),$(PORT)/views/spi4rx_port_$(corner).lib): $(PORT)/views/spi4rx_port.lef ;
 
 # COMPACT OUTLINE
-# Release 1.7 lays the RTL of the 1.7 tree out at both levels on the compact outline
+# Release 1.8 lays the RTL of the 1.8 tree out at both levels on the compact outline
 # of release 1.2, in a build of its own: every stage above, with each level's compact
 # settings on top of its own. make compact-route, compact-check and so on run the
 # stage of that name.
@@ -251,9 +251,9 @@ test-check-routed:
 # CONTINUOUS INTEGRATION
 # Every step stops the run when it fails. A sign-off verdict of OPEN or PARTIAL passes.
 # The benches of every tree run: the 1.0 RTL with the 1.0 ECO's bench, the 1.1 tree
-# on its own and its cases on the 1.0 RTL, the 1.3 cases on the 1.1 RTL, and the 1.7
-# tree on its own, its cases on the 1.3 RTL and on the 1.5 and 1.6 trees. Only the
-# layout of release 1.7 is built, at full size. The bench runs and the layout go side by side.
+# on its own and its cases on the 1.0 RTL, the 1.3 cases on the 1.1 RTL, and the 1.8
+# tree on its own, its cases on the 1.3 RTL and on the 1.5, 1.6 and 1.7 trees. Only the
+# layout of release 1.8 is built, at full size. The bench runs and the layout go side by side.
 CI_BENCH := spi4rx_port:lock,design,bench spi4rx_port_compact:lock,design,bench,coverage \
     spi4rx_compact:lock,design,bench,coverage
 .PHONY: ci
@@ -261,8 +261,8 @@ ci:
 	python3 -m pytest model/tests -q
 	$(MAKE) test-unit unit fourstate latency eco-bench
 	$(MAKE) eco2-bench eco2-bench-old eco2-unit test-align-fresh
-	$(MAKE) mends-bench-old align-bench align-bench-old align-bench-before align-bench-prior align-unit fourstate-align \
-	    test-read-clear
+	$(MAKE) mends-bench-old align-bench align-bench-old align-bench-before align-bench-prior align-bench-last align-unit \
+	    fourstate-align test-read-clear
 	@mkdir -p $(BUILD)/signoff; pids=; $(foreach run,$(CI_BENCH),signoff run signoff/$(word 1,$(subst :, ,$(run))).toml \
 	    --only $(word 2,$(subst :, ,$(run))) --out $(BUILD)/signoff/ci_$(word 1,$(subst :, ,$(run)))_bench \
 	    > $(BUILD)/signoff/ci_$(word 1,$(subst :, ,$(run)))_bench.log 2>&1 & pids="$$pids $$!";) \
@@ -281,9 +281,9 @@ ci:
 	    --out $(BUILD)/signoff/ci_$(level)_compact_mutants &&) true
 
 # SIGN-OFF
-# Release 1.7: both levels laid out on the compact outline from the 1.7 tree, the
+# Release 1.8: both levels laid out on the compact outline from the 1.8 tree, the
 # sign-off command on the partition and then on the top, then the project's own
-# checks on the compact block, and the unit runs and the four-state check of the 1.7
+# checks on the compact block, and the unit runs and the four-state check of the 1.8
 # tree and of the 1.0 RTL. A failing step does not stop the next, and the target
 # fails at the end. signoff-1.1 and signoff-1.0 run the configurations of the earlier
 # releases the same way. SIGNOFF_ARGS=--record keeps the figures of a release run in

@@ -1,38 +1,42 @@
-# RELEASE 1.7 TREE
+# RELEASE 1.8 TREE
 # The 1.3 tree with the aligner mends of release 1.5, the dropped-burst rule of
-# release 1.6 and the held sets and recent markers of release 1.7, in copies under
-# build/align. The patches apply with no fuzz on top of the release 1.3 and 1.4 sets,
-# and release 1.7 lays this tree out again from synthesis on the compact outline.
-# The 1.5 tree keeps the cases that the 1.6 rule mends, and the 1.6 tree those that
-# the 1.7 rules mend.
+# release 1.6, the held sets and recent markers of release 1.7 and the mixed-word
+# classes of release 1.8, in copies under build/align. The patches apply with no fuzz
+# on top of the release 1.3 and 1.4 sets, and release 1.8 lays this tree out again from
+# synthesis on the compact outline. The 1.5 tree keeps the cases that the 1.6 rule
+# mends, the 1.6 tree those that the 1.7 rules mend, and the 1.7 tree those of 1.8.
 ALIGN := $(BUILD)/align
 ALIGN_SRC := $(ALIGN)/src
 ALIGN_OLD_RTL := $(ALIGN)/old_rtl
 ALIGN_BEFORE := $(ALIGN)/before
 ALIGN_PRIOR := $(ALIGN)/prior
+ALIGN_LAST := $(ALIGN)/last
 ALIGN_RTL_PATCH := eco/align_rtl.patch
 ALIGN_DROP_PATCH := eco/align_drop_rtl.patch
 ALIGN_FAR_PATCH := eco/align_far_rtl.patch
+ALIGN_MIXED_PATCH := eco/align_mixed_rtl.patch
 ALIGN_BENCH_PATCH := eco/align_bench.patch
 ALIGN_DROP_BENCH_PATCH := eco/align_drop_bench.patch
 ALIGN_FAR_BENCH_PATCH := eco/align_far_bench.patch
+ALIGN_MIXED_BENCH_PATCH := eco/align_mixed_bench.patch
 ALIGN_NEW_RTL := $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\.sv\)$$|\1|p' $(ALIGN_RTL_PATCH) $(ALIGN_DROP_PATCH) \
-    $(ALIGN_FAR_PATCH) 2>/dev/null)
+    $(ALIGN_FAR_PATCH) $(ALIGN_MIXED_PATCH) 2>/dev/null)
 ALIGN_RTL := $(ALIGN_SRC)/$(PACKAGE) $(addprefix $(ALIGN_SRC)/,$(sort $(filter-out $(PACKAGE),$(RTL) $(ECO_NEW_RTL) \
     $(ECO2_NEW_RTL) $(MENDS_NEW_RTL) $(ALIGN_NEW_RTL))))
 
-.PHONY: align-src align-bench align-bench-old align-bench-before align-bench-prior align-unit fourstate-align \
-    seed-sweep-align
+.PHONY: align-src align-bench align-bench-old align-bench-before align-bench-prior align-bench-last align-unit \
+    fourstate-align seed-sweep-align
 
 align-src: $(ALIGN_SRC)/patched
 
 # PATCHED COPIES
 # Each tree is a copy of the 1.3 tree with its patches applied in order. The old-RTL
 # tree is the 1.3 tree with the new bench cases alone, the before tree the 1.5 tree,
-# and the prior tree the 1.6 RTL with every bench patch.
-ALIGN_TREE_PATCHES := $(ALIGN_RTL_PATCH) $(ALIGN_DROP_PATCH) $(ALIGN_FAR_PATCH) $(ALIGN_BENCH_PATCH) \
-    $(ALIGN_DROP_BENCH_PATCH) $(ALIGN_FAR_BENCH_PATCH)
-ALIGN_PRIOR_PATCHES := $(filter-out $(ALIGN_FAR_PATCH),$(ALIGN_TREE_PATCHES))
+# the prior tree the 1.6 RTL and the last tree the 1.7 RTL, both with every bench patch.
+ALIGN_TREE_PATCHES := $(ALIGN_RTL_PATCH) $(ALIGN_DROP_PATCH) $(ALIGN_FAR_PATCH) $(ALIGN_MIXED_PATCH) \
+    $(ALIGN_BENCH_PATCH) $(ALIGN_DROP_BENCH_PATCH) $(ALIGN_FAR_BENCH_PATCH) $(ALIGN_MIXED_BENCH_PATCH)
+ALIGN_PRIOR_PATCHES := $(filter-out $(ALIGN_FAR_PATCH) $(ALIGN_MIXED_PATCH),$(ALIGN_TREE_PATCHES))
+ALIGN_LAST_PATCHES := $(filter-out $(ALIGN_MIXED_PATCH),$(ALIGN_TREE_PATCHES))
 ALIGN_BEFORE_PATCHES := $(ALIGN_RTL_PATCH) $(ALIGN_BENCH_PATCH)
 ALIGN_OLD_PATCHES := $(ALIGN_BENCH_PATCH)
 
@@ -46,6 +50,9 @@ $(ALIGN_SRC)/patched: $(MENDS_SRC)/patched $(ALIGN_TREE_PATCHES)
 $(ALIGN_PRIOR)/patched: $(MENDS_SRC)/patched $(ALIGN_PRIOR_PATCHES)
 	$(call align_copy,$(ALIGN_PRIOR),$(ALIGN_PRIOR_PATCHES))
 
+$(ALIGN_LAST)/patched: $(MENDS_SRC)/patched $(ALIGN_LAST_PATCHES)
+	$(call align_copy,$(ALIGN_LAST),$(ALIGN_LAST_PATCHES))
+
 $(ALIGN_BEFORE)/patched: $(MENDS_SRC)/patched $(ALIGN_BEFORE_PATCHES)
 	$(call align_copy,$(ALIGN_BEFORE),$(ALIGN_BEFORE_PATCHES))
 
@@ -54,7 +61,7 @@ $(ALIGN_OLD_RTL)/patched: $(MENDS_SRC)/patched $(ALIGN_OLD_PATCHES)
 
 # BENCHES
 # Every system run of the sign-off bench list and of the earlier trees passes on the
-# 1.7 tree, with far_move_repeat at seed 23 and the new runs. On the 1.3 RTL each new
+# 1.8 tree, with far_move_repeat at seed 23 and the new runs. On the 1.3 RTL each new
 # run must fail with its own line. latest_lane_early and rctl_move_late hold trainings
 # after legal lane moves whose words reach the decoder only after the set, or show
 # only across RCTL. rctl_far_slip holds a set spread by 25 bits, which loads and
@@ -79,11 +86,19 @@ $(ALIGN_OLD_RTL)/patched: $(MENDS_SRC)/patched $(ALIGN_OLD_PATCHES)
 # stale_marker_edge is stale_marker_late with the lane 15 or 16 bits late,
 # where the stale marker lies within the skew of the newest; it is a listed miss and
 # must fail on its own line.
+#
+# lane15_far_early moves lane 15 16 to 18 bits earlier, to 15 or 16 bits before the
+# others, and back, and far_lane_mixed moves one of lanes 0 to 3, 13 and 14 20 to 27
+# bits earlier to 12 to 16 bits before the others, ahead of trainings of 2 or 3
+# patterns. The moved lane turns idles and training control words into type 1 control
+# words or idles that are not 000F, which the 1.7 training-word test did not count as
+# mixed. Both must fail on the 1.7 tree with the line of a garbled or lost packet.
 ALIGN_SIM := $(abspath $(ALIGN))/sim
 ALIGN_CASES := latest_lane_early rctl_move_late rctl_far_slip realign_payload_marker
 ALIGN_FAR_CASES := far_lane_early stale_marker_late
-ALIGN_RUNS := $(addprefix +test=,$(ALIGN_CASES) $(ALIGN_FAR_CASES)) +test=far_lane_edge +test=stale_marker_kept \
-    +test=short_marker_lanes
+ALIGN_MIXED_CASES := lane15_far_early far_lane_mixed
+ALIGN_RUNS := $(addprefix +test=,$(ALIGN_CASES) $(ALIGN_FAR_CASES) $(ALIGN_MIXED_CASES)) +test=far_lane_edge \
+    +test=stale_marker_kept +test=short_marker_lanes
 ALIGN_PRIOR_LINE := packets garbled or lost
 ALIGN_EDGE_MISS := stale_marker_edge
 ALIGN_EDGE_LINE := ^BENCH FAIL at [0-9]*: stale_marker_edge: port 0 round 0, .*packets garbled or lost
@@ -106,7 +121,7 @@ align-bench: $(ALIGN_SRC)/patched
 	$(foreach seed,$(ALIGN_LANE15_SEEDS),\
 	    ($(call eco_sim,$(ALIGN_SRC)) $(ALIGN_SIM)/patched/latest_lane_early_$(seed) spi4rx_tb system.f $(seed) \
 	    +test=latest_lane_early) || failed=$$((failed + 1));) \
-	echo "align-bench: $$(($(words $(ALIGN_SYSTEM_RUNS)) + 3)) system runs on the 1.7 tree, $$failed failed"; \
+	echo "align-bench: $$(($(words $(ALIGN_SYSTEM_RUNS)) + 3)) system runs on the 1.8 tree, $$failed failed"; \
 	[ $$failed -eq 0 ]
 	! ($(call eco_sim,$(ALIGN_SRC)) $(ALIGN_SIM)/patched/axi_reset spi4rx_tb system.f 1 $(MENDS_MISSES))
 	grep -q "$(MENDS_MISS_LINE)" $(ALIGN_SIM)/patched/axi_reset/sim.log
@@ -133,6 +148,13 @@ align-bench-prior: $(ALIGN_PRIOR)/patched
 	    ! ($(call eco_sim,$(ALIGN_PRIOR)) $(ALIGN_SIM)/prior/$(case) spi4rx_tb system.f 1 +test=$(case)) && \
 	    grep -q "^BENCH FAIL at [0-9]*: $(case): .*$(ALIGN_PRIOR_LINE)" $(ALIGN_SIM)/prior/$(case)/sim.log &&) true
 	@echo "align-bench-prior: $(ALIGN_FAR_CASES) fail on the 1.6 tree with their line"
+
+align-bench-last: $(ALIGN_LAST)/patched
+	@(cd $(ALIGN_LAST) && $(call eco_system_list,system.f))
+	$(foreach case,$(ALIGN_MIXED_CASES),\
+	    ! ($(call eco_sim,$(ALIGN_LAST)) $(ALIGN_SIM)/last/$(case) spi4rx_tb system.f 1 +test=$(case)) && \
+	    grep -q "^BENCH FAIL at [0-9]*: $(case): .*$(ALIGN_PRIOR_LINE)" $(ALIGN_SIM)/last/$(case)/sim.log &&) true
+	@echo "align-bench-last: $(ALIGN_MIXED_CASES) fail on the 1.7 tree with their line"
 
 align-bench-old: $(ALIGN_OLD_RTL)/patched
 	@(cd $(ALIGN_OLD_RTL) && $(call eco_system_list,system.f))
@@ -165,7 +187,7 @@ test-read-clear: $(ALIGN_SRC)/patched
 	@echo "test-read-clear: the configuration check fails with the read side's clear bound low"
 
 # UNIT RUNS
-# Every unit run at seed 1 on the 1.7 tree, with the set check bound wherever the
+# Every unit run at seed 1 on the 1.8 tree, with the set check bound wherever the
 # aligner is, and the latency bound from them.
 ALIGN_UNIT := $(abspath $(ALIGN))/unit
 ALIGN_LISTS := $(abspath $(ALIGN))/lists
@@ -179,7 +201,7 @@ align-unit: $(ALIGN_SRC)/patched
 	@failed=0; $(foreach run,$(UNIT_RUNS),(cd $(ALIGN_SRC) && THREADS=$(UNIT_THREADS) $(CURDIR)/tools/unit_sim.sh \
 	    $(call unit_dir,$(run),$(ALIGN_UNIT)) $(call unit_bench,$(run)) $(call align_list,$(call unit_bench,$(run))) \
 	    $(call unit_seed,$(run)) $(addprefix +test=,$(call unit_test,$(run)))) || failed=$$((failed + 1));) \
-	echo "align-unit: $(words $(UNIT_RUNS)) runs on the 1.7 tree, $$failed failed"; [ $$failed -eq 0 ]
+	echo "align-unit: $(words $(UNIT_RUNS)) runs on the 1.8 tree, $$failed failed"; [ $$failed -eq 0 ]
 	@$(call latency_judge,$(call unit_dir,$(LATENCY_FRONT),$(ALIGN_UNIT))/sim.log,$(foreach run,$(LATENCY_BACK),$(call \
 	    unit_dir,$(run),$(ALIGN_UNIT))/sim.log),$(LATENCY_PENDING))
 

@@ -1,11 +1,11 @@
 # HAND-OFF
 # The block as the chip top receives it: the routed top with the partitions of the
 # release, their views and constraints, and the partition's routed database with the
-# patches of its RTL. The release is 1.7, the compact layout of the 1.7 tree;
+# patches of its RTL. The release is 1.8, the compact layout of the 1.8 tree;
 # HANDOFF_RELEASE=1.1 and 1.0 write the earlier blocks, the routed top of release 1.0
 # with the partitions of both ECOs or of the starved-window ECO alone.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_RELEASE ?= 1.7
+HANDOFF_RELEASE ?= 1.8
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_PORT := $(ECO_PORT)
 HANDOFF_TOP := $(ECO_TOP)
@@ -23,8 +23,8 @@ HANDOFF_PORT := $(COMPACT)/spi4rx_port
 HANDOFF_TOP := $(COMPACT)/spi4rx
 HANDOFF_ROUTED := $(COMPACT)/spi4rx
 HANDOFF_PATCHES := $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) $(ECO2_RTL_PATCH) $(ECO2_BENCH_PATCH) $(MENDS_RTL_PATCH) \
-    $(MENDS_BENCH_PATCH) $(ALIGN_RTL_PATCH) $(ALIGN_DROP_PATCH) $(ALIGN_FAR_PATCH) $(ALIGN_BENCH_PATCH) \
-    $(ALIGN_DROP_BENCH_PATCH) $(ALIGN_FAR_BENCH_PATCH)
+    $(MENDS_BENCH_PATCH) $(ALIGN_RTL_PATCH) $(ALIGN_DROP_PATCH) $(ALIGN_FAR_PATCH) $(ALIGN_MIXED_PATCH) \
+    $(ALIGN_BENCH_PATCH) $(ALIGN_DROP_BENCH_PATCH) $(ALIGN_FAR_BENCH_PATCH) $(ALIGN_MIXED_BENCH_PATCH)
 HANDOFF_BUILD := compact-gds compact-views
 endif
 HANDOFF_TOP_VIEWS := $(HANDOFF_TOP)/views

@@ -1,7 +1,7 @@
 include = ["signoff/spi4rx_port_compact.limits.toml", "signoff/spi4rx_port.common.toml"]
 design = "designs/spi4rx_port_compact.json"
 
-# The RTL of the 1.5 tree laid out on the compact outline.
+# The RTL of the release tree laid out on the compact outline.
 [files]
 synth = "build/compact/spi4rx_port/synth.v"
 def = "build/compact/spi4rx_port/eco.def"
