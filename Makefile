@@ -262,7 +262,7 @@ ci:
 	$(MAKE) test-unit unit fourstate latency eco-bench
 	$(MAKE) eco2-bench eco2-bench-old eco2-unit test-align-fresh
 	$(MAKE) mends-bench-old align-bench align-bench-old align-bench-before align-bench-prior align-bench-last align-unit \
-	    fourstate-align test-read-clear
+	    fourstate-align test-read-clear mixed-words
 	@mkdir -p $(BUILD)/signoff; pids=; $(foreach run,$(CI_BENCH),signoff run signoff/$(word 1,$(subst :, ,$(run))).toml \
 	    --only $(word 2,$(subst :, ,$(run))) --out $(BUILD)/signoff/ci_$(word 1,$(subst :, ,$(run)))_bench \
 	    > $(BUILD)/signoff/ci_$(word 1,$(subst :, ,$(run)))_bench.log 2>&1 & pids="$$pids $$!";) \

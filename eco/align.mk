@@ -167,6 +167,18 @@ align-bench-old: $(ALIGN_OLD_RTL)/patched
 	[ $$failed -eq 0 ]
 	@echo "align-bench-old: every new case fails on the 1.3 RTL"
 
+# MIXED-WORD MODEL
+# scripts/mixed_words.py runs the training-word test of lane_front on the words that
+# the old pointers read after single-lane moves of 16 to 32 bits and random moves of
+# several data lanes, and fails where a set that needs mixed words has none in the
+# 8 cycles before it. The rule of release 1.7 must fail.
+.PHONY: mixed-words
+mixed-words:
+	python3 scripts/mixed_words.py
+	! python3 scripts/mixed_words.py --release 1.7 > $(BUILD)/mixed_words_1_7.txt
+	grep -q "^  lane 15, 1 pattern: moves 16 to" $(BUILD)/mixed_words_1_7.txt
+	@echo "mixed-words: the rule of release 1.7 fails, with lane 15 from a move of 16 bits"
+
 # READ-SIDE CARVE CHECK
 # The partition bench's configuration check must fail on a copy that binds the read
 # side's clear low, at the carve changes of its config_edges run.
