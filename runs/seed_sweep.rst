@@ -253,3 +253,25 @@ the system bench), one simulator thread each:
      - 0
 
 The listed miss ``stale_marker_edge`` is not in the sweep (``runs/align_1_7.rst``).
+
+Release 1.8 tree
+~~~~~~~~~~~~~~~~
+
+``make seed-sweep-align SWEEP_JOBS=6`` ran on the 1.8 tree as of f125404, with the
+runs of the 1.7 sweep, ``stale_marker_kept`` and the two cases of release 1.8
+(``lane15_far_early``, ``far_lane_mixed``), 83 runs a seed, one simulator thread
+each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree, seeds
+     - runs
+     - passed
+     - failed
+   * - 1.8, 1 to 24
+     - 1,992
+     - 1,992
+     - 0
+
+The listed miss ``stale_marker_edge`` is not in the sweep (``runs/align_1_7.rst``).

@@ -781,3 +781,14 @@ detailed router's violation count.
      - 0
      - 1,256,067 a partition, 917,357 of top cells
      - release_1_7
+   * - 1.8 tree: layout from synthesis
+     - f125404
+     - compact partition and top
+     - ECO stage at both levels
+     - +0.03 (partition), +0.07 (top)
+     - 0
+     - +0.08 (partition), +0.09 (top)
+     - n/a
+     - 0
+     - 1,631,000 (partition), 8,877,669 (top)
+     - align_1_8
