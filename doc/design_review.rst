@@ -18,7 +18,8 @@ runs ``marker_wander``, ``marker_ahead`` and ``marker_reset``) are not written. 
 proposal, which blocked confirmation in the cycle of the decision from the full
 fresh and spread compare, was dropped because that path from all 17 lanes' ages back
 into every lane missed the receive clock by 7.1 ns in a trial of the ECO; its
-findings are carried into T2 to T6. Rows C1 to C11 come from a review of the compact
+findings are carried into T2 to T6. Row T11 comes from the system runs of the 1.7
+tree. Rows C1 to C11 come from a review of the compact
 outline and its bus plan for release 1.2, worked on the placed and routed compact
 layouts of both levels.
 
@@ -626,7 +627,7 @@ not been run or does not pass.
        ``lane_front_tb +test=marker_ahead``. ``+test=stale_marker_late`` (one of
        lanes 0 to 3 moved to 9 or 10 bits behind the others, a burst's marker on it
        31 bits ahead of its own) fails on the 1.6 tree and passes on the 1.7 tree.
-     - open: passes in the 1.7 tree where the stale marker lies more than 17 bits
+     - open: passes in the 1.7 and 1.8 trees where the stale marker lies more than 17 bits
        before the newest; within 17 bits (the lane's own marker 13 to 16 bits after
        the newest, 4 to 16 on lanes 4 to 11) the set is still loaded, and the model
        and the unit test were not written
@@ -741,6 +742,25 @@ not been run or does not pass.
        (11 regressions). At 24 to 26 bits: 277 and 226 of 461, mostly slips that the
        plan expects (1 regression).
      - open
+   * - T11
+     - Lane moved into the training data words. At an aligned port lane 15 moves 16
+       to 18 bits earlier, or one of lanes 0 to 3, 13 and 14 moves 20 to 27 bits
+       earlier ahead of a training of 2 or 3 patterns, each to 12 to 16 bits before
+       the others. The set needs mixed words, but on the old pointer the lane reads
+       the training data words, so the idles and training control words decode as
+       type 1 control words (0x800F, 0x8FFF) or as idles with a DIP-4 bit cleared or
+       an EOP status, which the 1.7 test did not count as mixed. The training is
+       ignored and the burst behind it is lost.
+     - Moderate
+     - Release 1.8 counts a type 1 control word right after a type 1 control word and
+       an idle other than 0x000F after a type 0 control word as mixed. Traffic has
+       neither (plan, Training alignment and deskew).
+     - ``make mixed-words``: no single-lane move of 16 to 32 bits and none of 248
+       random sets that need mixed words is left without one under the 1.8 rule,
+       against 180 single-lane moves under the 1.7 rule. ``+test=lane15_far_early``
+       and ``+test=far_lane_mixed`` fail 73 and 144 of 144 rounds on the 1.7 tree at
+       seeds 1 to 12 and pass on the 1.8 tree (``runs/align_1_8.rst``).
+     - fixed in the 1.8 tree; passing in the word model and the bench
    * - C1
      - The bus plan's table counts 781, 779 and 687 wires at cuts 1 to 3, and
        ``scripts/band_cuts.py`` counts 1,026, 968 and 932 nets on the placed band of

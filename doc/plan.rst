@@ -274,9 +274,11 @@ a consistent set would shift the read position by one bit whenever a lane had
 crossed the phase wrap, and repeat or drop the word after the pattern. An aligned
 port moves them only for an inconsistent set that shows training words on its own
 lane bits. A training word is a type 0 control word with any of bits [12:4] set, a
-data word after a type 0 control word, or a control word right after a type 1
-control word. Payload has none of them, because a type 1 control word is always
-followed by data.
+data word after a type 0 control word, a control word right after a type 1 control
+word, or a type 0 control word with bits [12:4] clear other than 0x000F after a type
+0 control word. Payload has none of them, because a type 1 control word is always
+followed by data, and an idle after an idle or a training carries no EOP status and
+a DIP-4 of its own word alone.
 
 The lane bits lag each marker by the lane's queue fill, 8 to 24 bits, so the
 decoder often meets a training's words only after its set. Training words
@@ -306,21 +308,26 @@ mixed, or every such lane's marker within 11 bits of the newest (2 bits on lanes
 to 11) with RCTL's there too. A payload marker lies at least 30 bits before its
 lane's training marker (21 on lanes 4 to 11, whose marker needs a run of 11 zeros
 and 10 ones), so within the skew at least 14 bits (5) before the newest, or 13 (4)
-by the ages where a phase wrap falls between them, and such a lane has truly moved. A mixed word is a training word other than 0x0FFF or 0xF000,
-or a type 1 control word right after a training control word, which is how the
-training data words show where RCTL moved later. Again the decoded words of the last 8 cycles
-count, and so do mixed words that the set forms: lane 15 0 to 19 bits after RCTL
-with another lane after RCTL, or lane 15 1 to 19 bits before RCTL with its marker
-right behind the ones of one of lanes 4 to 12. A control word after a type 1 control
-word does not count as mixed, because a marker that a burst left on lane 15 forms
-it too. A marker that a burst left on a late lane ahead of the training lies at
-least 30 bits before the lane's own training marker. Where it lies more than 17
-bits before the newest, the set is held until the lane's own marker replaces it.
-Where it lies within 17 bits, the lane's own marker lies 13 to 16 bits after the
-newest, and the set moves the lane more than 16 bits early, which this rule allows
-only where the training shows mixed, unless the lane had also moved 14 bits or more
-later (Release 1.7). Any other set is ignored, so payload never moves the
-pointers.
+by the ages where a phase wrap falls between them, and such a lane has truly moved.
+A mixed word is a training word other than 0x0FFF or 0xF000, except a type 0 control
+word with bits [12:4] clear right after a type 1 control word. A type 1 control word
+right after a training control word is how the training data words show where RCTL
+moved later. A data lane that moved into the training data words turns the idles and
+training control words before them into type 1 control words after another (lane 15)
+or into idles other than 0x000F (lanes 0 to 3, 13 and 14), and a lane that moved
+further shows mixed in the training itself. Again the decoded words of the last 8
+cycles count, and so do mixed words that the set forms: lane 15 0 to 19 bits after
+RCTL with another lane after RCTL, or lane 15 1 to 19 bits before RCTL with its
+marker right behind the ones of one of lanes 4 to 12. The set's own control word
+after a type 1 control word (lane 15 2 to 29 bits before RCTL) does not count as
+mixed, because a marker that a burst left on lane 15 forms it too. A marker that a
+burst left on a late lane ahead of the training lies at least 30 bits before the
+lane's own training marker. Where it lies more than 17 bits before the newest, the
+set is held until the lane's own marker replaces it. Where it lies within 17 bits,
+the lane's own marker lies 13 to 16 bits after the newest, and the set moves the
+lane more than 16 bits early, which this rule allows only where the training shows
+mixed, unless the lane had also moved 14 bits or more later (Release 1.7). Any other
+set is ignored, so payload never moves the pointers.
 
 The pattern alone cannot do this. Its transitions come every 10 bit times, so
 matching a lane to the nearest transition of another lane is ambiguous beyond
@@ -1819,6 +1826,19 @@ a lane that moved early into that place and whose own payload marks 30 bits late
 which must keep its alignment. Waiting for the lane's next marker would lose the
 burst right behind a training of one pattern there, so such a set is decided at
 once, by the rule of moves within 15 bits.
+
+Release 1.8
+===========
+
+Release 1.8 mends one fault of the aligner in the 1.7 tree. A data lane that moved
+far enough into the training data words to need mixed words (lane 15 16 to 18 bits
+earlier, lanes 0 to 3, 13 and 14 20 to 27 bits earlier ahead of a training of 2 or 3
+patterns, each to 12 to 16 bits before the others) showed them only as type 1
+control words or as idles other than 0x000F, which the training-word test of
+``lane_front`` did not count as mixed, and the training was ignored. The rule is that
+of Training alignment and deskew (mixed words). ``eco/align_mixed_rtl.patch`` and
+``eco/align_mixed_bench.patch`` apply after the 1.7 pair in ``build/align/src``, and
+both levels are laid out again from synthesis on the compact outline.
 
 Test and scan
 =============
