@@ -759,7 +759,8 @@ not been run or does not pass.
        random sets that need mixed words is left without one under the 1.8 rule,
        against 180 single-lane moves under the 1.7 rule. ``+test=lane15_far_early``
        and ``+test=far_lane_mixed`` fail 73 and 144 of 144 rounds on the 1.7 tree at
-       seeds 1 to 12 and pass on the 1.8 tree (``runs/align_1_8.rst``).
+       seeds 1 to 12 and pass on the 1.8 tree, also in ``make seed-sweep-align`` at
+       seeds 1 to 24 (``runs/align_1_8.rst``).
      - fixed in the 1.8 tree; passing in the word model and the bench
    * - C1
      - The bus plan's table counts 781, 779 and 687 wires at cuts 1 to 3, and

@@ -6,9 +6,10 @@ Integration notes
 (``flow/spi4rx/compact.tcl``, COMPACT OUTLINE). Four copies of the partition
 ``spi4rx_port`` (1,221.12 x 1,632.96 um each) stand in a row along the south edge,
 port 0 at the west, and the top band of 309.96 um under the north edge merges their
-buffers onto the segment bus. The hand-off of release 1.7 is the compact layout of the
-1.7 tree, with its six RTL patch sets in the partition from synthesis on. The block
-of release 1.6 is written by ``make handoff`` at commit a71f58b, that of release 1.5
+buffers onto the segment bus. The hand-off of release 1.8 is the compact layout of the
+1.8 tree, with its seven RTL patch sets in the partition from synthesis on. The block
+of release 1.7 is written by ``make handoff`` at commit 2aea66d, that of release 1.6
+at commit a71f58b, that of release 1.5
 at commit aa007bd, that of release 1.4
 at commit 1e742da, that of release 1.3 at commit 2f813e7, and that of release 1.2
 (the compact layout of the 1.1 RTL) at commit 7efa2f1. ``make handoff
@@ -384,6 +385,12 @@ capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one
 
 Runs
 ====
+
+Release 1.8: ``make handoff THREADS=4`` ran in a clone of f125404 with the layouts of
+the release run of f125404 (``runs/release_1_8.rst``), built from the same commit. It
+wrote 38 files and the MANIFEST (1.3 GB), the compact block of 1.8 and the partition
+with its routed database and the seven patch sets, and its check passed at both
+levels.
 
 Release 1.7: ``make handoff THREADS=4`` ran in the clone of the release run of
 2eb3210 (``runs/release_1_7.rst``) after ``make signoff``. It wrote 36 files and the

@@ -1838,7 +1838,8 @@ control words or as idles other than 0x000F, which the training-word test of
 ``lane_front`` did not count as mixed, and the training was ignored. The rule is that
 of Training alignment and deskew (mixed words). ``eco/align_mixed_rtl.patch`` and
 ``eco/align_mixed_bench.patch`` apply after the 1.7 pair in ``build/align/src``, and
-both levels are laid out again from synthesis on the compact outline.
+both levels are laid out again from synthesis on the compact outline, where the
+partition (65,610 synthesized cells) starts placement at 72.8 %.
 
 Test and scan
 =============

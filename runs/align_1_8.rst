@@ -95,6 +95,43 @@ tree, with ``stale_marker_edge`` and ``axi_reset`` failing on their listed lines
 edges), ``fourstate-align`` and ``test-read-clear`` pass. ``make seed-sweep-align``
 passes 1,992 of 1,992 runs at seeds 1 to 24 (``runs/seed_sweep.rst``).
 
+Mutants
+-------
+
+The partition's draws of the release run (``runs/release_1_8.rst``) keep the
+survivors of release 1.7, none in the new terms. Each was tried in a hand-made copy
+of the 1.8 tree against ``lane15_far_early``, ``far_lane_mixed``,
+``latest_lane_early``, ``far_lane_early``, ``rctl_move_late``, ``stale_marker_kept``
+and ``far_lane_edge`` at seed 1, or against the case named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw, mutant
+     - caught by
+   * - control: ``$signed(move[lane]) >= 7'sd1`` held at 1 in ``shapes_mixed``
+       (every lane of 4 to 11 at once)
+     - ``stale_marker_kept``
+   * - control: ``training_recent != 0`` inverted in the start rule
+     - ``rctl_far_slip``
+   * - control: ``word_decode``'s ``fresh_q`` inverted
+     - ``flawed_training``
+   * - control: the ``control_next`` term of lanes 4 to 11 inverted
+     - none, as in release 1.7
+   * - all: bit 0 of ``mixed_recent - 1`` held at 0
+     - none, as in release 1.7
+   * - all: bit 6 of lane 10's move inverted in the test of ``moves_ok``
+     - none, as in release 1.7
+   * - all: ``vote_decide``'s ``threshold[11]`` held at 0
+     - not tried, equivalent (no window reaches 2,048)
+
+The top's draws keep seven survivors of 30, all of release 1.7, and three of the four
+of 20 (``runs/align_1_7.rst``). Two were tried again in hand-made copies of the 1.8
+tree, each changed in every port: RCTL's bit of slot 2 held at 1 as the control-word
+test of ``lane_front``'s training words fails ``stale_rctl`` (``payload_marker`` passes on
+it now), and ``held`` inverted as the enable of the held lanes' mask fails
+``stale_marker_late``. The others were not tried again, since their RTL did not change.
+
 Not mended
 ----------
 

@@ -18,19 +18,19 @@ spi4rx,wire_length_um,4.82936e+06
 spi4rx_compact,bench_cycles,4809
 spi4rx_compact,bench_rx_words_per_cycle,4
 spi4rx_compact,bench_seg_per_cycle,1
-spi4rx_compact,cell_area_um2,917357
+spi4rx_compact,cell_area_um2,901508
 spi4rx_compact,core_area_um2,9.70112e+06
 spi4rx_compact,die_area_um2,9.799e+06
 spi4rx_compact,excepted_endpoints,1438
 spi4rx_compact,exceptions,11
-spi4rx_compact,hold_slack_ns,0.080068
+spi4rx_compact,hold_slack_ns,0.085517
 spi4rx_compact,max_delays_ns,59.29
 spi4rx_compact,period_ns,6.43
-spi4rx_compact,power_mw,424.995
-spi4rx_compact,setup_slack_ns,0.247765
+spi4rx_compact,power_mw,421.926
+spi4rx_compact,setup_slack_ns,0.095798
 spi4rx_compact,synth_cells,22718
 spi4rx_compact,timed_endpoints,42851
-spi4rx_compact,wire_length_um,5.66462e+06
+spi4rx_compact,wire_length_um,5.63181e+06
 spi4rx_eco,bench_cycles,4809
 spi4rx_eco,bench_rx_words_per_cycle,4
 spi4rx_eco,bench_seg_per_cycle,1
@@ -82,20 +82,20 @@ spi4rx_port,wire_length_um,4.21951e+06
 spi4rx_port_compact,bench_cycles,4809
 spi4rx_port_compact,bench_rx_words_per_cycle,4
 spi4rx_port_compact,bench_seg_per_cycle,1
-spi4rx_port_compact,cell_area_um2,1.25607e+06
+spi4rx_port_compact,cell_area_um2,1.24593e+06
 spi4rx_port_compact,core_area_um2,1.9692e+06
 spi4rx_port_compact,die_area_um2,1.99404e+06
-spi4rx_port_compact,excepted_endpoints,13618
+spi4rx_port_compact,excepted_endpoints,13612
 spi4rx_port_compact,exceptions,16
-spi4rx_port_compact,hold_slack_ns,0.097223
+spi4rx_port_compact,hold_slack_ns,0.079802
 spi4rx_port_compact,max_delays_ns,139.29
 spi4rx_port_compact,multicycles,3
 spi4rx_port_compact,period_ns,6.43
-spi4rx_port_compact,power_mw,92.3988
-spi4rx_port_compact,setup_slack_ns,0.133227
-spi4rx_port_compact,synth_cells,66018
-spi4rx_port_compact,timed_endpoints,36175
-spi4rx_port_compact,wire_length_um,4.55188e+06
+spi4rx_port_compact,power_mw,91.9711
+spi4rx_port_compact,setup_slack_ns,0.088597
+spi4rx_port_compact,synth_cells,65610
+spi4rx_port_compact,timed_endpoints,36176
+spi4rx_port_compact,wire_length_um,4.43081e+06
 spi4rx_port_eco,bench_cycles,4809
 spi4rx_port_eco,bench_rx_words_per_cycle,4
 spi4rx_port_eco,bench_seg_per_cycle,1

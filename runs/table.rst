@@ -792,3 +792,14 @@ detailed router's violation count.
      - 0
      - 1,631,000 (partition), 8,877,669 (top)
      - align_1_8
+   * - release 1.8: make signoff with --record on that layout
+     - f125404
+     - compact partition and top
+     - whole sign-off; partition PASS, top OPEN on mutants and die area; flat timing passes
+     - +0.089 (partition), +0.096 (top); flat +0.084
+     - 0
+     - +0.080 (partition), +0.086 (top); flat +0.080
+     - n/a
+     - 0
+     - 1,245,934 a partition, 901,508 of top cells
+     - release_1_8
