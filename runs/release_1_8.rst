@@ -110,8 +110,32 @@ reports); the routes end with no violation:
      - +0.07, +0.09
 
 The partition's setup margin at sign-off fell from +0.133 to +0.089 ns with no change
-of constraints or flow. The synthesis of the changed RTL placed differently, and no
-path was traced.
+of constraints or flow. Sign-off's worst setup path is the read request from the
+``sys_clk`` input ``rd_region[2]`` to ``u_read.issue_addr[7]``, logic that the mend
+does not touch, so the loss comes from the placement of the changed netlist.
+
+The first CI run of main at 2a4b90c stopped in the project's placed check of the
+partition (``make compact-check-placed``), which this release run does not include,
+on the same path before the clock tree::
+
+    FAIL  setup slack -0.128 ns in func mode at the slow corner (spi4rx_port/placed/slack/setup/func/slow_1p08V_125C)
+
+    Startpoint: rd_region[2] (input port clocked by sys_clk)
+    Endpoint: u_read.issue_addr[7]$_DFFE_PP_
+                            1.608    1.608 ^ input external delay
+                                     6.037   data arrival time
+                                     5.909   data required time
+                                    -0.128   slack (VIOLATED)
+
+With ideal clocks the input budget counts from the clock edge at the pin, and behind
+the clock tree from the tree's mean arrival. The routed database gives +0.03 ns on
+this path in the flow's own extraction and sign-off +0.089 ns. The check reran on the
+release run's layout in a clone of 2a4b90c with the same result, and its item is now a
+row of ``signoff/pending``, so the check reports it open. On the same layout
+the top's placed check passed in both modes, and the later CI steps passed too: the
+routed checks of both levels with their bad cases, the scan flush of both levels with
+its bad cases and the equivalence of both routed netlists. The CI draw of mutants was
+not run again there, and the release run's mutant figures stand.
 
 Open
 ----
